@@ -1,0 +1,437 @@
+OCTA chip interface
+===================
+
+The chip has 45 signal pads and 20 supply pads. An acquisition FPGA drives the sample link on
+``link_clk`` and receives the map on the same clock. A host reaches the control and status
+registers through a serial register ring on ``ring_clk``. The core runs on ``core_clk`` from a
+board oscillator. The three clocks are mutually asynchronous.
+
+Pads
+----
+
+Inputs use ``sg13g2_IOPadIn`` and outputs ``sg13g2_IOPadOut16mA``. Each output drives a 5 pF
+board load.
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - direction
+     - edge
+     - clock
+     - function
+   * - ``link_clk``
+     - in
+     - west
+     - (clock)
+     - link clock, 50 MHz, from the FPGA
+   * - ``link_valid``
+     - in
+     - west
+     - ``link_clk``
+     - a word transfers at this edge
+   * - ``link_start``
+     - in
+     - west
+     - ``link_clk``
+     - the word is the first of an A-line
+   * - ``link_data[13:0]``
+     - in
+     - west
+     - ``link_clk``
+     - link word, low bits; bits 3:0 are the scan inputs in test mode
+   * - ``link_data[23:14]``
+     - in
+     - north, west half
+     - ``link_clk``
+     - link word, high bits
+   * - ``link_stall``
+     - out
+     - west
+     - ``link_clk``
+     - flow control and restart
+   * - ``map_data[7:0]``
+     - out
+     - east
+     - ``link_clk``
+     - map byte; bits 3:0 are the scan outputs in test mode
+   * - ``map_valid``
+     - out
+     - east
+     - ``link_clk``
+     - a map byte transfers at this edge
+   * - ``core_clk``
+     - in
+     - south
+     - (clock)
+     - core clock, 117.6 MHz
+   * - ``rst_n``
+     - in
+     - south
+     - asynchronous
+     - chip reset, active low
+   * - ``test_mode``
+     - in
+     - south
+     - static
+     - test mode; 0 in normal operation
+   * - ``scan_en``
+     - in
+     - south
+     - static in normal operation
+     - scan shift enable; 0 in normal operation
+   * - ``ring_clk``
+     - in
+     - south
+     - (clock)
+     - ring clock, 10 MHz
+   * - ``ring_sel``
+     - in
+     - south
+     - ``ring_clk``
+     - ring access in progress
+   * - ``ring_in``
+     - in
+     - south
+     - ``ring_clk``
+     - serial data into the chain
+   * - ``ring_out``
+     - out
+     - south
+     - ``ring_clk``
+     - serial data out of the chain
+
+.. list-table:: Supply pads
+   :header-rows: 1
+
+   * - edge
+     - VDD
+     - VSS
+     - IOVDD
+     - IOVSS
+   * - west
+     - 1
+     - 1
+     - 1
+     - 1
+   * - north (east half)
+     - 2
+     - 2
+     - 1
+     - 1
+   * - east
+     - 2
+     - 2
+     - 1
+     - 1
+   * - south
+     - 1
+     - 1
+     - 1
+     - 1
+
+All inputs are sampled on the rising edge of their clock, and all outputs change after the
+rising edge of their clock, with the budgets below measured at the pads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port group
+     - clock
+     - budget
+   * - ``link_valid``, ``link_start``, ``link_data``
+     - ``link_clk``
+     - valid from 13 ns after an edge to 2 ns after the next
+   * - ``link_stall``, ``map_data``, ``map_valid``
+     - ``link_clk``
+     - valid no later than 8 ns after the edge, into 5 pF
+   * - ``ring_sel``, ``ring_in``
+     - ``ring_clk``
+     - valid from 40 ns after an edge until the next edge
+   * - ``ring_out``
+     - ``ring_clk``
+     - valid no later than 40 ns after the edge, into 5 pF
+
+Sample link
+-----------
+
+A word transfers at each rising edge of ``link_clk`` at which ``link_valid`` is high. The FPGA may
+leave gaps of any length between words. ``link_start`` is read only with ``link_valid`` and marks
+the first word of an A-line. A pixel is two words: the first carries sub-band 0 in bits 11:0 and
+sub-band 1 in bits 23:12, the second sub-bands 2 and 3. An A-line is 256 pixels (512 words), and
+a block is four repeats of four A-lines (8,192 words). The FPGA sends the four A-lines of a block
+in order for each repeat, then the next repeat, without any marker other than ``link_start``.
+
+Stall rule
+~~~~~~~~~~
+
+The FPGA samples ``link_stall`` at every rising edge. From the first edge at which it samples
+``link_stall`` high, counting that edge, it may transfer at most 4 words while ``link_stall``
+stays high. The chip never loses a word that keeps to this rule.
+
+``link_stall`` is high for one of two reasons:
+
+.. list-table::
+   :header-rows: 1
+
+   * - reason
+     - length
+     - what the FPGA does
+   * - flow control, the pixel FIFO is nearly full
+     - fewer than 32 link cycles
+     - pauses, then goes on with the next word
+   * - restart
+     - 32 link cycles or more
+     - discards any map bytes of an unfinished map, and after ``link_stall`` falls begins
+       with A-line 0 of repeat 0 of a block
+
+With ``core_clk`` and ``link_clk`` at their specified periods the core takes up to one pixel per
+core cycle from the FIFO and never waits, so flow-control stalls do not occur and every stall is a
+restart. The FPGA may still treat a short stall as flow control.
+
+Words beyond the allowance are written into the FIFO while it has room. A word that finds it
+full is dropped and sets the sticky flag ``pixel_fifo_overflow``.
+
+Restart
+~~~~~~~
+
+A restart is requested while the run bit is 0, either soft reset bit is 1, or the BIST is
+pending or busy. The chip raises ``link_stall``, waits for the allowed words and for the FIFO to
+drain, then resets the streaming logic of both clock domains. When the request ends the
+streaming logic leaves reset, and ``link_stall`` falls once the core is out of reset and at least
+32 link cycles after it rose. The first A-line after the restart is A-line 0 of repeat 0 of a new
+block. A block that was in progress is abandoned, and so is a map readout: ``map_valid`` stays
+low from the start of the stream reset.
+
+``rst_n`` is a restart too. While it is low ``link_stall`` is high, ``map_valid`` is low and words
+are discarded. After it the run bit is 0, so ``link_stall`` stays high until the host sets run.
+
+Words before the first ``link_start`` after a restart are discarded. A pixel whose second word
+is missing when a ``link_start`` arrives is discarded. An A-line of fewer than 256 pixels reads
+as zeros beyond its last pixel, and pixels beyond the 256th are discarded. Both set the sticky
+flag ``line_length_error``, and the maps of that block are computed as the design
+specification states for such A-lines.
+
+Map port
+--------
+
+The map of a block leaves as 1,024 bytes, A-line 0 depth 0 first, then rising depth, then
+A-lines 1, 2 and 3. A byte transfers at each rising edge of ``link_clk`` at which ``map_valid`` is
+high. The FPGA cannot stall the map. The map of block b leaves while repeats 0 and 1 of block
+b + 1 arrive, and the last byte leaves before pair 0 of block b + 1 starts. A restart abandons a
+map in progress: the FPGA then discards the bytes it received of it.
+
+In test mode ``map_data[3:0]`` show the scan chain outputs, and ``map_data[7:4]`` and
+``map_valid`` are not defined.
+
+Control ring
+------------
+
+The ring is a 496-bit shift chain. A ring access is:
+
+1. The host raises ``ring_sel``. The first rising ``ring_clk`` edge with ``ring_sel`` high loads the
+   chain with the status image below. Bit 0 of the image then shows on ``ring_out``.
+2. The host gives 496 more rising edges with ``ring_sel`` high. At each, the chain shifts one
+   place towards ``ring_out``: bit k moves to k - 1 and ``ring_in`` enters bit 495. Before edge n
+   (n = 1 .. 496) the host reads image bit n - 1 on ``ring_out`` and drives ``ring_in`` with bit
+   n - 1 of the value to be written.
+3. The host lowers ``ring_sel``. The first rising edge with ``ring_sel`` low loads the writable
+   registers from the chain.
+
+An access takes 498 ring cycles (49.8 us at 10 MHz). An access with ``ring_sel`` lowered early
+loads whatever the chain holds then: the host must always complete the 496 shifts. Read-only
+bits of the value written are ignored.
+
+.. list-table:: Chain image
+   :header-rows: 1
+
+   * - bits
+     - name
+     - access
+     - reset
+     - function
+   * - 0
+     - ``run``
+     - read and write
+     - 0
+     - 0 requests a restart and holds the stream stopped
+   * - 1
+     - ``core_soft_reset``
+     - read and write
+     - 0
+     - requests a restart and holds it; a BIST start is accepted only with this bit set
+   * - 2
+     - ``link_soft_reset``
+     - read and write
+     - 0
+     - requests a restart and holds it
+   * - 3
+     - ``bist_start``
+     - write, reads 0
+     - 0
+     - 1 starts a BIST run (see BIST)
+   * - 4
+     - ``clear_flags``
+     - write, reads 0
+     - 0
+     - 1 clears the sticky flags
+   * - 15:5
+     - reserved
+     - reads 0
+     - 0
+     -
+   * - 29:16
+     - ``noise_floor``
+     - read and write
+     - 0
+     - map pixels with a mean structure below this value read 0
+   * - 31:30
+     - reserved
+     - reads 0
+     - 0
+     -
+   * - 32
+     - ``bist_done``
+     - read
+     - 0
+     - the last accepted BIST run has finished
+   * - 33
+     - ``bist_fail``
+     - read
+     - 0
+     - that run found a read that differed from the expected data
+   * - 34
+     - ``bist_busy``
+     - read
+     - 0
+     - a BIST run is pending or running
+   * - 35
+     - ``overrun``
+     - read, sticky
+     - 0
+     - a pair was due before the previous pair's passes ended
+   * - 36
+     - ``line_length_error``
+     - read, sticky
+     - 0
+     - an A-line was shorter or longer than 256 pixels
+   * - 37
+     - ``pixel_fifo_overflow``
+     - read, sticky
+     - 0
+     - a link word was dropped because the FIFO was full
+   * - 38
+     - ``streaming``
+     - read
+     - 0
+     - the stream is out of restart and ``link_stall`` has fallen
+   * - 39
+     - ``bist_refused``
+     - read, sticky
+     - 0
+     - a start was written with ``core_soft_reset`` 0
+   * - 47:40
+     - reserved
+     - reads 0
+     - 0
+     -
+   * - 111:48
+     - ``signature_buf0_lo``
+     - read
+     - 0
+     - MISR of ``u_buf0_lo``
+   * - 175:112
+     - ``signature_buf0_hi``
+     - read
+     - 0
+     - MISR of ``u_buf0_hi``
+   * - 239:176
+     - ``signature_buf1_lo``
+     - read
+     - 0
+     -
+   * - 303:240
+     - ``signature_buf1_hi``
+     - read
+     - 0
+     -
+   * - 367:304
+     - ``signature_buf2_lo``
+     - read
+     - 0
+     -
+   * - 431:368
+     - ``signature_buf2_hi``
+     - read
+     - 0
+     -
+   * - 463:432
+     - ``signature_map_lo``
+     - read
+     - 0
+     - MISR of ``u_map_lo``
+   * - 495:464
+     - ``signature_map_hi``
+     - read
+     - 0
+     - MISR of ``u_map_hi``
+
+The status bits and signatures are those at the capture edge. The signatures read 0 while
+``bist_done`` reads 0. Sticky flags are cleared by ``rst_n`` and by a load that writes
+``clear_flags``; a flag raised in the same cycle as the clear is kept. Each writable register
+reaches the core and link domains within 4 cycles of the receiving clock after the load.
+
+BIST
+----
+
+A load that writes ``bist_start`` 1 together with ``core_soft_reset`` 1 starts a run. The load
+clears the ring's ``bist_done`` and ``bist_fail``. The run waits until the restart has reset the
+core's streaming logic, runs for about 10,250 core cycles (87 us), and then sets ``bist_done``,
+with ``bist_fail`` and the signatures. ``bist_done`` is set only by the end of a run that started
+after the load, so a poll right after a start reads 0.
+
+A load that writes ``bist_start`` 1 with ``core_soft_reset`` 0 is refused: nothing starts, the ring's
+``bist_done`` and ``bist_fail`` keep their values and ``bist_refused`` is set.
+
+While a run is pending or busy, the restart holds whatever the ring writes, so a poll that writes
+``core_soft_reset`` 0 or ``run`` 1 takes effect only when the run ends. A start written while a run
+is pending or busy clears the ring's copies but starts nothing new. ``bist_done`` is then set when
+the run in progress ends.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - a ring load changes ``noise_floor`` during a readout
+     - the readout keeps the value it read at its start; the next readout uses the new value
+   * - a ring load writes ``run`` 0 or a soft reset during a pass or a readout
+     - restart: the block and the readout are abandoned
+   * - a ring load writes the same control values as before
+     - no effect on the stream
+   * - ``bist_start`` and ``core_soft_reset`` in one load during traffic
+     - the restart runs first (stall, allowance, drain, stream reset), then the run starts
+   * - ``bist_start`` without ``core_soft_reset``
+     - refused, ``bist_refused`` set
+   * - a poll during a run
+     - reads ``bist_busy`` 1 and ``bist_done`` 0; control bits written take effect after the run
+   * - two runs back to back
+     - each start clears ``bist_done``; it is set again only at the end of the second run
+   * - words after ``link_stall`` within the allowance
+     - accepted, then discarded with the abandoned block if the stall is a restart
+   * - words beyond the allowance
+     - accepted while the FIFO has room, else dropped with ``pixel_fifo_overflow``
+   * - ``link_start`` before pixel 256
+     - the A-line ends short, ``line_length_error``
+   * - more than 256 pixels before ``link_start``
+     - the extra pixels are dropped, ``line_length_error``
+   * - ``rst_n`` during traffic
+     - every register is cleared; words are discarded until the host sets run again
+   * - a soft reset bit cleared before the restart has reached the stream reset
+     - the restart still completes all four steps
+   * - ``link_valid`` on the first link edge after a stream reset ends
+     - ``link_stall`` is still high then, so the FPGA sends nothing; a word that comes anyway is
+       discarded unless it has ``link_start``

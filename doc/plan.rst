@@ -1,0 +1,471 @@
+OCTA decorrelation processor: design specification
+===================================================
+
+The OCTA chip registers and decorrelates OCT angiography B-scans. An acquisition FPGA
+streams four repeats of each block of four A-lines. The chip aligns each repeat axially to
+the one before it, computes split-spectrum amplitude decorrelation over four sub-bands,
+accumulates three repeat pairs per pixel and returns an 8-bit map for each pixel of the
+block. It is a full chip in IHP SG13G2 with a 65-pad ring, eight single-port SRAMs and
+about 31,000 standard cells, on a 117.6 MHz core clock.
+
+The chip is implemented flat as one level, ``octa_chip``, which holds the pad cells and one
+instance of ``octa_core``. The ports, the link and map protocols and the control ring are
+specified in the interface specification (doc/interface.rst). This document specifies the
+function bit for bit, the pass schedule, the resets, the test modes and the floorplan.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - clock
+     - function
+   * - link receiver
+     - ``link_rx``
+     - link, core
+     - pad registers, pixel assembly, 16-entry link-to-core pixel FIFO, ``link_stall``
+   * - restart sequencer
+     - ``reset_seq``
+     - link
+     - turns restart requests into the stream resets of both domains
+   * - repeat buffers
+     - ``repeat_buffer``
+     - core
+     - six 512x64 SRAM wrappers, write port, buffer rotation, read streams
+   * - pass sequencer
+     - ``pass_ctrl``
+     - core
+     - depth, A-line and repeat counting, A-line means, offsets, correlation and lane passes
+   * - axial registrar
+     - ``lag_correlator``, ``subpixel_fit``
+     - core
+     - ``LAGS`` multiply-accumulates, hold bank, peak search, parabolic fit
+   * - decorrelation lanes
+     - ``decorr_lane`` (two)
+     - core
+     - interpolation, products, reciprocal, correlation terms
+   * - map accumulator
+     - ``map_accum``
+     - core, link
+     - two 512x32 SRAM wrappers, read-add-write, readout, 16-entry core-to-link map FIFO
+   * - control ring
+     - ``control_ring``
+     - ring, core, link
+     - ring shift chain, control and status registers, crossings to core and link
+   * - memory BIST
+     - ``mem_bist``
+     - core
+     - March C- on all eight SRAMs, one MISR per SRAM
+   * - wrappers
+     - ``sram_512x64``, ``sram_512x32``, ``clock_gate``, ``sync_bit``, ``reset_sync``,
+       ``clock_mux``, ``async_fifo``
+     - any
+     - every macro, clock gate, clock multiplexer and synchronizer cell
+
+``LAGS`` is the design's only size parameter. It is odd and lies between 13 and 25. The lag
+range is -H to +H with H = (``LAGS`` - 1)/2, so the capture range is plus or minus H pixels.
+Its value is set from the cell count of the first synthesis (runs/lags.rst).
+
+Data formats
+------------
+
+Link words and pixels
+~~~~~~~~~~~~~~~~~~~~~
+
+A link word carries two unsigned 12-bit amplitudes. Two consecutive words make one pixel:
+
+.. list-table::
+   :header-rows: 1
+
+   * - word of the pixel
+     - ``link_data[11:0]``
+     - ``link_data[23:12]``
+   * - first (even)
+     - sub-band 0
+     - sub-band 1
+   * - second (odd)
+     - sub-band 2
+     - sub-band 3
+
+An A-line has 256 pixels (depth 0 to 255), so 512 words. ``link_start`` marks the first word
+of each A-line. The full-band sum of a pixel is s = a0 + a1 + a2 + a3, an unsigned 14-bit
+value (at most 16,380).
+
+Buffer word
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - content
+   * - [11:0], [23:12], [35:24], [47:36]
+     - sub-band 0, 1, 2, 3
+   * - [61:48]
+     - full-band sum s
+   * - [63:62]
+     - 0
+
+Map word
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - content
+   * - [15:0]
+     - correlation sum of the pixel, unsigned, units of 1/4096
+   * - [31:16]
+     - structure sum of the pixel, unsigned, the sum of full-band sums
+
+Repeats, blocks and buffers
+---------------------------
+
+A block is four repeats, each of four A-lines. Counting starts at the first A-line after
+reset and run, which is A-line 0 of repeat 0 of a block. Every ``link_start`` begins the next
+A-line. After A-line 3 of repeat 3 the next A-line is A-line 0 of repeat 0 of the next block.
+
+Repeat r is written to buffer r mod 3, where r counts repeats since the last restart without
+regard to blocks. Buffer k is the SRAM pair ``u_buf<k>_lo`` (A-lines 0 and 1) and
+``u_buf<k>_hi`` (A-lines 2 and 3), at address {A-line[0], depth}.
+
+A-line length
+~~~~~~~~~~~~~
+
+An A-line holds the pixels that arrive between its ``link_start`` and the next one, up to 256.
+Pixels beyond the 256th are discarded. A pixel of which only the first word arrived before the
+next ``link_start`` is discarded. The number of pixels written is kept for each A-line of each
+buffer, and every depth at or beyond it reads as a pixel of four zero amplitudes (sum 0) in both
+passes. Words before the first ``link_start`` after a restart are discarded. A short or long
+A-line sets the sticky status flag ``line_length_error``.
+
+A-line mean
+~~~~~~~~~~~
+
+While an A-line is written, the full-band sums of its pixels are added into a 22-bit sum M.
+Missing pixels count as 0. The A-line mean is m = (M + 128) >> 8, an unsigned 14-bit value, kept
+for each A-line of each buffer. The correlator works on centred samples d(z) = s(z) - m, signed
+15-bit values. Without the mean removal the amplitude pedestal of real tissue pulls the peak of
+the correlation towards lag 0 (doc/design_review.rst, R2-1).
+
+Pass schedule
+-------------
+
+When repeat r of a block has arrived and r is 1, 2 or 3, the pair (r-1, r) is processed as pair
+q = r - 1, while repeat r+1 is written into the third buffer. Repeat r has arrived when pixel 255
+of its A-line 3 has been written, or when the ``link_start`` of the A-line after it arrives. A
+pair runs these passes in order:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - work
+     - core cycles, at most
+   * - correlation
+     - 4 A-lines, each 256 + 2H products and the read latency
+     - 1,150
+   * - fit
+     - argmax and parabolic fit of the last A-line, after its last product
+     - 40
+   * - lanes
+     - 4 A-lines x 256 pixels x 2 cycles, and the read latency
+     - 2,070
+   * - drain
+     - lane and map pipelines
+     - 40
+   * - total
+     -
+     - 3,300
+
+The fit of A-lines 0 to 2 overlaps the correlation of the next A-line. The pass of a pair
+starts when its second repeat has arrived and ends with its last map write. The testbench
+reports the longest pass as ``FIGURE repeat_cycles``. A repeat block takes 2,048 link cycles
+to arrive (about 4,817 core cycles), so the passes of one pair end long before the next pair's
+repeat has arrived. If a pair is due while the previous pair's passes still run, the new pair
+waits for them and the sticky flag ``overrun`` is set. With the clocks within their specified
+periods this cannot happen.
+
+After pair 2 of a block, the map is read out (see Map readout). The first pair of the next
+block writes the map only after the readout has read every word.
+
+Correlation
+-----------
+
+For each A-line j of the pair, the correlation over the lags l = -H .. +H is
+
+   C(l) = sum over z = 0 .. 255 of d_cur(z) x d_prev(z + l)
+
+where d_cur is the centred sample of the later repeat, d_prev that of the earlier one, and
+d_prev(z + l) is 0 where z + l lies outside 0 .. 255. Each product is a signed 15 x 15-bit
+product and each C(l) is held in a signed 36-bit accumulator, which cannot overflow: by the
+Cauchy-Schwarz inequality |C(l)| is below 2^34 for any input.
+
+The current sample is broadcast to all ``LAGS`` multiply-accumulates through a registered
+fan-out tree and the previous sample runs through a tapped delay line of 2H + 1 stages. The
+read stream presents, for t = 0 .. 255 + 2H, d_prev(t - H) and d_cur(t - 2H), each 0 outside
+0 .. 255. Tap i of the delay line then meets the current sample at lag H - i. Each multiplier
+has two pipeline stages. At the end of each A-line the accumulators are copied into a hold bank
+before the first product of the next A-line, and the fit works from the copy.
+
+Peak search and parabolic fit
+-----------------------------
+
+The peak lag p is the lag of the largest C(l). The lags are searched in the order 0, -1, +1,
+-2, +2, .. -H, +H and a later lag replaces the current peak only when its C is strictly
+greater, so a tie goes to the smaller |l|, and between -l and +l to -l. With c- = C(p-1),
+c0 = C(p) and c+ = C(p+1):
+
+   N = c+ - c-,  D = 2 c0 - c- - c+
+
+D is never negative and |N| never exceeds D, because c0 is at least c- and c+. The fraction
+in units of 1/32 pixel is
+
+   f = sign(N) x floor((32 |N| + D) / (2 D))
+
+which is N/(2D) rounded to the nearest 1/32 with halves away from zero, and lies in -16 .. +16.
+f is 0 when |p| = H (an edge lag) or D = 0. The shift of the A-line is the signed 11-bit value
+sigma = 32 p + f, in units of 1/32 pixel, with |sigma| at most 32 H. A positive sigma means
+that depth z of the later repeat shows the tissue that depth z + sigma/32 of the earlier one
+showed. The shift reaches the lane pass within 40 core cycles of the A-line's last product,
+and the fit's inputs do not change while it runs.
+
+Cumulative offset
+-----------------
+
+All three pairs of a block are accumulated in the depth frame of repeat 1, so the three pairs
+of a map pixel describe the same tissue. For each A-line j, ``pass_ctrl`` keeps the running sum
+S_j of the shifts of pairs 1 and 2. The integer offset of pair q is
+
+   O_j = 0 for q = 0,  O_j = (S_j + 16) >> 5 for q = 1 and 2
+
+with S_j = sigma_j(pair 1) for q = 1 and sigma_j(pair 1) + sigma_j(pair 2) for q = 2, and an
+arithmetic shift (halves round up). The correlation pass does not use O.
+
+Lane pass
+---------
+
+For map depth a = 0 .. 255 of A-line j, the lane pass reads the current repeat at
+
+   i = clamp(a - O_j)
+
+and the previous repeat at the position i + sigma_j / 32. With P = 32 i + sigma_j, the integer
+part k = P >> 5 (arithmetic) and the fraction g = P and 31 (0 .. 31), the samples of the
+previous repeat are Q0 = prev(clamp(k)) and Q1 = prev(clamp(k + 1)). clamp(x) limits x to
+0 .. 255. Every read at or beyond the A-line's length gives zeros.
+
+Each of the four sub-bands b gives a correlation term from the current amplitude A = cur_b(i)
+and the interpolated previous amplitude
+
+   B = (Q0_b x (32 - g) + Q1_b x g + 16) >> 5
+
+an unsigned 12-bit value. Lane 0 takes sub-bands 0 and 1, lane 1 sub-bands 2 and 3, one
+sub-band per cycle, so a pixel takes two cycles.
+
+Correlation term
+~~~~~~~~~~~~~~~~
+
+The correlation term is 2AB/(A^2 + B^2) in units of 1/4096, computed as a product with a
+normalized reciprocal. All values are unsigned integers.
+
+1. den = A^2 + B^2 and num = 2AB (25 bits each, num is at most den). If den = 0 the term is
+   4096 and the steps below are skipped.
+2. The normalization shift n (0 .. 24) is the number of leading zeros of den in 25 bits.
+   mden = den << n has bit 24 set and mnum = num << n.
+3. The seed index is t = mden[23:18] and the seed is r0 = floor(2^23 / (129 + 2t)), the
+   reciprocal of the interval's midpoint in units of 2^-16 (a table of 64 17-bit entries).
+4. One Newton step, with mh = mden >> 8 (17 bits):
+   p = (mh x r0) >> 16,  e = 2^17 - p,  r1 = (r0 x e) >> 16.
+5. With nh = mnum >> 8, the term is min(4096, (nh x r1 + 2^19) >> 20).
+
+The term is 4096 for A = B and 0 when exactly one amplitude is 0.
+
+Pixel results
+~~~~~~~~~~~~~
+
+A pixel's correlation value is the sum of its four terms (at most 16,384) and its structure
+value is the full-band sum of the current repeat at i. Both reach ``map_accum`` once every two
+cycles.
+
+Map accumulation
+----------------
+
+``map_accum`` keeps one 32-bit map word (see Map word) for each of the 1,024 pixels of a block,
+A-lines 0 and 1 in ``u_map_lo`` and A-lines 2 and 3 in ``u_map_hi``, at address
+{A-line[0], depth}. Pair 0 writes the pixel's correlation and structure values, pairs 1 and 2
+add them to the word read back. Each SRAM alternates a read and a write every cycle, and the
+add has one full cycle between the read capture register and the write register. The sums
+cannot overflow: the correlation sum is at most 3 x 16,384 = 49,152 and the structure sum at
+most 3 x 16,380.
+
+Map readout
+~~~~~~~~~~~
+
+After the last map write of pair 2 the map is read out, A-line 0 depth 0 first, then rising
+depth, then A-lines 1, 2 and 3, one byte per pixel, into the 16-entry core-to-link map FIFO.
+With correlation sum c, structure sum t and the ring's noise floor F (14 bits), the byte is
+
+   0 if t < 3F, else (85 x (49,152 - c) + 8,192) >> 14
+
+which is 255 x (1 - c / (12 x 4096)) rounded, since 255/49,152 = 85/16,384. A byte leaves on
+``map_data`` with ``map_valid`` on the first link clock edge at which the FIFO is not empty, so
+the 1,024 bytes take 1,024 link cycles (about 2,408 core cycles). The readout window, from the
+end of pair 2 to the start of pair 0 of the next block, is about 6,400 core cycles.
+
+Restart, resets and modes
+-------------------------
+
+See doc/interface.rst for what the ports show. This section gives the internal rules.
+
+Resets
+~~~~~~
+
+``rst_n`` asserts asynchronously, clears every register and is released through a
+``reset_sync`` in each clock domain. Its minimum length is 3 cycles of the slowest running
+clock (300 ns with the ring clock at 100 ns), which clears every synchronizer stage.
+
+The stream of data is restarted by a *restart*. A restart is requested while any of these
+holds: the ring's core soft reset bit is set, its link soft reset bit is set, its run bit is 0,
+or the BIST is pending or busy. ``reset_seq`` in the link domain, cleared only by ``rst_n``,
+serves the request in four steps:
+
+1. ``link_stall`` rises (it also rises for flow control, but a restart holds it for at least
+   32 link cycles).
+2. The sequencer waits 8 link cycles for the words that the FPGA may still send after it sees
+   ``link_stall`` (at most 4), then until the pixel FIFO is empty.
+3. The stream reset of both domains is asserted. It holds while the request holds, and for at
+   least 4 link cycles.
+4. The stream reset is released. Once the core domain is seen out of reset through a
+   synchronizer, and at least 32 link cycles after step 1, ``link_stall`` falls.
+
+The stream reset clears the streaming logic of both domains: ``link_rx``, ``pass_ctrl``,
+``repeat_buffer``'s counters, the registrar, the lanes and ``map_accum`` with both sides of both
+FIFOs. It never clears ``mem_bist``, the SRAM wrappers' capture registers, the ring or the ring's
+receivers in the core and link domains, which only ``rst_n`` clears. A soft reset of one domain
+therefore abandons the block in both domains, and the first A-line after the restart is A-line
+0 of repeat 0 of a new block. The core soft reset is the only one under which a BIST start is
+accepted. ``map_valid`` is low while the stream reset is asserted in either domain, and a map
+readout in progress is abandoned.
+
+A soft reset bit and the run bit take effect only while ``link_clk`` runs. The minimum length of
+a soft reset, from the ring load that sets the bit to the one that clears it, is one ring access;
+the sequencer's own minimums apply inside it.
+
+Test mode
+~~~~~~~~~
+
+With ``test_mode`` high, ``u_link_clk_mux`` and ``u_ring_clk_mux`` select ``core_clk`` for the link
+and ring domains, every ``reset_sync`` passes ``rst_n`` straight through, and
+``map_data[3:0]`` show the scan chain outputs. With ``scan_en`` high, every scan flop shifts on
+``core_clk``; chains 0 to 3 start at ``link_data[3:0]`` and end at ``map_data[3:0]``. The clock
+gates open when ``scan_en`` is high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - timing mode
+     - ``test_mode``
+     - ``scan_en``
+     - clocks
+   * - ``func``
+     - 0
+     - 0
+     - core 8.503 ns, link 20 ns, ring 100 ns
+   * - ``shift``
+     - 1
+     - 1
+     - core 50 ns on every scan flop
+   * - ``bist``
+     - 0
+     - 0
+     - as func, with the BIST busy register held at 1
+
+Memory BIST
+-----------
+
+``mem_bist`` tests all eight SRAMs at once through each macro's ``A_BIST_*`` port. A run is
+March C- (10 operations per address) with a solid background and then with a checkerboard
+background, 20 x 512 = 10,240 operations per SRAM, about 87 us. ``A_BIST_CLK`` and ``A_CLK``
+share one clock net.
+
+.. list-table::
+   :header-rows: 1
+
+   * - element
+     - address order
+     - operations
+   * - M0
+     - up
+     - write 0
+   * - M1
+     - up
+     - read 0, write 1
+   * - M2
+     - up
+     - read 1, write 0
+   * - M3
+     - down
+     - read 0, write 1
+   * - M4
+     - down
+     - read 1, write 0
+   * - M5
+     - up
+     - read 0
+
+Up is address 0 to 511 and down 511 to 0. Data 0 is all zeros in the solid background, and in
+the checkerboard background 0x5555... at even addresses and 0xAAAA... at odd ones. Data 1 is the
+complement of data 0.
+
+Each SRAM has its own multiple-input signature register, 64 bits for a 512x64 SRAM and 32 bits
+for a 512x32 SRAM, cleared at the start of a run. For each read, in the order of the reads, the
+register takes
+
+   next = (state << 1) xor (state[msb] ? P : 0) xor data
+
+with P = 0x1B (x^64 + x^4 + x^3 + x + 1) for 64 bits and P = 0x0040_0007
+(x^32 + x^22 + x^2 + x + 1) for 32 bits, both primitive. ``fail`` is set when any read
+differs from the data that the march expects. The fault-free signatures are listed in
+runs/bist_signatures.rst, computed by the reference model.
+
+A start is accepted per doc/interface.rst. An accepted start is held as pending until the
+stream reset of the core domain is asserted. Two core cycles later ``A_BIST_EN`` rises and the
+march begins. After the last read, two idle cycles pass before ``A_BIST_EN`` falls, and ``done``
+rises two cycles after that. No SRAM access falls within one cycle of a change of ``A_BIST_EN``.
+While the BIST is pending or busy the restart request holds, whatever the ring writes.
+
+Clocks and clock gates
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - period (func)
+     - setup uncertainty
+     - hold uncertainty
+   * - ``core_clk``
+     - pad, board oscillator
+     - 8.503 ns
+     - 0.256 ns
+     - 0.05 ns
+   * - ``link_clk``
+     - pad, from the FPGA
+     - 20 ns
+     - 0.6 ns
+     - 0.05 ns
+   * - ``ring_clk``
+     - pad, ring master
+     - 100 ns
+     - 3 ns
+     - 0.05 ns
+
+The three clocks are mutually asynchronous. Clock gates (``sg13g2_slgcp_1`` behind
+``clock_gate``, test enable on ``scan_en``) cover the correlator (open during the correlation
+pass), the lanes (open during the lane pass), ``map_accum``'s core side (open during the lane
+pass and the readout) and the BIST (open while pending or busy).
