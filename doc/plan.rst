@@ -429,8 +429,20 @@ register takes
 
 with P = 0x1B (x^64 + x^4 + x^3 + x + 1) for 64 bits and P = 0x0040_0007
 (x^32 + x^22 + x^2 + x + 1) for 32 bits, both primitive. ``fail`` is set when any read
-differs from the data that the march expects. The fault-free signatures are listed in
-runs/bist_signatures.rst, computed by the reference model.
+differs from the data that the march expects. Every macro of one width sees the same reads,
+so fault-free memories leave the same signature in every register of that width:
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAMs
+     - fault-free signature
+   * - ``u_buf0_lo`` to ``u_buf2_hi`` (64 bits)
+     - ``4112a8dafe60fc44``
+   * - ``u_map_lo``, ``u_map_hi`` (32 bits)
+     - ``2a4d3dac``
+
+The reference model computes them (runs/bist_signatures.rst).
 
 A start is accepted per doc/interface.rst. An accepted start is held as pending until the
 stream reset of the core domain is asserted. Two core cycles later ``A_BIST_EN`` rises and the
