@@ -165,9 +165,10 @@ in order for each repeat, then the next repeat, without any marker other than ``
 Stall rule
 ~~~~~~~~~~
 
-The FPGA samples ``link_stall`` at every rising edge. From the first edge at which it samples
-``link_stall`` high, counting that edge, it may transfer at most 4 words while ``link_stall``
-stays high. The chip never loses a word that keeps to this rule.
+The FPGA samples ``link_stall`` at every rising edge. Once it samples ``link_stall`` high, it may
+transfer words only at that edge and the three edges after it, and at no later edge until it
+samples ``link_stall`` low. So at most 4 words follow a stall. The chip never loses a word that
+keeps to this rule.
 
 ``link_stall`` is high for one of two reasons:
 

@@ -445,8 +445,10 @@ so fault-free memories leave the same signature in every register of that width:
 The reference model computes them (runs/bist_signatures.rst).
 
 A start is accepted per doc/interface.rst. An accepted start is held as pending until the
-stream reset of the core domain is asserted. Two core cycles later ``A_BIST_EN`` rises and the
-march begins. After the last read, two idle cycles pass before ``A_BIST_EN`` falls, and ``done``
+stream reset of the core domain is asserted, as seen through a two-stage synchronizer, and
+until 16 core cycles have passed since the start arrived. The second condition keeps a start
+that follows the end of an earlier run from using a stream reset that the sequencer is already
+releasing. Two core cycles later ``A_BIST_EN`` rises and the march begins. After the last read, two idle cycles pass before ``A_BIST_EN`` falls, and ``done``
 rises two cycles after that. No SRAM access falls within one cycle of a change of ``A_BIST_EN``.
 While the BIST is pending or busy the restart request holds, whatever the ring writes.
 
