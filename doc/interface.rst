@@ -207,6 +207,15 @@ low from the start of the stream reset.
 ``rst_n`` is a restart too. While it is low ``link_stall`` is high, ``map_valid`` is low and words
 are discarded. After it the run bit is 0, so ``link_stall`` stays high until the host sets run.
 
+Reset release
+~~~~~~~~~~~~~
+
+``rst_n`` must stay low for at least 300 ns (three ring clock periods). After it rises, each clock
+domain leaves reset at the second rising edge of its own clock, through its reset synchronizer.
+The ring samples ``ring_sel`` from the third rising ``ring_clk`` edge after ``rst_n`` rises, so
+the host keeps ``ring_sel`` low until then and may start an access at that edge. The link accepts
+words only after ``link_stall`` has fallen, which needs a ring access that sets run.
+
 Words before the first ``link_start`` after a restart are discarded. A pixel whose second word
 is missing when a ``link_start`` arrives is discarded. An A-line of fewer than 256 pixels reads
 as zeros beyond its last pixel, and pixels beyond the 256th are discarded. Both set the sticky

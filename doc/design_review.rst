@@ -1,0 +1,127 @@
+Design review
+=============
+
+The plan was reviewed before design work by reading the requirements and the plan and working
+concrete cases through it. Each finding below was shown with a failing case, and the plan was
+changed as stated without easing any requirement. A second reading of the plan found the cases
+R2-1 to R2-4. Every row names the testbench run, assertion or sign-off run in this repository
+that covers it. Testbench runs are named by their ``+test`` argument (tb/octa_tb.sv).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 40 30 16
+
+   * - id
+     - severity
+     - failing case
+     - fix or reason for none
+     - covered by
+   * - DR-1
+     - high
+     - With a steady axial drift of 2 pixels per repeat, each pair was added in its own current
+       repeat's depth frame. A vessel one pixel wide was spread over three map pixels at a third
+       of its contrast.
+     - Every pair is accumulated in the depth frame of repeat 1. A cumulative integer offset per
+       A-line moves the lane pass's current index to clamp(a - O).
+     - ``registration`` (drift 0, +2, -3, +8 with one decorrelating layer)
+   * - DR-2
+     - medium
+     - The next A-line's first product reached the accumulators about ten cycles after the last
+       one, while the fit was allowed 40 cycles on the live accumulators, so three of four A-lines
+       got wrong shifts.
+     - The accumulators are copied into a hold bank at each A-line end and the fit works from the
+       copy.
+     - ``registration`` (shifts -5, +3, +7.5, 0 in one repeat); assertions in ``subpixel_fit`` on the
+       40-cycle deadline and stable inputs
+   * - DR-3
+     - high
+     - A BIST start accepted only in core soft reset was lost, because that reset also cleared the
+       BIST, the SRAM capture registers and the start receiver.
+     - Soft resets clear only the streaming logic. The BIST, the capture registers and the ring's
+       receivers are cleared by ``rst_n`` alone, and the soft reset levels pass through a sequencer
+       that only ``rst_n`` clears.
+     - ``bist`` (start with the core soft reset set; all eight signatures; a forced fault gives fail)
+   * - DR-4
+     - high
+     - A link soft reset in mid-block cleared the FIFO's core side while the pass sequencer kept
+       counting, so repeat boundaries moved and a readout lost bytes.
+     - A soft reset of either domain restarts the stream in both domains, and the first A-line
+       after it is A-line 0 of repeat 0.
+     - ``resets`` (each soft reset alone at random points and during a readout, then a checked block)
+   * - DR-5
+     - high
+     - A core soft reset raised ``link_stall`` one link edge before the FIFO reset, so the words
+       that the FPGA may still send were accepted in reset and dropped.
+     - The restart raises the stall first, waits for the allowance and the FIFO to drain, and
+       only then asserts the stream reset. It releases the reset before the stall falls.
+     - ``resets`` (an FPGA model that always sends its full allowance; words accepted in reset
+       counted and required to be 0)
+   * - DR-6
+     - medium
+     - A ring poll in mid-BIST wrote soft reset 0, so the core left reset and wrote to SRAMs that
+       were under ``A_BIST_EN``, and the enable later fell during writes.
+     - The restart holds while the BIST is pending or busy, whatever the ring writes, and no SRAM
+       access falls within one cycle of an ``A_BIST_EN`` change.
+     - ``bist`` (poll with soft reset 0 in mid-run, then a checked block); assertion in the SRAM
+       wrappers
+   * - DR-7
+     - medium
+     - Crossings bounded at one destination period let a map FIFO write pointer that steps every
+       8.503 ns be caught half-updated by a link edge, sending a stale byte.
+     - Gray pointers are bounded at 8.503 ns (the faster clock's period) with clock latency
+       ignored and hold cut. Held data and FIFO words keep one destination period.
+     - sign-off timing in ``func`` at the slow and fast corners; bounds listed in
+       doc/constraints.rst
+   * - DR-8
+     - low
+     - After a first BIST run, ``done`` stayed set in the ring until the second start reached the
+       core, so a poll just after the second start read done with a signature in mid-update.
+     - The ring's done and fail copies clear on the load that starts a run, and done sets only on
+       a synchronized rising edge.
+     - ``bist`` (two runs back to back, polls right after the second start read done 0)
+   * - DR-9
+     - medium
+     - On a 350 um spare grid, channel registers ended 290 um from the nearest spare group.
+     - Two spare groups in each buffer channel, one in the map channel, and a pitch of at most
+       300 um elsewhere, measured straight-line from each cell's centre.
+     - spare-distance script on the placed and final designs (not built yet)
+   * - DR-10
+     - medium
+     - The 5 pF board load exceeds the output pads' Liberty maximum capacitance (2.10 pF for the
+       16 mA pad), so every output failed the electrical check, and the 30 mA pad was slower.
+     - All ten outputs use ``sg13g2_IOPadOut16mA``, and each outside pin is listed under
+       ``[[timing.macro_pin]]`` so it is held to the pad's 1 to 15 pF tables.
+     - sign-off ``electrical`` and ``slack`` items of the ten output pads
+   * - R2-1
+     - high
+     - Full-band sums are never negative, so the amplitude pedestal favours lag 0, which has the
+       most non-zero products. A previous A-line of 1000 with 2000 at depth 100 against the same
+       tissue moved by 8 pixels gave C(0) = 258e6 above C(8) = 251e6, so the peak search returned
+       0 instead of 8 on noise-free data.
+     - Each A-line's mean is accumulated while it is written and removed from both streams before
+       the multipliers, with samples outside the A-line still 0.
+     - ``registration`` (pedestal case, shift compared with the true shift)
+   * - R2-2
+     - high
+     - A soft reset while the FPGA sent repeat 2, A-line 1 left the FPGA resuming with the next word
+       while the chip counted the next ``link_start`` as repeat 0, A-line 0, so every later map mixed
+       A-lines and blocks.
+     - A restart holds ``link_stall`` for at least 32 link cycles, longer than any flow-control stall,
+       and the FPGA then resumes at A-line 0 of repeat 0 of a block and discards a partial map.
+     - ``resets`` (the bench's FPGA follows the restart rule, and the next maps are checked)
+   * - R2-3
+     - high
+     - BIST start and core soft reset in one ring load during streaming either started the BIST
+       before the drain or was refused and lost.
+     - An accepted start is held as pending until the sequenced core stream reset is asserted and
+       SRAM accesses have stopped, and only then raises busy and ``A_BIST_EN``.
+     - ``bist`` (both bits in one load during traffic)
+   * - R2-4
+     - medium
+     - In scan capture (``test_mode`` 1, ``scan_en`` 0) a link-domain Gray pointer flop feeds a core
+       synchronizer on the same ``core_clk`` edge through two clock trees, and no timing mode
+       checks that hold path.
+     - A ``capture`` timing mode (``test_mode`` 1, ``scan_en`` 0, every domain on ``core_clk`` at
+       50 ns) checks hold across the former domains at both corners without the functional
+       crossing exceptions.
+     - sign-off timing in ``capture`` at the slow and fast corners (open)
