@@ -67,7 +67,8 @@ Units
 
 ``LAGS`` is the design's only size parameter. It is odd and lies between 13 and 25. The lag
 range is -H to +H with H = (``LAGS`` - 1)/2, so the capture range is plus or minus H pixels.
-Its value is set from the cell count of the first synthesis (runs/lags.rst).
+It is 13, the value whose cell count at the first synthesis came nearest the planned
+31,000 (runs/lags.rst), so the capture range is plus or minus 6 pixels.
 
 Data formats
 ------------

@@ -1,5 +1,5 @@
 module lag_correlator #(
-  parameter int LAGS = 17
+  parameter int LAGS = 13
 ) (
   input  logic                 clk,
   input  logic                 rst_n,

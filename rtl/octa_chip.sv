@@ -1,4 +1,6 @@
-module octa_chip (
+module octa_chip #(
+  parameter int LAGS = 13
+) (
   input  logic        core_clk,
   input  logic        rst_n,
   input  logic        test_mode,
@@ -105,7 +107,9 @@ module octa_chip (
   (* keep *) sg13g2_IOPadIOVss u_pad_iovss_e ();
   (* keep *) sg13g2_IOPadIOVss u_pad_iovss_s ();
 
-  octa_core u_core (
+  octa_core #(
+    .LAGS (LAGS)
+  ) u_core (
     .core_clk   (pad_core_clk),
     .rst_n      (pad_rst_n),
     .test_mode  (pad_test_mode),

@@ -1,5 +1,5 @@
 module octa_core #(
-  parameter int LAGS = 17
+  parameter int LAGS = 13
 ) (
   input  logic        core_clk,
   input  logic        rst_n,

@@ -18,7 +18,13 @@ module reset_sync (
     end
   end
 
-  // scan controls every reset from the pin
-  assign rst_n_out = test_mode ? rst_n : stage2_q;
+  // scan controls every reset from the pin. The bypass is a kit mux, because gates built from an
+  // expression kept a path from rst_n to every register's clear with test_mode at 0.
+  sg13g2_mux2_1 u_bypass (
+    .A0 (stage2_q),
+    .A1 (rst_n),
+    .S  (test_mode),
+    .X  (rst_n_out)
+  );
 
 endmodule

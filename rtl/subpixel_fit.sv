@@ -1,5 +1,5 @@
 module subpixel_fit #(
-  parameter int LAGS = 17
+  parameter int LAGS = 13
 ) (
   input  logic                clk,
   input  logic                rst_n,
