@@ -1,0 +1,277 @@
+Timing constraints
+==================
+
+The chip is timed in three modes, each with its own SDC in constraints/. Every mode is timed
+at the slow corner (1.08 V, 125 C) for setup and at the slow and fast corners for hold, with
+the same 5% on-chip variation. The three clocks are mutually asynchronous, so no path between
+them is timed against a clock edge. Each such path is bounded by a maximum delay instead, and
+the bound and its reason are given below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - SDC
+     - ``test_mode``
+     - ``scan_en``
+     - also held
+     - clocks
+   * - ``func``
+     - func.sdc
+     - 0
+     - 0
+     -
+     - ``core_clk`` 8.503 ns, ``link_clk`` 20 ns, ``ring_clk`` 100 ns
+   * - ``bist``
+     - bist.sdc (func.sdc and one more line)
+     - 0
+     - 0
+     - ``u_core.u_bist.busy_q`` at 1
+     - as ``func``
+   * - ``shift``
+     - shift.sdc
+     - 1
+     - 1
+     - ``rst_n`` at 1
+     - ``core_clk`` 50 ns, on every register
+
+Clocks
+------
+
+Each clock is created on its chip port, which is the outside pin of its input pad, so the
+pad's delay is part of the clock's insertion delay. The setup uncertainty is 3% of the period,
+rounded up to the next picosecond, and the hold uncertainty is 50 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - modes
+     - period (ns)
+     - setup uncertainty (ns)
+     - hold uncertainty (ns)
+   * - ``core_clk``
+     - ``func``, ``bist``
+     - 8.503
+     - 0.256
+     - 0.05
+   * - ``link_clk``
+     - ``func``, ``bist``
+     - 20.0
+     - 0.6
+     - 0.05
+   * - ``ring_clk``
+     - ``func``, ``bist``
+     - 100.0
+     - 3.0
+     - 0.05
+   * - ``core_clk``
+     - ``shift``
+     - 50.0
+     - 1.5
+     - 0.05
+
+In ``shift``, ``test_mode`` at 1 switches ``u_link_clk_mux`` and ``u_ring_clk_mux`` to
+``core_clk``, so the link and ring registers shift on ``core_clk`` and ``link_clk`` and
+``ring_clk`` are not created. With ``test_mode`` at 1 the reset synchronizers pass ``rst_n``
+straight to every register's clear, so ``rst_n`` is held at 1 in this mode, as it must be during
+a shift.
+
+Derates and core budgets
+------------------------
+
+Cell and net delays are derated by 0.95 on early paths and 1.05 on late paths. No instance
+has only a typical view, so no larger derate applies.
+
+At the slow corner a ``sg13g2_dfrbpq_1`` has a clock-to-output delay of about 0.45 ns and a
+setup time of about 0.2 ns. A core stage therefore has 8.503 - 0.256 - 0.65 = 7.6 ns, of which
+the 5% derate on the data path and about 0.3 ns of skew and derate on the clock tree leave
+about 6.9 ns of logic and wire before derating.
+
+The SRAMs' ``A_CLK`` to ``A_DOUT`` delay is 6.42 ns at the slow corner, 6.74 ns after the late
+derate. With the capture register's 0.2 ns setup time, 1.3 ns remains for the wire from
+``A_DOUT`` to the capture register and for the clock skew between the macro and that
+register. A macro clock that arrives later than its capture registers' clock takes this margin
+directly.
+
+Ports
+-----
+
+Every input is driven by ``sg13g2_buf_4``, clocks included, and every output drives 5 pF
+(``set_load 5.0``, the Liberty unit being 1 pF). Port delays are given against the edge of the
+clock at its chip pin (``-clock`` without a reference pin), since every port sits behind a pad
+and its budget is taken at the pin. The clock's insertion delay, from its pad through the tree,
+is therefore part of every port path.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - modes
+     - clock
+     - input delay min, max (ns)
+     - output delay min, max (ns)
+   * - ``link_data[23:0]``, ``link_valid``, ``link_start``
+     - ``func``, ``bist``
+     - ``link_clk``
+     - 2.0, 13.0
+     -
+   * - ``link_stall``, ``map_data[7:0]``, ``map_valid``
+     - ``func``, ``bist``
+     - ``link_clk``
+     -
+     - 0.0, 8.0
+   * - ``ring_sel``, ``ring_in``
+     - ``func``, ``bist``
+     - ``ring_clk``
+     - 0.0, 40.0
+     -
+   * - ``ring_out``
+     - ``func``, ``bist``
+     - ``ring_clk``
+     -
+     - 0.0, 40.0
+   * - every data input
+     - ``shift``
+     - ``core_clk``
+     - 0.0, 10.0
+     -
+   * - every output
+     - ``shift``
+     - ``core_clk``
+     -
+     - 0.0, 10.0
+
+With L the insertion delay of the link clock at a capture register and D the delay from the
+data pin to that register, the link input meets setup when D - L is below 20 - 13 - 0.6 - 0.2
+= 6.2 ns, and hold when L - D is below 2 - 0.05 + 0.1 = 2.05 ns (the register's hold time is
+about -0.1 ns). The input pad takes 0.1 to 0.8 ns of D, and the clock's own pad a similar
+share of L, so the link clock tree beyond its pad must stay within about 2 ns of the data's
+wire delay, or the data must be delayed.
+
+An output pad (``sg13g2_IOPadOut16mA``) takes 3.7 ns into 5 pF at the slow corner. After the
+8 ns output delay and 0.6 ns of uncertainty, ``link_stall`` and the map port have 11.4 ns
+from the link clock's pin edge for the clock's insertion delay, the register's 0.45 ns and the
+pad, which leaves about 7.2 ns for the insertion delay and the wire to the pad. A minimum
+output delay of 0 only requires that an output does not change before the edge.
+
+The ring leaves 100 - 40 - 3 = 57 ns for each of its input and output paths, and the scan
+ports in ``shift`` leave 50 - 10 - 1.5 = 38.5 ns.
+
+The 5 pF load is above the output pads' Liberty maximum capacitance of 2.1 pF at the slow
+corner, but inside their delay and slew tables, which reach 15 pF. The outside pins of the ten
+output pads (``u_pad_map_data_0/pad`` and so on) are therefore listed as macro pins in the sign-off
+configuration, so that they are held to the range of their tables instead.
+
+``test_mode`` and ``scan_en`` are held by case analysis in every mode and carry no delay.
+``rst_n`` asserts asynchronously and is released in each domain through its ``reset_sync``,
+so it is bounded by a maximum delay of 8.503 ns from the pin, with clock latency ignored and
+hold cut. The bound keeps the assertion's spread across the domains within one core cycle.
+
+Crossings
+---------
+
+Every path from one clock to another starts at a register that is listed here, and each has a
+maximum delay with ``-ignore_clock_latency`` and a false path for hold only. The bound
+applies to the data path from the launching register's clock pin, without either clock tree,
+because the two trees have no fixed phase. Hold is cut because a hold check between
+unrelated clocks has no meaning. No path between clocks is left out by a full false path or a
+clock group. The exceptions are in ``func`` and, by inclusion, in ``bist``. The ``shift`` mode
+has a single clock and no exceptions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - from
+     - to
+     - bound (ns)
+     - kind
+   * - ``u_pixel_fifo.wr_gray_q``
+     - ``u_pixel_fifo.u_wr_ptr_sync``, core
+     - 8.503
+     - Gray pointer
+   * - ``u_pixel_fifo.rd_gray_q``
+     - ``u_pixel_fifo.u_rd_ptr_sync``, link
+     - 8.503
+     - Gray pointer
+   * - ``u_map_fifo.wr_gray_q``
+     - ``u_map_fifo.u_wr_ptr_sync``, link
+     - 8.503
+     - Gray pointer
+   * - ``u_map_fifo.rd_gray_q``
+     - ``u_map_fifo.u_rd_ptr_sync``, core
+     - 8.503
+     - Gray pointer
+   * - ``u_pixel_fifo.storage_q``
+     - core registers
+     - 8.503
+     - held data
+   * - ``u_map_fifo.storage_q``
+     - link registers
+     - 20.0
+     - held data
+   * - ``u_ring.noise_floor_q``
+     - core registers
+     - 8.503
+     - held data
+   * - ``u_bist.buffer_misr_q``, ``u_bist.map_misr_q``
+     - ring registers
+     - 100.0
+     - held data
+   * - ring registers
+     - ``u_ring.u_core_toggle_sync``
+     - 8.503
+     - synchronizer
+   * - ring registers
+     - ``u_ring.u_link_ring_sync``
+     - 20.0
+     - synchronizer
+   * - core registers
+     - ``u_ring.u_link_hold_sync``, ``u_stream_active_sync``
+     - 20.0
+     - synchronizer
+   * - core registers
+     - ``u_ring.u_core_status_sync``
+     - 100.0
+     - synchronizer
+   * - link registers
+     - ``u_ring.u_link_status_sync``
+     - 100.0
+     - synchronizer
+   * - ``u_reset_seq.stream_reset``
+     - core registers
+     - 8.503
+     - reset
+
+A Gray pointer is bounded by the period of the faster clock of its FIFO, which is
+``core_clk`` in both FIFOs and no longer than the shortest time between two steps of either
+pointer. With all of its bits within 8.503 ns of their launch, a receiving edge sees each
+changing bit either before or after a single step, and with one bit changing per step the
+captured code is one that the pointer held. With a bound of one link period, the map FIFO's
+write pointer could skew across two of its steps, and a link edge could capture a count ahead
+of the bytes actually written.
+
+Held data keeps one period of the receiving clock. A FIFO word is written before its write
+pointer is launched, and it is selected only after that pointer has passed two synchronizer
+stages, so it has been stable for at least two receiving cycles when it is read. The noise
+floor is copied on the synchronized update toggle, and the signatures are captured by the
+ring only after ``done`` has passed its synchronizer, so both are stable over the same margin.
+
+A single-bit level or toggle into a two-stage synchronizer only needs a bounded latency, and
+one period of the receiving clock is used. The stream reset asserts the core's stream reset
+asynchronously through ``u_core_stream_rst_sync``, which releases it on ``core_clk``, so the
+assertion is bounded by one core period in the same way.
+
+Sign-off configuration
+----------------------
+
+The sign-off configuration lists the same crossings by scheme. The Gray pointers, the ring's
+toggles and restart level, the status levels and flags, and the core stream reset as seen in
+the link domain are synchronizers. The FIFO words, the noise floor and the signatures are
+qualified data. ``rst_n`` and ``u_reset_seq.stream_reset`` are resets in ``func`` and ``bist``,
+and ``test_mode`` and ``scan_en`` are static. Scan is compared with the RTL in functional
+mode, with ``scan_en`` and ``test_mode`` held at 0.
+
+The early sign-off run on the synthesized netlist passes the checks of the constraints, of
+completeness and of the exceptions in all three modes. Slack, clock and electrical checks need
+the routed layout and have not been run.
