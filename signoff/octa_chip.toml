@@ -36,6 +36,18 @@ sdc = ["constraints/shift.sdc"]
 name = "bist"
 sdc = ["constraints/bist.sdc"]
 
+# scan capture: the former link and ring domains meet core registers on one clock, so hold is
+# checked across them with no crossing exception
+[[mode]]
+name = "capture"
+sdc = ["constraints/capture.sdc"]
+
+[[timing.clock]]
+name = "core_clk"
+modes = ["capture"]
+period_ns = 50.0
+uncertainty_ns = [0.05, 1.5]
+
 [[timing.macro_pin]]
 name = ["u_pad_map_data_*/pad", "u_pad_map_valid/pad", "u_pad_link_stall/pad", "u_pad_ring_out/pad"]
 reason = "the 5 pF board load is above the pad's Liberty maximum of 2.1 pF but inside its delay tables of 1 to 15 pF"
