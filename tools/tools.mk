@@ -28,3 +28,22 @@ $(SYNTH_DIR)/equiv.pass: $(SYNTH_DIR)/$(TOP).synth.v
 $(FLOW_DIR)/equiv.pass: $(FLOW_DIR)/global.odb $(SYNTH_DIR)/$(TOP).synth.v
 	tools/equiv.sh $(FLOW_DIR)/equiv $(FLOW_DIR)/global.v $(SYNTH_DIR) "$(EQUIV_LIBS)" $(TOOL_THREADS)
 	touch $@
+
+# simulation of the bench outside sign-off, with the kit's cell and pad models
+SIM_TOOL := poppy
+SIM_CELLS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+  $(KIT)/sg13g2_io/verilog/sg13g2_io.v
+SIMULATE = $(SIM_TOOL) sim -DFUNCTIONAL -Itb --seed 1 --top $(1) $(2) $(3)
+
+$(BUILD)/tests/model.pass: model/octa_model_pkg.sv tests/model/octa_model_check.sv
+	@mkdir -p $(dir $@)
+	$(call SIMULATE,octa_model_check,$^,) > $(BUILD)/tests/model.log 2>&1 || { tail -20 $(BUILD)/tests/model.log; exit 1; }
+	grep -x 'octa_model_check: all checks passed' $(BUILD)/tests/model.log
+	touch $@
+
+$(BUILD)/tests/bist_fault.pass: $(RTL) $(BENCH_FILES) $(FAULT_SRAMS)
+	@mkdir -p $(dir $@)
+	$(call SIMULATE,octa_tb,$(SIM_CELLS) $(FAULT_SRAMS) $(RTL) $(BENCH_FILES),$(BIST_FAULT_ARGS)) > $(BUILD)/tests/bist_fault.log 2>&1 \
+	  || { tail -20 $(BUILD)/tests/bist_fault.log; exit 1; }
+	grep -x 'BENCH PASS' $(BUILD)/tests/bist_fault.log
+	touch $@
