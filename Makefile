@@ -92,3 +92,12 @@ image: $(FLOW_DIR)/place.odb
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR)
+
+# tests outside sign-off
+BENCH_FILES := model/octa_model_pkg.sv tb/octa_tb_pkg.sv tb/octa_tb.sv
+FAULT_SRAMS := tb/sram_512x64_model.v tb/sram_512x32_model.v
+BIST_FAULT_ARGS := +test=bist_fault +fault_sram=u_buf1_hi +fault_address=301 +fault_bit=45 +fault_value=1 +period_ns=8.503
+
+.PHONY: model-check bist-fault
+model-check: $(BUILD)/tests/model.pass
+bist-fault: $(BUILD)/tests/bist_fault.pass
