@@ -23,7 +23,7 @@ that covers it. Testbench runs are named by their ``+test`` argument (tb/octa_tb
        of its contrast.
      - Every pair is accumulated in the depth frame of repeat 1. A cumulative integer offset per
        A-line moves the lane pass's current index to clamp(a - O).
-     - ``registration`` (drift 0, +2, -3, +8 with one decorrelating layer)
+     - ``registration`` (drift 0, +2, -3, +8 with one decorrelating layer; the layer stays on one pixel for the drifts inside the 6-pixel range, runs/lags.rst)
    * - DR-2
      - medium
      - The next A-line's first product reached the accumulators about ten cycles after the last
@@ -40,14 +40,14 @@ that covers it. Testbench runs are named by their ``+test`` argument (tb/octa_tb
      - Soft resets clear only the streaming logic. The BIST, the capture registers and the ring's
        receivers are cleared by ``rst_n`` alone, and the soft reset levels pass through a sequencer
        that only ``rst_n`` clears.
-     - ``bist`` (start with the core soft reset set; all eight signatures; a forced fault gives fail)
+     - ``bist`` (start with the core soft reset set, all eight signatures); ``bist_fault`` (``make bist-fault``, a stuck SRAM bit gives fail)
    * - DR-4
      - high
      - A link soft reset in mid-block cleared the FIFO's core side while the pass sequencer kept
        counting, so repeat boundaries moved and a readout lost bytes.
      - A soft reset of either domain restarts the stream in both domains, and the first A-line
        after it is A-line 0 of repeat 0.
-     - ``resets`` (each soft reset alone at random points and during a readout, then a checked block)
+     - ``resets`` (each soft reset alone in mid-block and during a readout, then a checked block); ``reset_phase``
    * - DR-5
      - high
      - A core soft reset raised ``link_stall`` one link edge before the FIFO reset, so the words
@@ -100,7 +100,7 @@ that covers it. Testbench runs are named by their ``+test`` argument (tb/octa_tb
        0 instead of 8 on noise-free data.
      - Each A-line's mean is accumulated while it is written and removed from both streams before
        the multipliers, with samples outside the A-line still 0.
-     - ``registration`` (pedestal case, shift compared with the true shift)
+     - ``registration`` (pedestal case moved by 5 pixels at 13 lags, shift compared with the true shift)
    * - R2-2
      - high
      - A soft reset while the FPGA sent repeat 2, A-line 1 left the FPGA resuming with the next word

@@ -46,5 +46,8 @@ accumulators and hold bank), the two lanes about 9,100 and the fit about 2,400. 
 therefore about 54% larger than planned, within the locked size limit.
 
 At 13 lags the capture range is plus or minus 6 pixels. A steady drift of more than 6 pixels per
-repeat, such as the 8-pixel case of the design review, is outside it: the peak search then stops
-at the edge lag and the map is computed as the specification states for that shift.
+repeat, such as the 8-pixel case of the design review, is outside it. The peak search then finds
+whatever lag within the range correlates best, which on speckle is a wrong shift (the reference
+model gave -3, 2 and 155 thirty-seconds for the three pairs of the 8-pixel case), so that case
+decorrelates falsely. The testbench still runs it and checks the map against the model, and
+checks that the layer stays on one pixel for the drifts inside the range.
