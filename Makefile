@@ -101,3 +101,8 @@ BIST_FAULT_ARGS := +test=bist_fault +fault_sram=u_buf1_hi +fault_address=301 +fa
 .PHONY: model-check bist-fault
 model-check: $(BUILD)/tests/model.pass
 bist-fault: $(BUILD)/tests/bist_fault.pass
+
+# continuous integration, as .ci/run calls it
+.PHONY: ci
+ci:
+	scripts/ci.sh

@@ -1,0 +1,37 @@
+#!/usr/bin/env bash
+# every step runs even when an earlier one failed, and the last line counts them
+set -u
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  echo "== $name: $*"
+  if "$@"; then
+    passed=$((passed + 1))
+    echo "-- $name passed"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "-- $name FAILED"
+  fi
+}
+
+for tool in signoff make python3; do
+  command -v $tool >/dev/null || { echo "ci: $tool is missing"; exit 1; }
+done
+
+step function signoff run signoff/octa_chip.toml --only lock,design,bench,coverage,mutants --out build/ci/function
+step model make model-check
+step bist-fault make bist-fault
+step flow make flow-ci
+step early make early
+step floorplan make check-floorplan
+
+echo "failed steps: ${failures[*]:-none}"
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
