@@ -1,0 +1,72 @@
+foreach lef $::env(FLOW_LEFS) {
+  read_lef $lef
+}
+read_def $::env(CHECK_DEF)
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# spare cells carry their group's number in their names
+set group_pattern {^spare_([0-9]+)_}
+set cells {}
+set sums [dict create]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set type [$master getType]
+  if {![string match CORE* $type] || $type eq "CORE_SPACER"} {
+    continue
+  }
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / (2.0 * $dbu)}]
+  set y [expr {([$box yMin] + [$box yMax]) / (2.0 * $dbu)}]
+  lappend cells [list [$inst getName] $x $y]
+  if {[regexp $group_pattern [$inst getName] -> group]} {
+    lassign [expr {[dict exists $sums $group] ? [dict get $sums $group] : {0.0 0.0 0}}] sum_x sum_y count
+    dict set sums $group [list [expr {$sum_x + $x}] [expr {$sum_y + $y}] [expr {$count + 1}]]
+  }
+}
+if {[dict size $sums] == 0} {
+  puts "spare_distance: no spare cells in $::env(CHECK_DEF)"
+  exit 1
+}
+
+# a group's centre is the mean of its cells' centres
+set centres {}
+set sizes {}
+set spare_cells 0
+dict for {group entry} $sums {
+  lassign $entry sum_x sum_y count
+  lappend centres [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+  lappend sizes $count
+  incr spare_cells $count
+}
+
+# largest distance from a cell's centre to its nearest group's centre
+set worst 0.0
+set worst_cell ""
+foreach cell $cells {
+  lassign $cell name x y
+  set nearest Inf
+  foreach centre $centres {
+    set distance [expr {hypot($x - [lindex $centre 0], $y - [lindex $centre 1])}]
+    if {$distance < $nearest} {
+      set nearest $distance
+    }
+  }
+  if {$nearest > $worst} {
+    set worst $nearest
+    set worst_cell [format "%s at (%.1f, %.1f)" $name $x $y]
+  }
+}
+set limit 250.0
+set pass [expr {$worst <= $limit}]
+
+puts [format "spare_cells %d" $spare_cells]
+puts [format "spare_groups %d (%d to %d cells)" [llength $centres] [tcl::mathfunc::min {*}$sizes] \
+  [tcl::mathfunc::max {*}$sizes]]
+puts [format "cells_measured %d" [llength $cells]]
+puts [format "spare_distance_um %.1f (limit at most %.0f, %s) %s" $worst $limit $worst_cell \
+  [expr {$pass ? "pass" : "FAIL"}]]
+if {!$pass} {
+  exit 1
+}
