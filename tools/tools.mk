@@ -3,8 +3,10 @@ TOOL_THREADS ?= 8
 SYNTH_TOOL := gatesyn
 PNR_TOOL := laypnr
 
-# a layout stage: one Tcl script of OpenROAD commands, run from the project's root
+# a layout stage: one Tcl script of OpenROAD commands, run from the project's root; steps that need the
+# router's own commands come from its hooks
 PNR = $(PNR_TOOL) -threads $(TOOL_THREADS) -exit
+export FLOW_HOOKS := tools/layout_hooks.tcl
 
 # synthesis
 $(SYNTH_DIR)/$(TOP).synth.v: $(SYNTH_DIR)/inputs.sum
@@ -41,9 +43,14 @@ $(BUILD)/tests/model.pass: model/octa_model_pkg.sv tests/model/octa_model_check.
 	grep -x 'octa_model_check: all checks passed' $(BUILD)/tests/model.log
 	touch $@
 
-$(BUILD)/tests/bist_fault.pass: $(RTL) $(BENCH_FILES) $(FAULT_SRAMS)
-	@mkdir -p $(dir $@)
-	$(call SIMULATE,octa_tb,$(SIM_CELLS) $(FAULT_SRAMS) $(RTL) $(BENCH_FILES),$(BIST_FAULT_ARGS)) > $(BUILD)/tests/bist_fault.log 2>&1 \
-	  || { tail -20 $(BUILD)/tests/bist_fault.log; exit 1; }
-	grep -x 'BENCH PASS' $(BUILD)/tests/bist_fault.log
+# every run that BENCH_KIT_RUNS lists, each with its own log; a run passes on BENCH PASS alone
+$(BUILD)/tests/bench_kit_srams.pass:
+	@mkdir -p $(BUILD)/tests/bench_kit_srams
+	@test -n "$(BENCH_KIT_RUNS)" -a -n "$(BENCH_PERIOD)" || { echo "no bench runs or clock period in design.json"; exit 1; }
+	@failed=0; for run in $(BENCH_KIT_RUNS); do \
+	  log=$(BUILD)/tests/bench_kit_srams/$$(echo $$run | tr -d + | tr =, -_).log; \
+	  if $(call SIMULATE,octa_tb,$(SIM_CELLS) $(BENCH_KIT_SRAMS) $(RTL) $(BENCH_FILES),$$(echo $$run | tr '\054' ' ') +period_ns=$(BENCH_PERIOD)) \
+	    > $$log 2>&1 && [ "$$(grep -E '^BENCH (PASS|FAIL)' $$log)" = "BENCH PASS" ]; then echo "pass $$run"; \
+	  else echo "FAIL $$run, see $$log"; failed=1; fi; \
+	done; exit $$failed
 	touch $@
