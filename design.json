@@ -66,6 +66,8 @@
       "+test=link +seed=3",
       "+test=ring",
       "+test=bist",
+      "+test=bist_restart",
+      "+test=bist_fault +fault_sram=u_map_lo +fault_address=77 +fault_bit=17 +fault_value=0",
       "+test=noise_floor"
     ]
   },

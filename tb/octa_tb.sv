@@ -103,13 +103,19 @@ module octa_tb;
     end
   end
 
+  bit link_stopped = 0;
+
   initial begin
     link_clk = 0;
     forever begin
       #(LINK_PERIOD / 2.0);
       link_clk = ~link_clk;
+      if (!link_clk)
+        wait (!link_stopped);
     end
   end
+
+  bit ring_stopped = 0;
 
   initial begin
     ring_clk = 0;
@@ -118,6 +124,8 @@ module octa_tb;
       #(RING_PERIOD / 2.0 + ring_stretch);
       ring_stretch = 0.0;
       ring_clk = ~ring_clk;
+      if (!ring_clk)
+        wait (!ring_stopped);
     end
   end
 
@@ -180,6 +188,7 @@ module octa_tb;
     if (block.words[send_index][24])
       stream_started = 1;
     if (send_index == block.arrival_word) begin
+      block.arrival_time = $realtime;
       map_queue.push_back(block);
       arrival_cycles.push_back(core_cycles);
     end
@@ -195,8 +204,10 @@ module octa_tb;
   function automatic void restart_seen();
     restarts++;
     restart_wait = 1;
-    if (map_index > 0)
+    if (map_index > 0) begin
       bytes_abandoned += map_index;
+      map_queue[0].abandoned_bytes = map_index;
+    end
     map_queue.delete();
     arrival_cycles.delete();
     map_index = 0;
@@ -212,12 +223,16 @@ module octa_tb;
       return;
     end
     block = map_queue[0];
+    if (map_index == 0)
+      block.first_byte_time = $realtime;
     if (map_index == 0 && measure_repeat) begin
       cycles = int'(core_cycles - arrival_cycles[0]);
       if (cycles > repeat_cycles)
         repeat_cycles = cycles;
     end
     block.received[map_index] = value;
+
+    // each byte is judged as it leaves, so the part of a map that a restart abandons is checked too
     if (block.checked && value !== block.expected[map_index]) begin
       block.mismatches++;
       if (block.mismatches <= 3)
@@ -294,6 +309,9 @@ module octa_tb;
       send = 0;
     if (send && gap_percent > 0 && rng.chance(gap_percent))
       send = 0;
+    if (send && prefix_left == 0 && !prefix_due && send_index == send_queue[0].hold_word &&
+        $realtime < send_queue[0].hold_until)
+      send = 0;
     if (send && prefix_due) begin
       prefix_left = send_queue[0].prefix_words;
       prefix_due = 0;
@@ -345,6 +363,7 @@ module octa_tb;
   logic [RING_BITS-1:0] image = '0;
   bit [RING_BITS-1:0] loaded = '0;
   realtime ring_ready_time = -1.0;
+  realtime ring_load_time = 0.0;
   bit ring_busy = 0;
   int noise_floor = 0;
 
@@ -408,6 +427,7 @@ module octa_tb;
     ring_sel = 0;
     ring_in = 0;
     @(posedge ring_clk);
+    ring_load_time = $realtime;
     if (trace)
       note($sformatf("ring access wrote %012h, read %012h", value[47:0], image[47:0]));
     check_image();
@@ -648,6 +668,10 @@ module octa_tb;
       "bist": begin
         watchdog(3000.0);
         run_bist();
+      end
+      "bist_restart": begin
+        watchdog(3000.0);
+        run_bist_restart();
       end
       "bist_fault": begin
         watchdog(1000.0);

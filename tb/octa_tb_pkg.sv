@@ -99,6 +99,12 @@ package octa_tb_pkg;
     bit [24:0] words [$];
     // the word after which repeat 3 has arrived and the map is due
     int arrival_word;
+    // the fpga holds this word back until hold_until
+    int hold_word;
+    realtime hold_until;
+    realtime arrival_time;
+    realtime first_byte_time;
+    int abandoned_bytes;
     int noise_floor;
     bit checked;
     map_t expected;
@@ -117,6 +123,9 @@ package octa_tb_pkg;
         half_pixel[rep][aline] = 0;
       end
       prefix_words = 0;
+      hold_word = -1;
+      hold_until = 0.0;
+      abandoned_bytes = 0;
       noise_floor = 0;
       checked = 1;
       received_count = 0;
@@ -258,6 +267,44 @@ package octa_tb_pkg;
       for (int index = 0; index < DEPTHS; index++)
         block.set_pixel(rep, aline, index, 1000 + swing[index][0], 1000 - swing[index][0],
                         1000 + swing[index][1], 1000 - swing[index][1]);
+    end
+  endfunction
+
+  // 1621 and 2581 are the only pair of 12-bit amplitudes for which nh x r1 in the last step of the
+  // correlation term ends in 0x7ffff, one count below the rounding constant
+  localparam int EDGE_LOW = 1621;
+  localparam int EDGE_HIGH = 2581;
+  localparam int EDGE_TERMS = 6;
+
+  // Static tissue with probe pixels whose edge pair swaps sub-bands in each repeat, so the full-band
+  // sum and the shift stay those of static tissue. The partner pair in the other lane's sub-bands
+  // puts the map byte where six more counts of correlation sum lower it by one.
+  function automatic void rounding_line(link_block block, int aline, int depths [], random_source rng);
+    line_scene scene;
+    int edge_band;
+    int partner_band;
+    int partner_low;
+    int partner_high;
+    int sum;
+    int band [4];
+    scene = new(rng);
+    scene.render(block, aline, rng);
+    foreach (depths[probe]) begin
+      edge_band = probe % 2 == 0 ? 0 : 2;
+      partner_band = 2 - edge_band;
+      partner_low = rng.range(200, 1400);
+      partner_high = partner_low;
+      do begin
+        partner_high++;
+        sum = 3 * 2 * (correlation_term(EDGE_LOW, EDGE_HIGH) + correlation_term(partner_low, partner_high));
+      end while (map_byte(sum, 0, 0) == map_byte(sum + EDGE_TERMS, 0, 0) && partner_high < FULL_SCALE);
+      for (int rep = 0; rep < REPEATS; rep++) begin
+        band[edge_band] = rep % 2 == 0 ? EDGE_LOW : EDGE_HIGH;
+        band[edge_band + 1] = rep % 2 == 0 ? EDGE_HIGH : EDGE_LOW;
+        band[partner_band] = rep % 2 == 0 ? partner_low : partner_high;
+        band[partner_band + 1] = rep % 2 == 0 ? partner_high : partner_low;
+        block.set_pixel(rep, aline, depths[probe], band[0], band[1], band[2], band[3]);
+      end
     end
   endfunction
 

@@ -143,6 +143,11 @@
     link_block shifts;
     link_block limits;
     link_block pedestal;
+    link_block rounding;
+    octa_block_model model;
+    bit [31:0] word;
+    int probe_depths [];
+    int probe_sum;
     line_scene scene;
     int drift_steps [ALINES];
     real shift_steps [ALINES];
@@ -227,6 +232,27 @@
     if (!fraction_seen)
       fail("stimulus: no subpixel shift in the pedestal block");
 
+    // probes on the rounding edge of the correlation term, in both lanes
+    rounding = new("rounding");
+    probe_depths = '{40, 90, 160, 210};
+    for (int aline = 0; aline < ALINES; aline++)
+      rounding_line(rounding, aline, probe_depths, rng);
+    rounding.prepare(0);
+    model = new(LAGS);
+    foreach (rounding.pixels[rep, aline, depth])
+      model.set_pixel(rep, aline, depth, rounding.pixels[rep][aline][depth]);
+    model.compute(0);
+    for (int aline = 0; aline < ALINES; aline++) begin
+      expect_sigma(rounding, aline, 0, 0, "static tissue with edge probes");
+      foreach (probe_depths[probe]) begin
+        word = model.map_word(PAIRS - 1, aline, probe_depths[probe]);
+        probe_sum = int'(word[15:0]);
+        if (octa_model_pkg::map_byte(probe_sum, 0, 0) == octa_model_pkg::map_byte(probe_sum + EDGE_TERMS, 0, 0))
+          fail($sformatf("stimulus: the probe at A-line %0d depth %0d does not move its byte by %0d counts", aline,
+                         probe_depths[probe], EDGE_TERMS));
+      end
+    end
+
     print_sigmas(drift);
     print_sigmas(shifts);
     print_sigmas(limits);
@@ -238,9 +264,10 @@
     send(shifts);
     send(limits);
     send(pedestal);
-    wait_maps(1200.0);
-    if (maps_checked != 4)
-      fail($sformatf("%0d of 4 maps checked", maps_checked));
+    send(rounding);
+    wait_maps(1400.0);
+    if (maps_checked != 5)
+      fail($sformatf("%0d of 5 maps checked", maps_checked));
 
     for (int aline = 0; aline < ALINES; aline++)
       if (in_range(drift_steps[aline]))
@@ -273,6 +300,7 @@
     link_block blocks [8];
     int restarts_before;
     int abandoned;
+    int falls;
     foreach (blocks[index]) begin
       blocks[index] = tissue_block($sformatf("resets%0d", index), 1.0, 2, 60);
       blocks[index].prepare(0);
@@ -325,6 +353,28 @@
     foreach (blocks[index])
       if (index != 4)
         expect_map(blocks[index], "after a reset");
+
+    // rst_n while ring_clk is stopped: the ring's registers clear without a ring edge, so link_stall
+    // stays high until the ring clock runs again and the host sets run
+    ring_stopped = 1;
+    #(RING_PERIOD);
+    restarts_before = restarts;
+    falls = stall_falls;
+    rst_n = 0;
+    #(RESET_LENGTH);
+    rst_n = 1;
+    loaded = '0;
+    link_cycles_wait(200);
+    if (stall_falls != falls || stall_seen !== 1'b1)
+      fail("link_stall fell after rst_n while ring_clk was stopped");
+    if (restarts == restarts_before)
+      fail("no restart after rst_n while ring_clk was stopped");
+    ring_stopped = 0;
+    ring_settle();
+    ring_access(control(1, 0, 0));
+    expect_flags(0, 0, 0, 0, "first access after rst_n with ring_clk stopped");
+    expect_stall_fall("run set after rst_n with ring_clk stopped");
+    wait_streaming();
     if (words_beyond != 0)
       fail($sformatf("%0d words accepted while the logic was in reset", words_beyond));
   endtask
@@ -665,6 +715,87 @@
     expect_stall_fall("core soft reset cleared after the BIST");
     wait_maps();
     expect_map(blocks[2], "after two BIST runs");
+  endtask
+
+  // BIST starts that must wait for the restart: one loaded while link_clk is stopped, and one swept
+  // from before the first map byte of a readout to after it. The map bytes that leave before the
+  // stream reset are checked like any others.
+  task automatic run_bist_restart();
+    bist_result_t model;
+    link_block reference;
+    link_block block;
+    realtime latency;
+    realtime load_time;
+    realtime offset_seen;
+    int offsets [];
+    int restarts_before;
+    int prefix_bytes;
+
+    model = bist_run();
+    reference = tissue_block("readout_reference", 1.0, 2, 60);
+    reference.prepare(0);
+
+    power_on();
+    start_stream();
+
+    // without link_clk the restart cannot reach the stream reset, so the run stays pending
+    link_stopped = 1;
+    ring_access(control(1, 1, 0, 1));
+    ring_access(control(1, 1, 0));
+    expect_bist(0, 1, "start while link_clk is stopped");
+    ring_access(control(1, 1, 0));
+    ring_access(control(1, 1, 0));
+    expect_bist(0, 1, "start while link_clk is stopped, after the length of a run");
+    link_stopped = 0;
+    expect_stall_rise("link_clk running again");
+    poll_until_done("run after link_clk started again");
+    expect_signatures(model, "run after link_clk started again");
+    ring_access(control(1, 0, 0));
+    expect_stall_fall("core soft reset cleared after the BIST");
+    wait_streaming();
+
+    send(reference);
+    wait_maps();
+    expect_map(reference, "latency of the readout");
+    latency = reference.first_byte_time - reference.arrival_time;
+    note($sformatf("first map byte %0.1f ns after the word that completes the block", latency));
+
+    // load times in link cycles after the first map byte that the block would give
+    offsets = '{-12, -6, 0};
+    prefix_bytes = 0;
+    foreach (offsets[attempt]) begin
+      block = tissue_block($sformatf("readout%0d", attempt), 1.0, 2, 60);
+      block.prepare(0);
+      block.hold_word = block.arrival_word;
+      send(block);
+      wait_word(block, block.arrival_word - 600);
+
+      // the load edge of an access started here is 499 ring cycles away
+      @(posedge ring_clk);
+      load_time = $realtime + 499.0 * RING_PERIOD;
+      block.hold_until = load_time - real'(offsets[attempt]) * LINK_PERIOD - latency - LINK_PERIOD;
+      restarts_before = restarts;
+      ring_access(control(1, 1, 0, 1));
+      offset_seen = ring_load_time - block.arrival_time - latency;
+      if (ring_load_time != load_time)
+        fail($sformatf("stimulus: load at %0.1f ns, planned at %0.1f ns", ring_load_time, load_time));
+      if (block.arrival_time > block.hold_until + 2.0 * LINK_PERIOD)
+        fail($sformatf("stimulus: block %s completed %0.1f ns after its planned time", block.name,
+                       block.arrival_time - block.hold_until));
+      expect_stall_rise("bist_start with core_soft_reset near a readout");
+      poll_until_done($sformatf("run near the readout of block %s", block.name));
+      expect_signatures(model, $sformatf("run near the readout of block %s", block.name));
+      if (restarts == restarts_before)
+        fail("no restart before the BIST run");
+      note($sformatf("block %s: load %0.1f ns after the expected first map byte, %0d bytes left before the restart",
+                     block.name, offset_seen, block.abandoned_bytes));
+      prefix_bytes += block.abandoned_bytes;
+      ring_access(control(1, 0, 0));
+      expect_stall_fall("core soft reset cleared after the BIST");
+      wait_streaming();
+    end
+    if (prefix_bytes == 0)
+      fail("stimulus: no map byte left before a restart near the start of a readout");
   endtask
 
   // A stuck read bit in one SRAM, from the SRAM models in tb, must give bist_fail and the model's
