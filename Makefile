@@ -28,23 +28,48 @@ SLOW_LIBS := $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib
 SYNTH_DONT_USE := sg13g2_IOPad*
 
+# fast corner, for hold; the SRAMs have no view at -40 C, so their -55 C view stands in
+FAST_LIBS := $(PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $(KIT)/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
+  $(PLATFORM)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib \
+  $(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_fast_1p32V_m55C.lib
+TEST_SDCS := constraints/shift.sdc constraints/capture.sdc
+
+# layouts of the cells, pads and macros for the merge
+CELL_GDS := $(PLATFORM)/gds/sg13g2_stdcell.gds \
+  $(PLATFORM)/gds/sg13g2_io.gds \
+  $(PLATFORM)/gds/bondpad_70x70.gds \
+  $(PLATFORM)/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds \
+  $(KIT)/sg13g2_sram/gds/RM_IHPSG13_1P_512x32_c2_bm_bist.gds
+
 NETLIST := $(SYNTH_DIR)/$(TOP).synth.v
 
 export FLOW_BUILD := $(FLOW_DIR)
 export FLOW_NETLIST := $(NETLIST)
 export FLOW_LEFS := $(LEFS)
 export FLOW_LIBS := $(SLOW_LIBS)
+export FLOW_FAST_LIBS := $(FAST_LIBS)
+export FLOW_TEST_SDCS := $(TEST_SDCS)
 export FLOW_SDC := $(SDC)
 export FLOW_PLATFORM := $(PLATFORM)
 
+# bench sources
+BENCH_FILES := model/octa_model_pkg.sv tb/octa_tb_pkg.sv tb/octa_tb.sv
+
 include tools/tools.mk
 
-.PHONY: synth floorplan place equiv flow-ci early check-floorplan image clean FORCE
+.PHONY: synth floorplan place cts route final gds clock-report image-final equiv flow-ci early check-floorplan image \
+  clean FORCE
 .DELETE_ON_ERROR:
 
 synth: $(NETLIST)
 floorplan: $(FLOW_DIR)/floorplan.odb
 place: $(FLOW_DIR)/place.odb
+cts: $(FLOW_DIR)/cts.odb
+# routed, with its decap
+route: $(FLOW_DIR)/decap.odb
+final: $(FLOW_DIR)/final.odb
+gds: $(FLOW_DIR)/$(TOP).gds
 equiv: $(SYNTH_DIR)/equiv.pass $(FLOW_DIR)/equiv.pass
 flow-ci: $(FLOW_DIR)/gate.pass $(FLOW_DIR)/equiv.pass
 
@@ -64,9 +89,18 @@ $(FLOW_DIR)/grid.sum: $(FLOW_DIR)/macros.odb flow/grid.tcl flow/config.tcl
 $(FLOW_DIR)/global.sum: $(FLOW_DIR)/grid.odb flow/global.tcl flow/scan_stitch.tcl flow/config.tcl $(SDC)
 $(FLOW_DIR)/place.sum: $(FLOW_DIR)/global.odb flow/place.tcl flow/config.tcl $(SDC)
 $(FLOW_DIR)/gate.sum: $(FLOW_DIR)/global.odb flow/gate.tcl flow/config.tcl $(SDC)
+$(FLOW_DIR)/spares.sum: $(FLOW_DIR)/place.odb flow/spares.tcl flow/spare_distance.tcl flow/config.tcl
+$(FLOW_DIR)/cts.sum: $(FLOW_DIR)/spares.odb flow/cts.tcl flow/timing.tcl flow/config.tcl $(FLOW_HOOKS) $(SDC) $(TEST_SDCS)
+$(FLOW_DIR)/groute.sum: $(FLOW_DIR)/cts.odb flow/groute.tcl flow/timing.tcl flow/config.tcl $(SDC) $(TEST_SDCS)
+$(FLOW_DIR)/route.sum: $(FLOW_DIR)/groute.odb flow/route.tcl flow/timing.tcl flow/config.tcl $(FLOW_HOOKS) $(SDC) \
+  $(TEST_SDCS)
+$(FLOW_DIR)/decap.sum: $(FLOW_DIR)/route.odb flow/decap.tcl flow/config.tcl $(FLOW_HOOKS)
+$(FLOW_DIR)/final.sum: $(FLOW_DIR)/decap.odb flow/final.tcl flow/timing.tcl flow/spare_distance.tcl flow/config.tcl \
+  $(FLOW_HOOKS) $(SDC) $(TEST_SDCS)
 
 $(FLOW_DIR)/%.odb: $(FLOW_DIR)/%.sum
 	$(PNR) flow/$*.tcl > $(FLOW_DIR)/$*.log 2>&1 || { tail -30 $(FLOW_DIR)/$*.log; exit 1; }
+	@grep -E "^(timing|spares|decap|route|antennas|final|global route)" $(FLOW_DIR)/$*.log || true
 
 # constraints, macros and supplies of the placed design
 $(FLOW_DIR)/gate.pass: $(FLOW_DIR)/gate.sum
@@ -82,6 +116,32 @@ check-floorplan: $(FLOW_DIR)/place.odb
 	  || { cat $(FLOW_DIR)/check_floorplan.log; exit 1; }
 	grep -E "^(check|FAIL)" $(FLOW_DIR)/check_floorplan.log
 
+# the GDS: the routed design with the kit's layouts, the kit's seal ring on the die's outline, active fill in
+# squares of our own and the kit's metal fill, which keeps inside the seal ring
+KLAYOUT_KIT := env PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz
+KIT_SCRIPTS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
+$(FLOW_DIR)/$(TOP).gds: $(FLOW_DIR)/final.odb flow/gds.py
+	die=$$(awk '/^UNITS DISTANCE MICRONS/ {units = $$4} /^DIEAREA/ {print $$7 / units, $$8 / units}' $(FLOW_DIR)/final.def); \
+	  $(KLAYOUT_KIT) -r $(KIT_SCRIPTS)/sealring.py -rd width=$${die% *} -rd height=$${die#* } \
+	  -rd output=$(FLOW_DIR)/sealring.gds > $(FLOW_DIR)/gds.log 2>&1
+	klayout -zz -r flow/gds.py -rd def_file=$(FLOW_DIR)/final.def -rd "lef_files=$(LEFS)" \
+	  -rd layer_map=$(PLATFORM)/sg13g2.map -rd "cell_gds=$(CELL_GDS)" -rd allow_empty=RM_IHPSG13_1P_BITKIT_ \
+	  -rd seal_gds=$(FLOW_DIR)/sealring.gds -rd fill_size_um=3.4 -rd fill_pitch_um=5.0 -rd fill_margin_um=1.5 \
+	  -rd output=$(FLOW_DIR)/merged.gds >> $(FLOW_DIR)/gds.log 2>&1 || { tail -20 $(FLOW_DIR)/gds.log; exit 1; }
+	$(KLAYOUT_KIT) -r $(KIT_SCRIPTS)/filler.py -rd output_file=$@ -rd no_activ $(FLOW_DIR)/merged.gds \
+	  >> $(FLOW_DIR)/gds.log 2>&1 || { tail -20 $(FLOW_DIR)/gds.log; exit 1; }
+	grep "^gds:" $(FLOW_DIR)/gds.log
+
+# insertion delay and skew by clock and domain, SRAM clocks and port registers, one corner a session
+clock-report: $(FLOW_DIR)/final.odb
+	@for corner in slow fast; do \
+	  libs="$(SLOW_LIBS)"; [ $$corner = fast ] && libs="$(FAST_LIBS)"; \
+	  CLOCK_LIBS="$$libs" CLOCK_DEF=$(FLOW_DIR)/final.def CLOCK_SDC=$(SDC) openroad -exit -no_init -threads $(TOOL_THREADS) \
+	    scripts/clock_report.tcl > $(FLOW_DIR)/clock_report_$$corner.log 2>&1 \
+	    || { grep -v "^\[" $(FLOW_DIR)/clock_report_$$corner.log; exit 1; }; \
+	  grep -v "^\[\|^OpenROAD\|^Features\|license" $(FLOW_DIR)/clock_report_$$corner.log; \
+	done
+
 # drawn large so that the cells show, then scaled down
 image: $(FLOW_DIR)/place.odb
 	mkdir -p $(RUNS_DIR)
@@ -90,19 +150,105 @@ image: $(FLOW_DIR)/place.odb
 	  || { tail -20 $(FLOW_DIR)/image.log; exit 1; }
 	convert $(FLOW_DIR)/place.png -resize 600x600 -colors 64 $(RUNS_DIR)/$(TOP)_place.png
 
+image-final: $(FLOW_DIR)/final.odb
+	mkdir -p $(RUNS_DIR)
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(FLOW_DIR)/final.def IMAGE_FILE=$(FLOW_DIR)/final.png \
+	  IMAGE_WIDTH=2400 openroad -exit -no_init flow/image.tcl > $(FLOW_DIR)/image_final.log 2>&1 \
+	  || { tail -20 $(FLOW_DIR)/image_final.log; exit 1; }
+	convert $(FLOW_DIR)/final.png -resize 600x600 -colors 64 $(RUNS_DIR)/$(TOP)_final.png
+
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR)
 
 # tests outside sign-off
-BENCH_FILES := model/octa_model_pkg.sv tb/octa_tb_pkg.sv tb/octa_tb.sv
-FAULT_SRAMS := tb/sram_512x64_model.v tb/sram_512x32_model.v
-BIST_FAULT_ARGS := +test=bist_fault +fault_sram=u_buf1_hi +fault_address=301 +fault_bit=45 +fault_value=1 +period_ns=8.503
 
-.PHONY: model-check bist-fault
+.PHONY: model-check
 model-check: $(BUILD)/tests/model.pass
-bist-fault: $(BUILD)/tests/bist_fault.pass
 
 # continuous integration, as .ci/run calls it
 .PHONY: ci
 ci:
 	scripts/ci.sh
+
+# project checks of the layout, and simulations of the netlists
+
+include tools/sim.mk
+
+CHECKS_DIR := $(BUILD)/checks
+SIGNOFF_DIR := $(BUILD)/signoff/$(TOP)
+
+# layout checks read a DEF: placed now, final later
+CHECK_DEF ?= $(FLOW_DIR)/place.def
+CHECK_STAGE ?= placed
+CURRENT_DEF ?= $(SIGNOFF_DIR)/layout/final.def
+CURRENT_DIR ?= $(SIGNOFF_DIR)/ir
+
+# netlist benches: synthesized and placed now, final later; BIST_ARGS=+stuck_bit makes the BIST run fail
+SIM_NETLIST ?= $(NETLIST)
+BIST_ARGS ?=
+SCAN_NETLIST ?= $(FLOW_DIR)/place.v
+STITCH_LOG := $(FLOW_DIR)/global.log
+SRAM_MODELS := $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
+  $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v
+NETLIST_BENCH_FILES := tests/netlist/ring_host.svh
+
+# a check script's figures, and the error that stopped it; $(1) log name, $(2) script, $(3) settings
+check_layout = mkdir -p $(CHECKS_DIR); $(3) openroad -exit -no_init -threads 1 $(2) > $(CHECKS_DIR)/$(1).log 2>&1; \
+  status=$$?; grep -E '^([a-z][A-Za-z0-9_]*:? |Error)' $(CHECKS_DIR)/$(1).log; exit $$status
+
+# a bench run that passes only on its closing line; $(1) top, $(2) log name, $(3) sources, $(4) plusargs
+sim_run = mkdir -p $(CHECKS_DIR); $(call SIMULATE,$(1),$(SIM_CHECK_OPTIONS) $(3),$(4)) > $(CHECKS_DIR)/$(2).log 2>&1 \
+  || { tail -20 $(CHECKS_DIR)/$(2).log; exit 1; }; echo "$(2)"; grep -E '^FIGURE' $(CHECKS_DIR)/$(2).log; \
+  grep -E '^[a-z]+: pass' $(CHECKS_DIR)/$(2).log
+
+.PHONY: checks check-util check-decap check-spares check-pads check-current sim-reset sim-bist-netlist sim-scan
+checks: check-util check-decap check-spares check-pads check-current sim-reset sim-bist-netlist sim-scan
+
+check-util: $(CHECK_DEF)
+	@$(call check_layout,utilization,scripts/utilization.tcl,CHECK_DEF=$(CHECK_DEF) CHECK_STAGE=$(CHECK_STAGE))
+
+check-decap: $(CHECK_DEF)
+	@$(call check_layout,decap_share,scripts/decap_share.tcl,CHECK_DEF=$(CHECK_DEF))
+
+check-spares: $(CHECK_DEF)
+	@$(call check_layout,spare_distance,scripts/spare_distance.tcl,CHECK_DEF=$(CHECK_DEF))
+
+check-pads: $(CHECK_DEF)
+	@$(call check_layout,pad_check,scripts/pad_check.tcl,CHECK_DEF=$(CHECK_DEF))
+
+# from the segment currents of a whole sign-off run, which this target does not start
+check-current:
+	@$(call check_layout,current_density,scripts/current_density.tcl,CHECK_DEF=$(CURRENT_DEF) CHECK_CURRENT_DIR=$(CURRENT_DIR) CHECK_TECH_LEF=$(TECH_LEF))
+
+# control outputs after rst_n, from an unknown and from a random start, on the RTL and on a netlist
+sim-reset: $(RTL) $(SIM_NETLIST) tests/netlist/reset_tb.sv $(NETLIST_BENCH_FILES)
+	@$(call sim_run,reset_tb,reset_rtl_unknown,$(SIM_CELLS) $(SRAM_MODELS) $(RTL) tests/netlist/reset_tb.sv,+seed=1)
+	@$(call sim_run,reset_tb,reset_rtl_random,$(call sim_random_rtl,2) $(SIM_CELLS) $(SRAM_MODELS) $(RTL) \
+	  tests/netlist/reset_tb.sv,+seed=2)
+	@$(call sim_run,reset_tb,reset_netlist_unknown,$(SIM_NETLIST_OPTIONS) $(SIM_CELLS) $(SRAM_MODELS) \
+	  $(SIM_NETLIST) tests/netlist/reset_tb.sv,+seed=1)
+	@$(call sim_run,reset_tb,reset_netlist_random,$(SIM_NETLIST_OPTIONS) $(call sim_random_netlist,2) \
+	  $(SIM_CELLS) $(SRAM_MODELS) $(SIM_NETLIST) tests/netlist/reset_tb.sv,+seed=2)
+
+sim-bist-netlist: $(SIM_NETLIST) model/octa_model_pkg.sv tests/netlist/bist_tb.sv $(NETLIST_BENCH_FILES)
+	@$(call sim_run,bist_tb,bist_netlist,$(SIM_NETLIST_OPTIONS) $(SIM_CELLS) $(SRAM_MODELS) $(SIM_NETLIST) \
+	  model/octa_model_pkg.sv tests/netlist/bist_tb.sv,$(BIST_ARGS))
+
+# each chain's length comes from the stitching's log
+sim-scan: $(SCAN_NETLIST) tests/netlist/scan_tb.sv
+	@$(call sim_run,scan_tb,scan_shift,$(SIM_NETLIST_OPTIONS) $(SIM_CELLS) $(SRAM_MODELS) $(SCAN_NETLIST) \
+	  tests/netlist/scan_tb.sv,$$(sed -n 's/^scan: chain \([0-9]*\) has \([0-9]*\) flops.*/+chain\1=\2/p' $(STITCH_LOG)))
+
+# the bench's runs with the kit's SRAM models in place of the bench's, all but bist_fault, whose stuck
+# bit only the bench's models give
+BENCH_KIT_SRAMS := $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
+  $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v \
+  $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+BENCH_KIT_RUNS := $(shell python3 -c 'import json; print(" ".join(run.replace(" ", ",") for run in \
+  json.load(open("design.json"))["bench"]["plusargs"] if "bist_fault" not in run))')
+BENCH_PERIOD := $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+
+.PHONY: bench-kit-srams
+bench-kit-srams: $(BUILD)/tests/bench_kit_srams.pass
+$(BUILD)/tests/bench_kit_srams.pass: $(RTL) $(BENCH_FILES) tb/octa_tb_runs.svh $(BENCH_KIT_SRAMS) design.json

@@ -77,3 +77,46 @@ set scan_domain_order {u_pad_link_clk u_pad_ring_clk u_pad_core_clk}
 # placement
 set place_density 0.60
 set derate 0.05
+
+# spare cells: one group of these (master count), all inputs held low by its own tie cells; there are no spare
+# flops, since one with its clock pin tied is an unclocked register to the constraint checks, and one on a clock
+# would join the tree
+set spare_cells {
+  sg13g2_nand2_2 2 sg13g2_nor2_2 2 sg13g2_inv_2 2 sg13g2_mux2_1 2 sg13g2_a21oi_1 1 sg13g2_o21ai_1 1
+  sg13g2_xor2_1 1 sg13g2_buf_4 2
+}
+set spare_tie sg13g2_tielo
+# the library's fanout limit
+set spare_tie_loads 8
+set spare_pitch 300.0
+set spare_reach 250.0
+# the rows are sampled at this step for the farthest point from any group
+set spare_row_step 10.0
+# groups placed after the grid and channel ones stop short of the reach, since later legalizing moves cells
+set spare_reach_margin 15.0
+
+# cells that no repair may use: pads, the clock gates that the RTL instantiates, and the kit's latch gates
+set dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+
+# clock tree
+set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_root_buffer sg13g2_buf_16
+# leaves within the library's fanout limit of 8
+set clock_cluster_size 8
+set clock_max_skew 0.15
+# the SRAMs are clocked this much ahead of the registers (slow corner, ns): their inputs need 0.97 ns of hold
+# there, which skew gives without delay cells in the channels, and the read path gains the same
+set sram_clock_advance 1.2
+# hold slack kept in hand at every corner and mode, which the SRAM inputs need
+set hold_margin 0.1
+
+# global routing: capacity kept back on the crowded lower layers, which shortens detailed routing; Metal3 keeps
+# more than usual, since the read buses leave the buffer column between its pairs on it and on Metal5
+set layer_adjustments {Metal2 0.5 Metal3 0.2 Metal4 0.15 Metal5 0.0}
+set antenna_cell sg13g2_antennanp
+set antenna_margin 30
+
+# decap in this share of the row space left free after repair, largest cell first; the rest gets plain fill
+set decap_cells {sg13g2_decap_8 sg13g2_decap_4}
+set decap_share 0.7
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -27,7 +27,7 @@ done
 
 step function signoff run signoff/octa_chip.toml --only lock,design,bench,coverage,mutants --out build/ci/function
 step model make model-check
-step bist-fault make bist-fault
+step bench-kit-srams make bench-kit-srams
 step flow make flow-ci
 step early make early
 step floorplan make check-floorplan

@@ -3,6 +3,13 @@ design = "design.json"
 
 [files]
 synth = "build/synth/octa_chip.synth.v"
+def = "build/flow/final.def"
+gds = "build/flow/octa_chip.gds"
+
+# the routed DEF needs the pads' and bond pads' views beside the kit's technology and cells
+[platform]
+lef = ["$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef",
+       "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"]
 
 # the kit's default corners, with the pad cells' views at the same core supply and temperature
 [[corner]]
@@ -19,9 +26,11 @@ extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+model = ["tb/sram_512x64_model.v"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+model = ["tb/sram_512x32_model.v"]
 
 # timing modes
 [[mode]]
