@@ -139,7 +139,8 @@ A-line length
 
 An A-line holds the pixels that arrive between its ``link_start`` and the next one, up to 256.
 Pixels beyond the 256th are discarded. A pixel of which only the first word arrived before the
-next ``link_start`` is discarded. The number of pixels written is kept for each A-line of each
+next ``link_start`` is discarded, so an A-line can hold no pixel at all; it still counts as an
+A-line, of length 0. The number of pixels written is kept for each A-line of each
 buffer, and every depth at or beyond it reads as a pixel of four zero amplitudes (sum 0) in both
 passes. Words before the first ``link_start`` after a restart are discarded. A short or long
 A-line sets the sticky status flag ``line_length_error``.
@@ -352,7 +353,10 @@ therefore abandons the block in both domains, and the first A-line after the res
 accepted. ``map_valid`` is low while the stream reset is asserted in either domain, and a map
 readout in progress is abandoned.
 
-A soft reset bit and the run bit take effect only while ``link_clk`` runs. The minimum length of
+``link_clk`` and ``ring_clk`` may stop at any time. A soft reset bit and the run bit take effect
+only while ``link_clk`` runs, and a BIST start waits for the restart, so with ``link_clk`` stopped a
+start stays pending and ``bist_busy`` reads 1. ``rst_n`` clears every register whether or not the
+clocks run. The minimum length of
 a soft reset, from the ring load that sets the bit to the one that clears it, is one ring access;
 the sequencer's own minimums apply inside it.
 
