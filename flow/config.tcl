@@ -2,7 +2,10 @@ set design octa_chip
 set build $::env(FLOW_BUILD)
 
 # floorplan
+# the core side is frozen from the first full pass: its final standard cells (954,391 um2) and the
+# macros (1,060,054 um2) fill 52% of a square core of 1968.2 um
 set core_utilization 0.52
+set core_side 1968.5
 set site CoreSite
 set pad_ring_offset 140.0
 set core_to_pads 60.0

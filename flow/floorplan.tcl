@@ -13,7 +13,7 @@ set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set dbu [$tech getDbUnitsPerMicron]
 
-# core size from the synthesized area of cells and macros
+# synthesized area of cells and macros, against the frozen core
 set cell_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -28,10 +28,10 @@ foreach lib [[ord::get_db] getLibs] {
 }
 set site_width [expr {[$site_object getWidth] / double($dbu)}]
 set row_height [expr {[$site_object getHeight] / double($dbu)}]
-set side [expr {sqrt($cell_area / $core_utilization)}]
-set core_width [expr {ceil($side / $site_width) * $site_width}]
-set core_height [expr {ceil($side / $row_height) * $row_height}]
-puts "core: cell and macro area [format %.0f $cell_area] um2, side [format %.2f $side] um"
+set core_width [expr {ceil($core_side / $site_width) * $site_width}]
+set core_height [expr {ceil($core_side / $row_height) * $row_height}]
+puts "core: side [format %.2f $core_side] um, synthesized cells and macros [format %.0f $cell_area] um2,\
+  [format %.1f [expr {100.0 * $cell_area / ($core_width * $core_height)}]]% of it"
 
 # die from the core or from the longest pad side, whichever is larger
 set pad_master [[ord::get_db] findMaster sg13g2_IOPadIn]

@@ -86,7 +86,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set pad $clock_of([$inst getName])
     if {$pad ne $previous_pad} {
       set gate [odb::dbInst_create $block $hop_master "scan_hop_$hops"]
-      set gated [odb::dbNet_create $block "scan_hop_$hops"]
+      set gated [odb::dbNet_create $block "scan_hop_${hops}_out"]
       [$gate findITerm A] connect $previous
       [$gate findITerm B] connect $scan_enable
       [$gate findITerm X] connect $gated

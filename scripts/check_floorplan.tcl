@@ -50,7 +50,7 @@ set supply_sides {
 }
 
 # settings of the flow
-judge settings_utilization [expr {$core_utilization == $target_utilization}] "core sized for $core_utilization"
+judge settings_utilization [expr {$core_utilization == $target_utilization}] "core sized for $core_utilization of the final cells"
 judge settings_layers [expr {$signal_layers eq $target_layers}] "signals on $signal_layers"
 judge settings_chains [expr {$scan_chains == $target_chains}] "$scan_chains scan chains"
 judge settings_channel [expr {$pin_channel >= $target_channel}] "pin channels of $pin_channel um"
@@ -79,7 +79,8 @@ foreach inst [$block getInsts] {
   }
 }
 set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
-judge utilization [expr {$utilization >= $target_utilization - 0.01 && $utilization <= $target_utilization + 0.08}] \
+# the placed cells lie below the final 52%, which the tree, repair and spares fill
+judge utilization [expr {$utilization >= $target_utilization - 0.05 && $utilization <= $target_utilization + 0.01}] \
   "[format %.1f [expr {100 * $utilization}]]% of the core, [llength $cells] cells and [llength $macros] macros"
 
 # pads: signals on their sides and supplies spread over all four

@@ -31,17 +31,17 @@ if {$core_area <= 0.0 || $cells == 0} {
 }
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 
-# the core is sized for 52% at the floorplan; later stages only add cells inside the same outline
+# the core is sized for 52% with the final cells, so earlier stages lie below it
 set target 52.0
 set stage $::env(CHECK_STAGE)
 switch $stage {
-  floorplan {
-    set low [expr {$target - 1.0}]
+  floorplan - placed {
+    set low 40.0
     set high [expr {$target + 1.0}]
   }
-  placed - final {
+  final {
     set low [expr {$target - 1.0}]
-    set high 100.0
+    set high [expr {$target + 1.0}]
   }
   default {
     error "unknown stage $stage"
