@@ -252,3 +252,13 @@ BENCH_PERIOD := $(shell python3 -c 'import json; print(json.load(open("design.js
 .PHONY: bench-kit-srams
 bench-kit-srams: $(BUILD)/tests/bench_kit_srams.pass
 $(BUILD)/tests/bench_kit_srams.pass: $(RTL) $(BENCH_FILES) tb/octa_tb_runs.svh $(BENCH_KIT_SRAMS) design.json
+
+# the whole sign-off on the final GDS, then the project's own checks on the final design; each runs
+# even when the other fails
+.PHONY: signoff
+signoff: $(FLOW_DIR)/$(TOP).gds
+	rm -f $(BUILD)/signoff.failed
+	signoff run signoff/$(TOP).toml || touch $(BUILD)/signoff.failed
+	$(MAKE) checks CHECK_DEF=$(FLOW_DIR)/final.def CHECK_STAGE=final SIM_NETLIST=$(FLOW_DIR)/final.v \
+	  SCAN_NETLIST=$(FLOW_DIR)/final.v || touch $(BUILD)/signoff.failed
+	test ! -e $(BUILD)/signoff.failed
