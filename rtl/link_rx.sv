@@ -15,12 +15,14 @@ module link_rx (
   input  logic        pixel_ready,
   output logic        pixel_valid,
   output logic [47:0] pixel_data,
-  output logic        pixel_line_start
+  output logic        pixel_line_start,
+  output logic        pixel_line_empty
 );
 
-  // the stall rises at the first edge that sees fewer than 4 free entries, so 3 are still free then. A held first
-  // word, the word in the input register, the word sent at that edge and the 4 words of the allowance make at most 3 pixels.
-  localparam int STALL_ROOM = 4;
+  // the stall rises at the first edge that sees fewer than 7 free entries, so 6 are still free then. The word in the
+  // input register, the word sent at that edge and the 4 words of the allowance write at most 6 entries, one each
+  // where every word is a line start that finds the previous A-line without a pixel.
+  localparam int STALL_ROOM = 7;
 
   logic        valid_q;
   logic        start_q;
@@ -30,11 +32,13 @@ module link_rx (
   logic        first_start_q;
   logic [23:0] first_q;
   logic        pixel_write;
+  logic        empty_write;
+  logic        entry_write;
   logic        wr_full;
   logic [4:0]  wr_room;
-  logic        pixel_drop;
+  logic        entry_drop;
   logic        rd_empty;
-  logic [48:0] rd_data;
+  logic [49:0] rd_data;
 
   // input registers
   always_ff @(posedge link_clk or negedge link_rst_n) begin
@@ -78,13 +82,18 @@ module link_rx (
   end
 
   assign pixel_write = valid_q & ~start_q & have_first_q;
-  assign pixel_drop = pixel_write & wr_full;
 
-  async_fifo #(.WIDTH(49), .DEPTH_LOG2(4)) u_pixel_fifo (
+  // a line start that finds the previous one still without a pixel ends an A-line of length 0, which takes an
+  // entry of its own so that the core counts it
+  assign empty_write = valid_q & start_q & first_start_q;
+  assign entry_write = pixel_write | empty_write;
+  assign entry_drop = entry_write & wr_full;
+
+  async_fifo #(.WIDTH(50), .DEPTH_LOG2(4)) u_pixel_fifo (
     .wr_clk   (link_clk),
     .wr_rst_n (link_rst_n),
-    .wr_en    (pixel_write),
-    .wr_data  ({first_start_q, data_q, first_q}),
+    .wr_en    (entry_write),
+    .wr_data  ({empty_write, first_start_q, data_q, first_q}),
     .wr_full  (wr_full),
     .wr_room  (wr_room),
     .rd_clk   (core_clk),
@@ -109,7 +118,7 @@ module link_rx (
   always_ff @(posedge link_clk or negedge flag_rst_n) begin
     if (!flag_rst_n) begin
       pixel_fifo_overflow <= 1'b0;
-    end else if (pixel_drop) begin
+    end else if (entry_drop) begin
       pixel_fifo_overflow <= 1'b1;
     end else if (clear_flags) begin
       pixel_fifo_overflow <= 1'b0;
@@ -117,6 +126,7 @@ module link_rx (
   end
 
   assign pixel_valid = ~rd_empty;
+  assign pixel_line_empty = rd_data[49];
   assign pixel_line_start = rd_data[48];
   assign pixel_data = rd_data[47:0];
 

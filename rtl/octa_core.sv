@@ -126,6 +126,7 @@ module octa_core #(
   logic        pixel_valid;
   logic [47:0] pixel_data;
   logic        pixel_line_start;
+  logic        pixel_line_empty;
 
   link_rx u_link_rx (
     .link_clk            (link_clk_mux),
@@ -144,7 +145,8 @@ module octa_core #(
     .pixel_ready         (pixel_ready),
     .pixel_valid         (pixel_valid),
     .pixel_data          (pixel_data),
-    .pixel_line_start    (pixel_line_start)
+    .pixel_line_start    (pixel_line_start),
+    .pixel_line_empty    (pixel_line_empty)
   );
 
   // repeat buffers
@@ -236,6 +238,7 @@ module octa_core #(
     .pixel_ready       (pixel_ready),
     .pixel_data        (pixel_data),
     .pixel_line_start  (pixel_line_start),
+    .pixel_line_empty  (pixel_line_empty),
     .write_valid       (write_valid),
     .write_buffer      (write_buffer),
     .write_line        (write_line),

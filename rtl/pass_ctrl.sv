@@ -9,6 +9,7 @@ module pass_ctrl #(
   output logic        pixel_ready,
   input  logic [47:0] pixel_data,
   input  logic        pixel_line_start,
+  input  logic        pixel_line_empty,
 
   output logic        write_valid,
   output logic [1:0]  write_buffer,
@@ -77,6 +78,7 @@ module pass_ctrl #(
   logic        pixel_take;
   logic        pixel_valid_q;
   logic        pixel_start_q;
+  logic        pixel_empty_q;
   logic [47:0] pixel_data_q;
 
   assign pixel_take = pixel_valid && pixel_ready;
@@ -86,11 +88,13 @@ module pass_ctrl #(
       pixel_ready <= 1'b0;
       pixel_valid_q <= 1'b0;
       pixel_start_q <= 1'b0;
+      pixel_empty_q <= 1'b0;
       pixel_data_q <= '0;
     end else begin
       pixel_ready <= 1'b1;
       pixel_valid_q <= pixel_take;
       pixel_start_q <= pixel_line_start;
+      pixel_empty_q <= pixel_line_empty;
       pixel_data_q <= pixel_data;
     end
   end
@@ -105,6 +109,7 @@ module pass_ctrl #(
 
   logic [13:0] band_sum;
   logic        new_line;
+  logic        empty_line;
   logic        pixel_store;
   logic        short_line;
   logic        long_line;
@@ -116,8 +121,10 @@ module pass_ctrl #(
 
   assign band_sum = 14'(pixel_data_q[11:0]) + 14'(pixel_data_q[23:12]) + 14'(pixel_data_q[35:24]) + 14'(pixel_data_q[47:36]);
 
+  // an empty line start counts as an A-line without pixels
   assign new_line = pixel_valid_q && pixel_start_q;
-  assign pixel_store = new_line || (pixel_valid_q && started && pixel_count != 9'd256);
+  assign empty_line = new_line && pixel_empty_q;
+  assign pixel_store = pixel_valid_q && !pixel_empty_q && (pixel_start_q || (started && pixel_count != 9'd256));
   assign short_line = new_line && started && pixel_count != 9'd256;
   assign long_line = pixel_valid_q && !pixel_start_q && started && pixel_count == 9'd256;
 
@@ -139,7 +146,7 @@ module pass_ctrl #(
       repeat_complete <= 1'b0;
     end else if (new_line) begin
       started <= 1'b1;
-      pixel_count <= 9'd1;
+      pixel_count <= empty_line ? 9'd0 : 9'd1;
       repeat_complete <= 1'b0;
       if (started) begin
         line_count <= line_count + 2'd1;
@@ -156,14 +163,18 @@ module pass_ctrl #(
   end
 
   // buffer write request
+  logic        line_clear;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      line_clear <= 1'b0;
       write_valid <= 1'b0;
       write_buffer <= '0;
       write_line <= '0;
       write_depth <= '0;
       write_word <= '0;
     end else begin
+      line_clear <= empty_line;
       write_valid <= pixel_store;
       write_buffer <= store_buffer;
       write_line <= store_line;
@@ -190,10 +201,10 @@ module pass_ctrl #(
       mean_buffer <= '0;
       mean_line <= '0;
     end else begin
-      mean_update <= write_valid;
-      if (write_valid) begin
-        line_length[write_buffer][write_line] <= 9'(write_depth) + 9'd1;
-        line_sum <= (write_depth == 8'd0 ? 22'd0 : line_sum) + 22'(write_word[61:48]);
+      mean_update <= write_valid || line_clear;
+      if (write_valid || line_clear) begin
+        line_length[write_buffer][write_line] <= line_clear ? 9'd0 : 9'(write_depth) + 9'd1;
+        line_sum <= line_clear ? 22'd0 : (write_depth == 8'd0 ? 22'd0 : line_sum) + 22'(write_word[61:48]);
         mean_buffer <= write_buffer;
         mean_line <= write_line;
       end
@@ -524,8 +535,19 @@ module pass_ctrl #(
     request_current = 1'b0;
     request_previous = 1'b0;
     request_line = pass_state == PASS_CORR ? corr_line : position_line;
-    current_length = line_length[current_buffer][request_line];
-    previous_length = line_length[previous_buffer][request_line];
+
+    // buffer number 3 does not occur and reads buffer 2, so that no read leaves the arrays
+    case (current_buffer)
+      2'd0: current_length = line_length[0][request_line];
+      2'd1: current_length = line_length[1][request_line];
+      default: current_length = line_length[2][request_line];
+    endcase
+    case (previous_buffer)
+      2'd0: previous_length = line_length[0][request_line];
+      2'd1: previous_length = line_length[1][request_line];
+      default: previous_length = line_length[2][request_line];
+    endcase
+
     request_flags.line = request_line;
     request_current_depth = corr_current_index[7:0];
     request_previous_depth = corr_previous_index[7:0];
@@ -593,8 +615,16 @@ module pass_ctrl #(
       current_mean <= '0;
       previous_mean <= '0;
     end else begin
-      current_mean <= line_mean[current_buffer][flags_q[READ_LATENCY - 1].line];
-      previous_mean <= line_mean[previous_buffer][flags_q[READ_LATENCY - 1].line];
+      case (current_buffer)
+        2'd0: current_mean <= line_mean[0][flags_q[READ_LATENCY - 1].line];
+        2'd1: current_mean <= line_mean[1][flags_q[READ_LATENCY - 1].line];
+        default: current_mean <= line_mean[2][flags_q[READ_LATENCY - 1].line];
+      endcase
+      case (previous_buffer)
+        2'd0: previous_mean <= line_mean[0][flags_q[READ_LATENCY - 1].line];
+        2'd1: previous_mean <= line_mean[1][flags_q[READ_LATENCY - 1].line];
+        default: previous_mean <= line_mean[2][flags_q[READ_LATENCY - 1].line];
+      endcase
     end
   end
 
@@ -691,7 +721,7 @@ module pass_ctrl #(
       line_length_error <= 1'b0;
     end else begin
       overrun <= (overrun && !clear_flags) || overrun_event;
-      line_length_error <= (line_length_error && !clear_flags) || short_line || long_line;
+      line_length_error <= (line_length_error && !clear_flags) || short_line || long_line || empty_line;
     end
   end
 

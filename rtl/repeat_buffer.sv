@@ -172,14 +172,19 @@ module repeat_buffer (
     end
   end
 
+  // selects 6 and 7 do not occur and read buffer 2, so that every select has a word
+  logic [7:0][63:0] stream_rdata;
+
+  assign stream_rdata = {sram_rdata[5:4], sram_rdata};
+
   // stream registers
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       current_data <= '0;
       previous_data <= '0;
     end else begin
-      current_data <= sram_rdata[current_select_q[2]][61:0];
-      previous_data <= sram_rdata[previous_select_q[2]][61:0];
+      current_data <= stream_rdata[current_select_q[2]][61:0];
+      previous_data <= stream_rdata[previous_select_q[2]][61:0];
     end
   end
 
