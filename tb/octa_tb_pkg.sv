@@ -165,6 +165,19 @@ package octa_tb_pkg;
         arrival_word = words.size() - 1;
     endfunction
 
+    // index of the link_start word of an A-line, -1 where it has none
+    function int start_word(int rep, int aline);
+      int starts;
+      starts = 0;
+      foreach (words[index])
+        if (words[index][24]) begin
+          if (starts == rep * ALINES + aline)
+            return index;
+          starts++;
+        end
+      return -1;
+    endfunction
+
     function void compute(int floor);
       noise_floor = floor;
       block_map(LAGS, pixels, lengths, floor, expected, sigmas, offsets);

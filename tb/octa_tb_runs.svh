@@ -443,9 +443,20 @@
     return block;
   endfunction
 
+  // A-line 2 of repeat 1 with one complete pixel, A-line 1 of repeat 2 with its link_start word alone
+  function automatic link_block empty_line_block(string name);
+    link_block block;
+    block = tissue_block(name, 1.0, 2, 60);
+    block.sent_pixels[1][2] = 1;
+    block.sent_pixels[2][1] = 0;
+    block.half_pixel[2][1] = 1;
+    return block;
+  endfunction
+
   task automatic run_link();
     link_block gaps;
     link_block lengths;
+    link_block empty;
     link_block flow;
     link_block overflow;
 
@@ -459,6 +470,11 @@
     overflow = tissue_block("overflow", 1.0, 3, 60);
     overflow.prefix_words = 7;
     overflow.prepare(0);
+    empty = empty_line_block("empty_lines");
+    empty.prepare(0);
+    if (empty.lengths[1][2] != 1 || empty.lengths[2][1] != 0)
+      fail($sformatf("stimulus: block empty_lines has A-lines of %0d and %0d pixels, not 1 and 0", empty.lengths[1][2],
+                     empty.lengths[2][1]));
 
     // random gaps and a random part of the allowance used, words before the first link_start
     power_on();
@@ -470,11 +486,21 @@
     wait_sent(gaps);
     gap_percent = 0;
 
-    // short, long and half-pixel A-lines
+    // short, long and half-pixel A-lines, read and cleared in one access
     wait_sent(lengths);
+    send(empty);
+    ring_access(control(1, 0, 0, 0, 1));
+    expect_flags(0, 1, 0, 0, "after short and long A-lines");
+    if (!(send_queue.size() > 0 && send_queue[0] == empty && send_index < empty.start_word(1, 2)))
+      fail("stimulus: block empty_lines reached its short A-lines before the flags were cleared");
+    ring_access(control(1, 0, 0));
+    expect_flags(0, 0, 0, 0, "after clear_flags");
+
+    // A-lines of one complete pixel and of none, then a block of full A-lines
+    wait_sent(empty);
     send(flow);
     ring_access(control(1, 0, 0));
-    expect_flags(0, 1, 0, 0, "after short and long A-lines");
+    expect_flags(0, 1, 0, 0, "after A-lines of 1 and 0 pixels");
     ring_access(control(1, 0, 0, 0, 1));
     ring_access(control(1, 0, 0));
     expect_flags(0, 0, 0, 0, "after clear_flags");
@@ -489,8 +515,12 @@
     link_cycles_wait(200);
     core_scale = 1.0;
     send(overflow);
+    wait_word(overflow, 100);
+    ring_access(control(1, 0, 0));
+    expect_flags(0, 0, 0, 0, "after a block of full A-lines");
     wait_word(overflow, 2500);
     expect_map(lengths, "after short and long A-lines");
+    expect_map(empty, "after A-lines of 1 and 0 pixels");
     expect_map(flow, "after flow-control stalls");
     if (flow_stalls == 0)
       fail("stimulus: no flow-control stall while the core clock was slowed");
