@@ -49,7 +49,7 @@ proc place_group {group x y} {
   }
   for {set first 0; set index 0} {$first < [llength $inputs]} {incr first $spare_tie_loads; incr index} {
     set tie [odb::dbInst_create $block $tie_master "spare_${group}_tie_$index"]
-    set net [odb::dbNet_create $block "spare_${group}_tie_$index"]
+    set net [odb::dbNet_create $block "spare_${group}_tie_${index}_low"]
     [$tie findITerm $tie_pin] connect $net
     foreach iterm [lrange $inputs $first [expr {$first + $spare_tie_loads - 1}]] {
       $iterm connect $net
