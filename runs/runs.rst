@@ -1,0 +1,51 @@
+Runs
+====
+
+One row per run that reached a stage worth recording. Timing is at the slow corner (1.08 V,
+125 C) in ``func`` with 5% derates, hold at the fast corner over every mode. Figures of the flow's
+own reports are marked "flow"; those of a sign-off run "sign-off". Cell area leaves out fill and
+decap; utilization counts cells and macros over the core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC markers
+     - cell area (um2)
+     - utilization
+   * - lag count trials (runs/lags.rst)
+     - 16bd3c4
+     - synthesis at 13, 15, 17, 25 lags
+     -
+     -
+     -
+     -
+     -
+     - 736,012 at 13 lags
+     -
+   * - trial placement
+     - 87a2e33
+     - detailed placement (flow)
+     - +0.70
+     - 0
+     - -0.70 (ideal clocks)
+     -
+     -
+     - 903,000 (about)
+     - 56.3%
+   * - first full pass (runs/first-full-pass.rst)
+     - 5d9382c
+     - GDS, whole sign-off
+     - +1.449 (sign-off)
+     - 0
+     - +0.077 (sign-off)
+     - 0
+     - 20 (density only)
+     - 954,391
+     - 57.8%
