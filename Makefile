@@ -116,11 +116,12 @@ check-floorplan: $(FLOW_DIR)/place.odb
 	  || { cat $(FLOW_DIR)/check_floorplan.log; exit 1; }
 	grep -E "^(check|FAIL)" $(FLOW_DIR)/check_floorplan.log
 
-# the GDS: the routed design with the kit's layouts, the kit's seal ring on the die's outline, active fill in
-# squares of our own and the kit's metal fill, which keeps inside the seal ring
+# the GDS: the routed design with the kit's layouts, the kit's seal ring on the die's outline, active and
+# gate poly fill in squares of our own, the kit's metal fill, which keeps inside the seal ring, and our own
+# metal fill where the kit's leaves the standard-cell area short
 KLAYOUT_KIT := env PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz
 KIT_SCRIPTS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
-$(FLOW_DIR)/$(TOP).gds: $(FLOW_DIR)/final.odb flow/gds.py
+$(FLOW_DIR)/$(TOP).gds: $(FLOW_DIR)/final.odb flow/gds.py flow/metal_fill.py
 	die=$$(awk '/^UNITS DISTANCE MICRONS/ {units = $$4} /^DIEAREA/ {print $$7 / units, $$8 / units}' $(FLOW_DIR)/final.def); \
 	  $(KLAYOUT_KIT) -r $(KIT_SCRIPTS)/sealring.py -rd width=$${die% *} -rd height=$${die#* } \
 	  -rd output=$(FLOW_DIR)/sealring.gds > $(FLOW_DIR)/gds.log 2>&1
@@ -128,7 +129,9 @@ $(FLOW_DIR)/$(TOP).gds: $(FLOW_DIR)/final.odb flow/gds.py
 	  -rd layer_map=$(PLATFORM)/sg13g2.map -rd "cell_gds=$(CELL_GDS)" -rd allow_empty=RM_IHPSG13_1P_BITKIT_ \
 	  -rd seal_gds=$(FLOW_DIR)/sealring.gds -rd fill_size_um=3.4 -rd fill_pitch_um=5.0 -rd fill_margin_um=1.5 \
 	  -rd output=$(FLOW_DIR)/merged.gds >> $(FLOW_DIR)/gds.log 2>&1 || { tail -20 $(FLOW_DIR)/gds.log; exit 1; }
-	$(KLAYOUT_KIT) -r $(KIT_SCRIPTS)/filler.py -rd output_file=$@ -rd no_activ $(FLOW_DIR)/merged.gds \
+	$(KLAYOUT_KIT) -r $(KIT_SCRIPTS)/filler.py -rd output_file=$(FLOW_DIR)/kit_fill.gds -rd no_activ \
+	  $(FLOW_DIR)/merged.gds >> $(FLOW_DIR)/gds.log 2>&1 || { tail -20 $(FLOW_DIR)/gds.log; exit 1; }
+	klayout -zz -r flow/metal_fill.py -rd input_file=$(FLOW_DIR)/kit_fill.gds -rd output_file=$@ \
 	  >> $(FLOW_DIR)/gds.log 2>&1 || { tail -20 $(FLOW_DIR)/gds.log; exit 1; }
 	grep "^gds:" $(FLOW_DIR)/gds.log
 

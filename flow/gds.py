@@ -41,13 +41,18 @@ keep_out.merge()
 margin = int(round(float(fill_margin_um) / layout.dbu))
 fill_area = inside.sized(-margin) - keep_out.sized(margin)
 
+# each active square is covered by a gate poly square 0.2 um larger on every side, because the cells
+# alone leave the chip's gate poly density under its 15% minimum
 size = int(round(float(fill_size_um) / layout.dbu))
 pitch = int(round(float(fill_pitch_um) / layout.dbu))
+poly_over = int(round(0.2 / layout.dbu))
 fill_cell = layout.create_cell("octa_activ_fill")
 fill_cell.shapes(layout.layer(1, 22)).insert(db.Box(0, 0, size, size))
+fill_cell.shapes(layout.layer(5, 22)).insert(db.Box(-poly_over, -poly_over, size + poly_over, size + poly_over))
 tile = db.Box(0, 0, pitch, pitch)
 top.fill_region(fill_area, fill_cell.cell_index(), tile, db.Point(0, 0))
 print(f"gds: {top.name}, {sum(1 for _ in top.each_inst())} instances with the seal ring and active fill")
+
 
 options = db.SaveLayoutOptions()
 options.write_context_info = False
