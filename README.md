@@ -39,6 +39,10 @@ each with 5% on-chip variation.
 
 ## Status
 
+The RTL is frozen at commit a9ecefb, after the last changes that the first full pass called for.
+A later RTL change needs a reason from a report, a review or a failing test, and is listed here
+with that reason. None has been made since.
+
 The design is not signed off: no sign-off run has yet given SIGNOFF PASS. Open items stand in
 signoff/pending with their figures.
 
