@@ -25,7 +25,7 @@ for tool in signoff make python3; do
   command -v $tool >/dev/null || { echo "ci: $tool is missing"; exit 1; }
 done
 
-step function signoff run signoff/octa_chip.toml --only lock,design,bench,coverage,mutants --out build/ci/function
+step function signoff run signoff/octa_chip.toml -j 6 --only lock,design,bench,coverage,mutants --out build/ci/function
 step model make model-check
 step bench-kit-srams make bench-kit-srams
 step flow make flow-ci
