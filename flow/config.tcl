@@ -114,8 +114,9 @@ set sram_clock_advance 1.2
 set hold_margin 0.1
 
 # global routing: capacity kept back on the crowded lower layers, which shortens detailed routing; Metal3 keeps
-# more than usual, since the read buses leave the buffer column between its pairs on it and on Metal5
-set layer_adjustments {Metal2 0.5 Metal3 0.15 Metal4 0.15 Metal5 0.0}
+# more than usual, since the read buses leave the buffer column between its pairs on it and on Metal5,
+# and Metal2 and Metal4 give up less where they turn north and south at the channel mouths
+set layer_adjustments {Metal2 0.45 Metal3 0.15 Metal4 0.1 Metal5 0.0}
 set antenna_cell sg13g2_antennanp
 set antenna_margin 30
 

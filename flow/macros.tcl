@@ -41,7 +41,11 @@ set gap [expr {($core_top - $core_bottom - $pair_count * $pair_height) / ($pair_
 if {$gap < 0} {
   error "the buffer column is [format %.1f [expr {-$gap * ($pair_count + 1)}]] um taller than the core"
 }
-set column_left [expr {round(($core_left + $link_strip) / $site_width) * $site_width}]
+# the column's east edge, where the read buses turn, lies on a global-route cell boundary (15 tracks),
+# since a cell that a macro half covers keeps too little vertical capacity for them
+set buffer_width [expr {[[[find_macro [lindex $buffer_pairs 0 0]] getMaster] getWidth] / double($dbu)}]
+set gcell [expr {15 * $site_width}]
+set column_left [expr {floor(($core_left + $link_strip + $buffer_width) / $gcell) * $gcell - $buffer_width}]
 set bottom [expr {$core_bottom + $gap}]
 foreach pair [lreverse $buffer_pairs] {
   set bottom [expr {round($bottom / $row_height) * $row_height}]

@@ -49,3 +49,23 @@ decap; utilization counts cells and macros over the core.
      - 20 (density only)
      - 954,391
      - 57.8%
+   * - outline rebuild (runs/frozen-outline.rst)
+     - a7caf70
+     - final layout and GDS (flow), density deck of the kit
+     - +0.225 (flow)
+     - 0
+     - +0.128 (flow)
+     - 0
+     - 24 (density), then 5 with the metal fill
+     - 954,939
+     - 51.96%
+   * - frozen RTL at the frozen outline (runs/frozen-outline.rst)
+     - ab4fb0d and later
+     - global route (flow)
+     -
+     -
+     -
+     - 1 to 17 gcell edges over the adjusted capacity, with free tracks
+     -
+     -
+     -
