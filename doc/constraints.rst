@@ -1,7 +1,7 @@
 Timing constraints
 ==================
 
-The chip is timed in three modes, each with its own SDC in constraints/. Every mode is timed
+The chip is timed in four modes, each with its own SDC in constraints/. Every mode is timed
 at the slow corner (1.08 V, 125 C) for setup and at the slow and fast corners for hold, with
 the same 5% on-chip variation. The three clocks are mutually asynchronous, so no path between
 them is timed against a clock edge. Each such path is bounded by a maximum delay instead, and
@@ -32,6 +32,12 @@ the bound and its reason are given below.
      - shift.sdc
      - 1
      - 1
+     - ``rst_n`` at 1
+     - ``core_clk`` 50 ns, on every register
+   * - ``capture``
+     - capture.sdc
+     - 1
+     - 0
      - ``rst_n`` at 1
      - ``core_clk`` 50 ns, on every register
 
@@ -275,3 +281,13 @@ mode, with ``scan_en`` and ``test_mode`` held at 0.
 The early sign-off run on the synthesized netlist passes the checks of the constraints, of
 completeness and of the exceptions in all three modes. Slack, clock and electrical checks need
 the routed layout and have not been run.
+
+Capture
+-------
+
+In a scan capture cycle the former link and ring registers run on ``core_clk`` with their own
+clock trees behind the clock multiplexers, so a Gray pointer register can feed a core
+synchronizer on the same edge. capture.sdc therefore times every path of the chip on one 50 ns
+clock with no crossing exception, and the tester's ports keep the budgets of shift (10 ns in and
+out). Hold is checked there at both corners, and the flow repairs it in this mode as in the
+others.

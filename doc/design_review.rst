@@ -84,7 +84,7 @@ that covers it. Testbench runs are named by their ``+test`` argument (tb/octa_tb
      - On a 350 um spare grid, channel registers ended 290 um from the nearest spare group.
      - Two spare groups in each buffer channel, one in the map channel, and a pitch of at most
        300 um elsewhere, measured straight-line from each cell's centre.
-     - spare-distance script on the placed and final designs (not built yet)
+     - scripts/spare_distance.tcl on the final designs (farthest cell 198.3 um on the rebuild at the frozen outline); seen to fail with one group removed
    * - DR-10
      - medium
      - The 5 pF board load exceeds the output pads' Liberty maximum capacitance (2.10 pF for the
@@ -124,4 +124,4 @@ that covers it. Testbench runs are named by their ``+test`` argument (tb/octa_tb
      - A ``capture`` timing mode (``test_mode`` 1, ``scan_en`` 0, every domain on ``core_clk`` at
        50 ns) checks hold across the former domains at both corners without the functional
        crossing exceptions.
-     - sign-off timing in ``capture`` at the slow and fast corners (open)
+     - sign-off timing in ``capture`` at the slow and fast corners (first full pass: hold +0.077 ns at the fast corner)

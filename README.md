@@ -12,29 +12,32 @@ pixel and returns an 8-bit map on the same link clock. It is a full chip in IHP 
 
 ## Targets and results
 
-Figures of the first full pass come from the whole sign-off run on commit 5d9382c
-(runs/first-full-pass.rst); those marked "frozen" from the rebuild at the frozen outline and RTL
-(runs/frozen-pass.rst). The slow corner is 1.08 V and 125 C, the fast corner 1.32 V and -40 C,
-each with 5% on-chip variation.
+Figures come from three runs, each named in the table. "First pass" is the whole sign-off run on
+the first layout (commit 5d9382c, 1867 um core, runs/first-full-pass.rst). "Rebuild" is the flow
+and the project's checks on the layout at the frozen outline (flow of commit a7caf70, RTL before
+the freeze, runs/frozen-outline.rst). "Bench" is the sign-off bench run on the frozen RTL (commit
+ab4fb0d). The slow corner is 1.08 V and 125 C, the fast corner 1.32 V and -40 C, each with 5%
+on-chip variation.
 
 | target | required | measured | status |
 |---|---|---|---|
-| core clock, setup at the slow corner | 8.503 ns, slack at least 0 | +1.449 ns (first full pass) | closed |
-| hold at the slow and fast corners, every mode | slack at least 0 | +0.077 ns at the fast corner (first full pass) | closed |
-| link input, map and stall outputs, ring, scan port budgets | the locked limits | met (sign-off sdc, slack) | closed |
+| core clock, setup at the slow corner | 8.503 ns, slack at least 0 | +1.449 ns (first pass, sign-off); +0.225 ns (rebuild, flow) | met on both layouts |
+| hold at the slow and fast corners, every mode | slack at least 0 | +0.077 ns (first pass, sign-off); +0.128 ns (rebuild, flow) | met on both layouts |
+| port budgets of the link, map, stall, ring and scan ports | the locked limits | met (first pass: sign-off sdc, slack, clocks) | closed |
 | throughput, one repeat pair | at most 3,300 core cycles | 3,166 (bench workload, measured at the ports) | closed |
 | full-rate link, stalls after the first A-line | 0 link cycles | 0 (bench workload) | closed |
-| cells | about 31,000 planned | 46,448 logic cells at synthesis, LAGS 13 (runs/lags.rst) | over the plan, within the locked size limit |
-| core utilization | 52%, square core | 57.8% in the first pass's 1867 um core; the frozen 1968.5 um core holds 51.96% on a rebuild (flow figure) | open until the frozen pass |
-| pads | 45 signal, 6 VDD, 6 VSS, 4 I/O supply pairs, sides per the architecture | as required (scripts/pad_check.tcl) | closed |
-| signals on Metal1 to Metal5, grid on TopMetal1 and TopMetal2 with Metal5 over the SRAMs | as required | as built; sign-off routing passes | closed |
-| static IR drop at the workload's power | 1.6% of 1.2 V per rail | not measured: the power and drop checks stopped on a netlist naming fault | open |
+| cells | about 31,000 planned | 46,448 logic cells at synthesis with LAGS 13 (runs/lags.rst) | over the plan, within the locked size limit |
+| square core at 52% utilization | 52% | 51.96% in the frozen 1968.5 um core (rebuild); 57.8% in the first pass's 1867 um core | closed at the frozen outline |
+| pads | 45 signal, 6 VDD, 6 VSS, 4 I/O supply pairs, sides per the architecture | as required (rebuild, scripts/pad_check.tcl) | closed |
+| signals on Metal2 to Metal5, grid on TopMetal1 and TopMetal2 with Metal5 over the SRAMs | as required | as built; sign-off routing passes (first pass) | closed |
+| static IR drop at the workload's power | 1.6% of 1.2 V per rail | not measured: the first pass's power and drop checks stopped on a netlist naming fault, since fixed | open |
 | grid current density | under 70% of the DC limit | not measured, for the same reason | open |
-| decap in the free row space after placement | at least 60% | 67.1% (first full pass, flow figure) | closed |
-| spare groups, distance from any cell | about 1% of cell area, 250 um | 50 groups, 1.03% of cell area, farthest cell 208 um (first full pass) | closed |
-| antennas | clean | no violation (sign-off antenna check) | closed |
-| DRC and LVS without waivers, with fill and seal ring | clean | LVS passes; DRC has 20 density markers (first full pass) | open |
-| bench, coverage, mutants | every run passes; 90% lines and branches; 85% and 70% of mutants | 12 of 12 runs; lines 98.8%, branches 98.4%; mutants 90% and 85% | closed |
+| decap in the free row space after placement | at least 60% | 67.1% (first pass); 69.98% of the free space at the final stage (rebuild) | closed |
+| spare groups, distance from any cell | about 1% of cell area, 250 um | 52 groups, 1.07% of cell area, farthest cell 198.3 um (rebuild) | closed |
+| antennas | clean | no violation (first pass, sign-off) | closed |
+| DRC and LVS without waivers, with fill and seal ring | clean | LVS passes (first pass); DRC: 20 density markers in the first pass, 5 metal coverage windows left on the rebuild (kit's density deck) | open |
+| bench, coverage, mutants | every run passes; 90% lines and branches; 85% and 70% of mutants | 12 of 12 runs (bench); lines 98.8%, branches 98.4%, mutants 90% and 85% (first pass) | closed |
+| scan, BIST and reset simulations on the final netlist | pass | 4 chains of 1,796 flushed; all 8 signatures equal the model's; no control output unknown after rst_n (rebuild) | closed for the rebuild's netlist |
 
 
 ## Status
@@ -49,21 +52,32 @@ signoff/pending with their figures.
 Closed:
 
 - The specification (doc/plan.rst, doc/interface.rst), the review table (doc/design_review.rst),
-  the reference model, the full-size RTL and the testbench, whose twelve runs pass in sign-off.
+  the reference model, the full-size RTL and the testbench, whose twelve runs pass in sign-off,
+  with coverage and mutants in CI.
 - Constraints of the four timing modes (func, shift, bist, capture), which pass sign-off's sdc,
   constrained and exceptions checks.
-- The flow from RTL to a GDS with pad ring, bond pads, seal ring and fill; four scan chains;
-  clock trees; spare groups; decap; routing with no router violation or antenna.
+- A first layout from RTL to a GDS with pad ring, bond pads, seal ring and fill, four scan chains,
+  clock trees, spare groups, decap, and routing with no router violation or antenna; its whole
+  sign-off run is recorded in runs/first-full-pass.rst.
+- The outline sized from that pass (core 1968.5 um, die 2729 um) and a rebuild at it.
 - The project's own checks and the netlist simulations (scan flush, BIST, reset), each seen to
   fail once on a bad input.
 
 Open:
 
-- DRC density: metal coverage of a few 800 um windows over the standard cells on Metal2 and
-  Metal3 (runs/first-full-pass.rst).
+- The frozen RTL has no routed layout yet: global routing leaves two gcell edges at the mouths of
+  the buffer channels one track over their adjusted capacity once hold buffers are added for the
+  SRAM address inputs, and the flow stops before detailed routing (runs/frozen-outline.rst). So
+  `make gds` and `make signoff` stop there too.
+- DRC density: metal coverage of five 800 um windows over the standard cells on Metal2 and
+  Metal3 stays at 19.1 to 23.9% (25% needed) after the project's fill.
 - Power, static IR drop and grid current density have not yet been measured by a whole run.
 - The chip has about 46,400 logic cells against the 31,000 planned, at the smallest accepted lag
-  count; the capture range is therefore plus or minus 6 pixels (runs/lags.rst).
+  count; the capture range is therefore plus or minus 6 pixels, and the review's 8-pixel drift case
+  lies outside it (runs/lags.rst).
+- Known weaknesses of the bench, from the last mutant run: six mutants survive, four of which
+  (a reset of a register that is loaded before use, the BIST read enable during writes, an address
+  select and a capture register's enable) change nothing that the ports show.
 
 
 ## Building and testing
