@@ -278,9 +278,9 @@ qualified data. ``rst_n`` and ``u_reset_seq.stream_reset`` are resets in ``func`
 and ``test_mode`` and ``scan_en`` are static. Scan is compared with the RTL in functional
 mode, with ``scan_en`` and ``test_mode`` held at 0.
 
-The early sign-off run on the synthesized netlist passes the checks of the constraints, of
-completeness and of the exceptions in all three modes. Slack, clock and electrical checks need
-the routed layout and have not been run.
+The early sign-off run on the placed design passes the checks of the constraints, of
+completeness and of the exceptions in all four modes. On the first routed layout the whole
+sign-off run passed slack, clocks and electrical in every mode (runs/first-full-pass.rst).
 
 Capture
 -------
