@@ -87,7 +87,7 @@ Fixes that followed
 - Every active fill square carries a gate poly fill square 0.2 um larger on each side, and a metal
   fill of 1 um squares on Metal2 to Metal5 follows the kit's fill over the standard cells.
 - The outline was resized from this pass (commit a7caf70): the final cells and macros,
-  2,014,445 um2, fill 52% of a 1968.5 um core, and the pad ring then needs a 2729 um die.
+  2,014,445 um2, fill 52% of a 1968.5 um core, and the pad ring then needs a 2730 um die.
 
 Not run in this pass: the project's current-density check, which needs the power and drop
 results that the netlist reader's stop prevented.

@@ -6,7 +6,7 @@ Outline
 
 The first full pass (runs/first-full-pass.rst) ended with 954,391 um2 of standard cells and
 1,060,054 um2 of macros. At 52% they need a square core of 1968.2 um, so the core side was set to
-1968.5 um (flow/config.tcl) and the 65-pad ring then needs a die of 2729 um, 7.45 mm2.
+1968.5 um (flow/config.tcl) and the 65-pad ring then needs a die of 2730 um (7,452,900 um2).
 
 The layout was rebuilt at that outline from the RTL before the freeze (flow of commit a7caf70,
 with the renamed scan hop and spare tie nets). The flow's own figures and the project's checks on

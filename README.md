@@ -59,7 +59,7 @@ Closed:
 - A first layout from RTL to a GDS with pad ring, bond pads, seal ring and fill, four scan chains,
   clock trees, spare groups, decap, and routing with no router violation or antenna; its whole
   sign-off run is recorded in runs/first-full-pass.rst.
-- The outline sized from that pass (core 1968.5 um, die 2729 um) and a rebuild at it.
+- The outline sized from that pass (core 1968.5 um, die 2730 um) and a rebuild at it.
 - The project's own checks and the netlist simulations (scan flush, BIST, reset), each seen to
   fail once on a bad input.
 
