@@ -10,6 +10,9 @@ pixel and returns an 8-bit map on the same link clock. It is a full chip in IHP 
 
 ![layout](runs/octa_chip_final.png)
 
+The picture shows the routed layout of the first full pass (commit 5d9382c): the three buffer
+pairs in the west column, the map pair at the east edge and the pad ring.
+
 ## Targets and results
 
 Figures come from three runs, each named in the table. "First pass" is the whole sign-off run on
