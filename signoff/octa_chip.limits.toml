@@ -36,10 +36,10 @@ modes = ["func", "bist"]
 period_ns = 100.0
 uncertainty_ns = [0.05, 3.0]
 
-# scan shift, every chain on core_clk at 20 MHz
+# scan shift and capture, every register on core_clk at 20 MHz
 [[timing.clock]]
 name = "core_clk"
-modes = ["shift"]
+modes = ["shift", "capture"]
 period_ns = 50.0
 uncertainty_ns = [0.05, 1.5]
 
@@ -76,10 +76,10 @@ modes = ["func", "bist"]
 output_ns = [0.0, 40.0]
 load_ff = 5000
 
-# scan shift: chains in on link_data[3:0], out on map_data[3:0]
+# scan shift and capture: chains in on link_data[3:0], out on map_data[3:0]
 [[timing.port]]
 name = ["*"]
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_ns = [0.0, 10.0]
 output_ns = [0.0, 10.0]
 driver = "sg13g2_buf_4"
@@ -100,3 +100,8 @@ max = 3300
 [[goal]]
 figure = "bench_stall_cycles"
 max = 0
+
+# outline frozen from the first full pass: a square core of 1968.5 um at 52% utilization inside the 65-pad ring
+[[goal]]
+figure = "die_area_um2"
+max = 7452900

@@ -51,19 +51,6 @@ sdc = ["constraints/bist.sdc"]
 name = "capture"
 sdc = ["constraints/capture.sdc"]
 
-[[timing.clock]]
-name = "core_clk"
-modes = ["capture"]
-period_ns = 50.0
-uncertainty_ns = [0.05, 1.5]
-
-# the tester's budgets in capture are those of shift
-[[timing.port]]
-name = ["*"]
-modes = ["capture"]
-input_ns = [0.0, 10.0]
-output_ns = [0.0, 10.0]
-
 [[timing.macro_pin]]
 name = ["u_pad_map_data_*/pad", "u_pad_map_valid/pad", "u_pad_link_stall/pad", "u_pad_ring_out/pad"]
 reason = "the 5 pF board load is above the pad's Liberty maximum of 2.1 pF but inside its delay tables of 1 to 15 pF"
