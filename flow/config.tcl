@@ -107,9 +107,9 @@ set clock_root_buffer sg13g2_buf_16
 # leaves within the library's fanout limit of 8
 set clock_cluster_size 8
 set clock_max_skew 0.15
-# the SRAMs are clocked this much ahead of the registers (slow corner, ns): their inputs need 0.97 ns of hold
-# there, which skew gives without delay cells in the channels, and the read path gains the same
-set sram_clock_advance 1.2
+# the srams' clock pins are fed from this pad on a branch of their own, which reaches them about 1.1 ns (slow
+# corner) ahead of the registers: their inputs need 0.95 ns of hold there, and the read path gains the same
+set sram_clock_pad u_pad_core_clk
 # hold slack kept in hand at every corner and mode, which the SRAM inputs need
 set hold_margin 0.1
 

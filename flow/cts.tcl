@@ -1,6 +1,5 @@
 source flow/config.tcl
 source flow/timing.tcl
-source $::env(FLOW_HOOKS)
 
 read_corners
 read_db $build/spares.odb
@@ -12,9 +11,41 @@ set_dont_touch [get_nets -of_objects [get_pins *u_macro/A_DOUT*]]
 estimate_parasitics -placement
 report_scene_slacks placement
 
-# trees for the three clocks, the SRAMs' clock pins built ahead of the registers
-build_clock_trees $clock_buffers $clock_root_buffer $clock_cluster_size $clock_max_skew \
-  [get_pins {*u_macro/A_CLK *u_macro/A_BIST_CLK}] $sram_clock_advance
+# the srams' clock pins leave the register tree and get a short branch of their own from the clock pad, so
+# that they are clocked ahead of the registers without delay chains in every register branch
+set block [ord::get_db_block]
+set clock_root [$block findNet [get_full_name [get_nets -of_objects [get_pins $sram_clock_pad/p2c]]]]
+set sram_clock_pins {}
+foreach pin [get_pins {*u_macro/A_CLK *u_macro/A_BIST_CLK}] {
+  set iterm [$block findITerm [get_full_name $pin]]
+  if {[$iterm getNet] ne $clock_root} {
+    error "clock tree: [get_full_name $pin] is not on [$clock_root getName]"
+  }
+  $iterm disconnect
+  lappend sram_clock_pins $iterm
+}
+
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -sink_clustering_size $clock_cluster_size \
+  -max_skew $clock_max_skew
+
+# the sram branch starts at a buffer just inside the core above the clock pad
+set pad_box [[$block findInst $sram_clock_pad] getBBox]
+set core [$block getCoreArea]
+set sram_root [odb::dbInst_create $block [[ord::get_db] findMaster $clock_root_buffer] sram_clock_root]
+$sram_root setLocation [expr {([$pad_box xMin] + [$pad_box xMax]) / 2}] [expr {[$core yMin] + 20 * [$block getDbUnitsPerMicron]}]
+$sram_root setPlacementStatus PLACED
+set sram_clock [odb::dbNet_create $block sram_clock]
+$sram_clock setSigType CLOCK
+[$sram_root findITerm A] connect $clock_root
+[$sram_root findITerm X] connect $sram_clock
+foreach iterm $sram_clock_pins {
+  $iterm connect $sram_clock
+}
+global_connect
+detailed_placement
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -sink_clustering_size $clock_cluster_size \
+  -clk_nets sram_clock
+puts "clock tree: [llength $sram_clock_pins] sram clock pins on a branch from [$clock_root getName]"
 
 # port delays follow the tree once it is built, so every mode's constraints are read again
 set ::clock_tree_built 1
