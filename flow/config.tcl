@@ -77,8 +77,10 @@ set scan_hop_gate sg13g2_and2_1
 set scan_column_width 60.0
 set scan_domain_order {u_pad_link_clk u_pad_ring_clk u_pad_core_clk}
 
-# placement
-set place_density 0.60
+# placement: the target density is the cells' average share of the free rows at global placement (about 32%)
+# plus this margin, which holds the tree, the repairs and the spare groups that come later (about 4 points)
+# with room to spare, and keeps the placer from packing the logic into dense islands
+set place_density_margin 0.10
 set derate 0.05
 
 # spare cells: one group of these (master count), all inputs held low by its own tie cells; there are no spare
