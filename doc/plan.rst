@@ -5,8 +5,11 @@ The OCTA chip registers and decorrelates OCT angiography B-scans. An acquisition
 streams four repeats of each block of four A-lines. The chip aligns each repeat axially to
 the one before it, computes split-spectrum amplitude decorrelation over four sub-bands,
 accumulates three repeat pairs per pixel and returns an 8-bit map for each pixel of the
-block. It is a full chip in IHP SG13G2 with a 65-pad ring, eight single-port SRAMs and
-about 31,000 standard cells, on a 117.6 MHz core clock.
+block. It is a full chip in IHP SG13G2 with a 65-pad ring, eight single-port SRAMs and a
+117.6 MHz core clock. It was planned at about 31,000 standard cells. At ``LAGS`` 13 it synthesizes
+to about 46,400 logic cells, 50% more, because the correlator alone takes about 18,700 cells
+(thirteen two-stage 15 x 15 multipliers with 36-bit accumulators and the hold bank), the two
+decorrelation lanes about 9,100 and the subpixel fit about 2,400 (runs/lags.rst).
 
 The chip is implemented flat as one level, ``octa_chip``, which holds the pad cells and one
 instance of ``octa_core``. The ports, the link and map protocols and the control ring are
