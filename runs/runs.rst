@@ -69,3 +69,23 @@ decap; utilization counts cells and macros over the core.
      -
      -
      -
+   * - SRAM clock branch, density 0.60 (runs/frozen-layout.rst)
+     - 34ee269
+     - final layout (flow)
+     - +0.544 (flow)
+     - 0
+     - +0.135 (flow)
+     - 0
+     -
+     -
+     -
+   * - SRAM clock branch, density from the average (runs/frozen-layout.rst)
+     - 9047631
+     - final layout (flow)
+     - +1.007 (flow)
+     - 0
+     - +0.139 (flow)
+     - 0
+     -
+     - 959,495
+     - 52.08%
