@@ -165,7 +165,7 @@ The ring leaves 100 - 40 - 3 = 57 ns for each of its input and output paths, and
 ports in ``shift`` leave 50 - 10 - 1.5 = 38.5 ns.
 
 The 5 pF load is above the output pads' Liberty maximum capacitance of 2.1 pF at the slow
-corner, but inside their delay and slew tables, which reach 15 pF. The outside pins of the ten
+corner, but inside their delay and slew tables, which reach 15 pF. The outside pins of the eleven
 output pads (``u_pad_map_data_0/pad`` and so on) are therefore listed as macro pins in the sign-off
 configuration, so that they are held to the range of their tables instead.
 

@@ -89,9 +89,9 @@ that covers it. Testbench runs are named by their ``+test`` argument (tb/octa_tb
      - medium
      - The 5 pF board load exceeds the output pads' Liberty maximum capacitance (2.10 pF for the
        16 mA pad), so every output failed the electrical check, and the 30 mA pad was slower.
-     - All ten outputs use ``sg13g2_IOPadOut16mA``, and each outside pin is listed under
+     - All eleven outputs use ``sg13g2_IOPadOut16mA``, and each outside pin is listed under
        ``[[timing.macro_pin]]`` so it is held to the pad's 1 to 15 pF tables.
-     - sign-off ``electrical`` and ``slack`` items of the ten output pads
+     - sign-off ``electrical`` and ``slack`` items of the eleven output pads
    * - R2-1
      - high
      - Full-band sums are never negative, so the amplitude pedestal favours lag 0, which has the

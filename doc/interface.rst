@@ -131,7 +131,9 @@ board load.
      - 1
 
 All inputs are sampled on the rising edge of their clock, and all outputs change after the
-rising edge of their clock, with the budgets below measured at the pads.
+rising edge of their clock, with the budgets below measured at the pads. An output budget is an
+output delay: the board needs the output that many nanoseconds before the next edge, and the
+output does not change before the edge.
 
 .. list-table::
    :header-rows: 1
@@ -144,13 +146,13 @@ rising edge of their clock, with the budgets below measured at the pads.
      - valid from 13 ns after an edge to 2 ns after the next
    * - ``link_stall``, ``map_data``, ``map_valid``
      - ``link_clk``
-     - valid no later than 8 ns after the edge, into 5 pF
+     - valid no later than 12 ns after the edge (8 ns before the next), into 5 pF
    * - ``ring_sel``, ``ring_in``
      - ``ring_clk``
      - valid from 40 ns after an edge until the next edge
    * - ``ring_out``
      - ``ring_clk``
-     - valid no later than 40 ns after the edge, into 5 pF
+     - valid no later than 60 ns after the edge (40 ns before the next), into 5 pF
 
 Sample link
 -----------
