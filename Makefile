@@ -265,3 +265,49 @@ signoff: $(FLOW_DIR)/$(TOP).gds
 	$(MAKE) checks CHECK_DEF=$(FLOW_DIR)/final.def CHECK_STAGE=final SIM_NETLIST=$(FLOW_DIR)/final.v \
 	  SCAN_NETLIST=$(FLOW_DIR)/final.v || touch $(BUILD)/signoff.failed
 	test ! -e $(BUILD)/signoff.failed
+
+# hand-off views of the final database
+
+VIEWS_DIR := $(BUILD)/views
+VIEWS_WORK := $(BUILD)/views_work
+VIEWS_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+TYP_LIBS := $(PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  $(KIT)/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
+  $(PLATFORM)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib \
+  $(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_typ_1p20V_25C.lib
+CDLS := $(PLATFORM)/cdl/sg13g2_stdcell.cdl $(PLATFORM)/cdl/sg13g2_io.cdl \
+  $(PLATFORM)/cdl/RM_IHPSG13_1P_512x64_c2_bm_bist.cdl $(KIT)/sg13g2_sram/cdl/RM_IHPSG13_1P_512x32_c2_bm_bist.cdl
+FINAL_FILES := $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v $(FLOW_DIR)/$(TOP).gds
+
+# the final files are checked in the recipe rather than named as prerequisites, since their stage rules would run
+# the flow again; a GDS older than the database is refused, as it would not be the layout of these views. The
+# constraints are copied as signed off, and sdc/sources.txt lists the files that they source.
+.PHONY: views views-check
+views: TOOL_THREADS = 2
+views:
+	@for file in $(FINAL_FILES); do test -e $$file || { echo "views: $$file is missing, make gds first"; exit 1; }; done
+	@test ! $(FLOW_DIR)/final.odb -nt $(FLOW_DIR)/$(TOP).gds || { echo "views: the GDS is older than final.odb"; exit 1; }
+	rm -rf $(VIEWS_DIR) $(VIEWS_WORK)
+	mkdir -p $(VIEWS_DIR)/sdc $(VIEWS_WORK)
+	cp $(FLOW_DIR)/$(TOP).gds $(VIEWS_DIR)/
+	cp constraints/*.sdc $(VIEWS_DIR)/sdc/
+	grep -H '^[[:space:]]*source' $(VIEWS_DIR)/sdc/*.sdc | sed 's|^$(VIEWS_DIR)/sdc/||' \
+	  > $(VIEWS_DIR)/sdc/sources.txt || true
+	VIEWS_DIR=$(VIEWS_DIR) VIEWS_WORK=$(VIEWS_WORK) VIEWS_CDLS="$(CDLS)" $(PNR) flow/views.tcl \
+	  > $(VIEWS_WORK)/views.log 2>&1 || { tail -20 $(VIEWS_WORK)/views.log; exit 1; }
+	@for corner in $(VIEWS_CORNERS); do \
+	  case $$corner in slow*) libs="$(SLOW_LIBS)";; typ*) libs="$(TYP_LIBS)";; fast*) libs="$(FAST_LIBS)";; esac; \
+	  echo "liberty $$corner"; \
+	  VIEWS_DIR=$(VIEWS_DIR) VIEWS_WORK=$(VIEWS_WORK) VIEWS_CORNER=$$corner VIEWS_LIBS="$$libs" \
+	    $(PNR) flow/views_liberty.tcl > $(VIEWS_WORK)/liberty_$$corner.log 2>&1 \
+	    || { tail -20 $(VIEWS_WORK)/liberty_$$corner.log; exit 1; }; \
+	done
+	@grep -h "^views:" $(VIEWS_WORK)/views.log $(VIEWS_WORK)/liberty_*.log
+	@ls -l $(VIEWS_DIR) $(VIEWS_DIR)/sdc
+
+# the GDS, abstract, timing models and parasitics read back by the tools that take them, and a damaged copy of
+# each refused
+views-check:
+	VIEWS_DIR=$(VIEWS_DIR) VIEWS_WORK=$(VIEWS_WORK) VIEWS_DEF=$(FLOW_DIR)/final.def VIEWS_LEFS="$(LEFS)" \
+	  VIEWS_SLOW_LIBS="$(SLOW_LIBS)" VIEWS_TYP_LIBS="$(TYP_LIBS)" VIEWS_FAST_LIBS="$(FAST_LIBS)" VIEWS_THREADS=2 \
+	  klayout -zz -r scripts/views_check.py
