@@ -443,13 +443,20 @@
     return block;
   endfunction
 
-  // A-line 2 of repeat 1 with one complete pixel, A-line 1 of repeat 2 with its link_start word alone
+  // A-line 2 of repeat 1 with one complete pixel, A-line 1 of repeat 2 with its link_start word alone.
+  // A-lines 0 and 3 lose four pixels in every repeat, so that each buffer in turn holds short A-lines of
+  // the later repeat of a pair over the full A-lines that earlier blocks left there. Much shorter
+  // repeats would arrive before the previous pair's passes end and raise overrun.
   function automatic link_block empty_line_block(string name);
     link_block block;
     block = tissue_block(name, 1.0, 2, 60);
     block.sent_pixels[1][2] = 1;
     block.sent_pixels[2][1] = 0;
     block.half_pixel[2][1] = 1;
+    for (int rep = 0; rep < REPEATS; rep++) begin
+      block.sent_pixels[rep][0] = 252;
+      block.sent_pixels[rep][3] = 252;
+    end
     return block;
   endfunction
 
@@ -723,11 +730,24 @@
     expect_bist(0, 1, "poll on the next ring edge after the first start");
     poll_until_done("first of two runs");
     expect_signatures(model, "first of two runs");
+
+    // The second start is loaded with the core clock at eight times its period, still faster than
+    // the ring clock, so the core's done of the first run is seen for several ring cycles after the
+    // load. The ring must not take it for the end of the second run.
+    core_scale = 8.0;
     ring_access(control(1, 1, 0, 1));
+    fork
+      begin
+        #(20.0 * RING_PERIOD);
+        core_scale = 1.0;
+      end
+    join_none
     ring_access(control(1, 1, 0));
     expect_bist(0, 1, "poll on the next ring edge after the second start");
     if (image[RING_BITS-1:48] != 0)
       fail("signatures read nonzero after the second start");
+    ring_access(control(1, 1, 0));
+    expect_bist(0, 1, "poll during the second run");
     poll_until_done("second of two runs");
     expect_signatures(model, "second of two runs");
 

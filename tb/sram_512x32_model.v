@@ -83,4 +83,20 @@ module RM_IHPSG13_1P_512x32_c2_bm_bist (
 
   assign A_DOUT = read_data;
 
+  // The datasheet allows no access on either port at the edge that first samples a new A_BIST_EN,
+  // nor at the edge before it.
+  reg last_bist_en;
+  reg last_enabled;
+  reg armed;
+
+  initial armed = 0;
+
+  always @(posedge A_CLK) begin
+    if (armed && A_BIST_EN !== last_bist_en && (A_MEN !== 1'b0 || A_BIST_MEN !== 1'b0 || last_enabled !== 1'b0))
+      $error("%m: memory enable high within one cycle of A_BIST_EN changing to %b", A_BIST_EN);
+    last_bist_en = A_BIST_EN;
+    last_enabled = A_MEN | A_BIST_MEN;
+    armed = 1;
+  end
+
 endmodule
