@@ -200,3 +200,57 @@ through nine hold cells; at 0.41 the same kind of path has +1.20 ns with seven, 
 a lane path (``u_lane0.p_offset[1]`` to ``r1[14]``, +1.01 ns). The pictures show the placement before (``octa_chip_place_before.png``, 0.60) and
 after (``octa_chip_place.png``, 0.41). The islands of the correlator and lanes remain, less dense
 and with the north-east quarter used.
+
+First whole sign-off run
+------------------------
+
+``signoff run signoff/octa_chip.toml`` ran on the layout above (flow of commit 9047631) from a clean
+clone of commit 73f9f7f, whose only later changes were to documents and records. It took 51
+minutes, most of it in DRC (3,026 s) and LVS (1,289 s). The clone had no locked limits beside it,
+so the lock item was not compared in this run.
+
+::
+
+   SIGNOFF FAIL octa_chip (not signed off): 25 passed; failed: power, ir; open: drc, record
+   FAIL  power   fail pending/*: nothing fails under the pending row octa_chip:power: remove the row
+   FAIL  ir      fail pending/*: nothing fails under the pending row octa_chip:ir: remove the row
+   OPEN  drc     fail rule/M2Fil.h: 6 of '5.18. M2Fil.h: Min. Metal2 and Metal2:filler coverage ratio
+                 for any 800.0 x 800.0 um2 chip area [%]: 25.00' at (1600.00, 800.00) ...
+                 fail rule/M3Fil.h: 5 of '5.18. M3Fil.h: ...' at (1600.00, 800.00) ...
+   OPEN  record  error run: runs/signoff.csv has no row for octa_chip: run once with --record
+
+Power and IR drop passed their checks and failed only because their pending rows were still
+listed, so the rows were removed. Every other class passed: the bench, gate-level simulation of
+the final netlist, coverage, mutants, equivalence, crossings, parasitics with every loaded net
+annotated, slack, clocks, electrical, placement, macros, grid, routing, antennas and LVS. DRC
+failed on metal density alone, in six Metal2 and five Metal3 windows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - setup slack, slow corner (func and bist; shift and capture)
+     - +1.025 ns; +26.68 ns
+   * - setup slack, typical and fast corners (func)
+     - +3.732 ns, +4.881 ns
+   * - hold slack, fast corner (func, bist, capture; shift)
+     - +0.131 ns; +0.131 ns
+   * - hold slack, typical and slow corners (every mode)
+     - +0.240 ns, +0.408 ns
+   * - power in the workload (typical corner)
+     - 35.06 mW: internal 26.29, switching 8.67, leakage 0.09; clock 9.47, SRAMs 2.84
+   * - static IR drop
+     - VDD 4.55 mV (0.38%), VSS 4.07 mV (0.34%); limit 1.6%
+   * - clock latency and skew (core_clk, slow corner)
+     - 2.417 ns, 0.169 ns
+   * - wire length, die area, utilization
+     - 3.70 m, 7,452,900 um2, 52.08%
+
+The project's own checks ran on the same final design (``make checks`` with the final DEF and
+netlist): utilization 52.08%, decap 69.99% of the free row space, 52 spare groups with the
+farthest cell 203.3 um away, the pads, grid current density (worst segment 40.2% of the DC
+limit, a Metal1 rail of VDD at (485.10, 785.57) carrying 0.402 of 1 mA), the reset simulations
+on RTL and netlist, BIST on the final netlist (all signatures equal to the model's) and the scan
+flush of four chains of 1,800, 1,801, 1,800 and 1,801 flops. All passed. The worst setup and
+hold path of each mode are in runs/signoff-paths.rst.

@@ -89,3 +89,13 @@ decap; utilization counts cells and macros over the core.
      -
      - 959,495
      - 52.08%
+   * - first whole sign-off of the frozen layout (runs/frozen-layout.rst)
+     - 73f9f7f (flow of 9047631)
+     - GDS, whole sign-off
+     - +1.025 (sign-off)
+     - 0
+     - +0.131 (sign-off)
+     - 0
+     - 11 (density only)
+     - 959,495
+     - 52.08%
