@@ -208,7 +208,7 @@ For each A-line j of the pair, the correlation over the lags l = -H .. +H is
 where d_cur is the centred sample of the later repeat, d_prev that of the earlier one, and
 d_prev(z + l) is 0 where z + l lies outside 0 .. 255. Each product is a signed 15 x 15-bit
 product and each C(l) is held in a signed 36-bit accumulator, which cannot overflow: by the
-Cauchy-Schwarz inequality |C(l)| is below 2^34 for any input.
+Cauchy-Schwarz inequality abs(C(l)) is below 2^34 for any input.
 
 The current sample is broadcast to all ``LAGS`` multiply-accumulates through a registered
 fan-out tree and the previous sample runs through a tapped delay line of 2H + 1 stages. The
@@ -222,19 +222,19 @@ Peak search and parabolic fit
 
 The peak lag p is the lag of the largest C(l). The lags are searched in the order 0, -1, +1,
 -2, +2, .. -H, +H and a later lag replaces the current peak only when its C is strictly
-greater, so a tie goes to the smaller |l|, and between -l and +l to -l. With c- = C(p-1),
+greater, so a tie goes to the smaller abs(l), and between -l and +l to -l. With c- = C(p-1),
 c0 = C(p) and c+ = C(p+1):
 
    N = c+ - c-,  D = 2 c0 - c- - c+
 
-D is never negative and |N| never exceeds D, because c0 is at least c- and c+. The fraction
+D is never negative and abs(N) never exceeds D, because c0 is at least c- and c+. The fraction
 in units of 1/32 pixel is
 
-   f = sign(N) x floor((32 |N| + D) / (2 D))
+   f = sign(N) x floor((32 abs(N) + D) / (2 D))
 
 which is N/(2D) rounded to the nearest 1/32 with halves away from zero, and lies in -16 .. +16.
-f is 0 when |p| = H (an edge lag) or D = 0. The shift of the A-line is the signed 11-bit value
-sigma = 32 p + f, in units of 1/32 pixel, with |sigma| at most 32 H. A positive sigma means
+f is 0 when abs(p) = H (an edge lag) or D = 0. The shift of the A-line is the signed 11-bit value
+sigma = 32 p + f, in units of 1/32 pixel, with abs(sigma) at most 32 H. A positive sigma means
 that depth z of the later repeat shows the tissue that depth z + sigma/32 of the earlier one
 showed. The shift reaches the lane pass within 40 core cycles of the A-line's last product,
 and the fit's inputs do not change while it runs.
@@ -491,3 +491,50 @@ The three clocks are mutually asynchronous. Clock gates (``sg13g2_slgcp_1`` behi
 ``clock_gate``, test enable on ``scan_en``) cover the correlator (open during the correlation
 pass), the lanes (open during the lane pass), ``map_accum``'s core side (open during the lane
 pass and the readout) and the BIST (open while pending or busy).
+
+Floorplan
+---------
+
+The die is 2730 x 2730 um with a square core of 1968.5 um, which the standard cells and
+macros fill to 52%. The 65 pads sit in a ring 140 um inside the die edge, with the link on the
+west side and the west half of the north side, the map port on the east side, the ring, clock,
+reset and test pins on the south side and supply pads on every side. The core lies 60 um inside
+the pads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - content
+     - reason
+   * - west strip, 150 um wide
+     - the link registers and the pixel FIFO
+     - next to the link pads
+   * - buffer column, west of centre
+     - the three buffer pairs (``u_buf0`` to ``u_buf2``), each pair facing across an 80 um pin
+       channel, spread evenly up the core
+     - the read buses of the current and previous repeat leave the column eastwards to the
+       correlator and the lanes
+   * - east edge, centred on the map pads
+     - the map pair, facing across an 80 um channel
+     - next to the map pads
+   * - the rest of the core
+     - the correlator, fit, lanes, map accumulation and control
+     - placed by the tools along the data flow
+
+Every macro keeps a 4 um halo free of rows. The register that captures each ``A_DOUT`` bit is
+placed in the first two rows at its macro's pin edge before any other cell, so that nothing lies
+between the pin and the register. The placer's target density is the cells' average share of the
+free rows plus 0.10, so that the logic spreads and the decap, which takes 70% of every gap left in
+the rows, stays near it.
+
+The core grid has a TopMetal1 and TopMetal2 ring joined to the supply pads, straps of 2.2 um at
+75.6 um pitch on both layers, and the Metal1 rails. Each SRAM gets Metal5 straps of 2 um at 20 um
+pitch across its Metal4 supply pins, joined to TopMetal1. Signals route on Metal2 to Metal5.
+
+The core clock's tree is built for the registers alone. The sixteen SRAM clock pins (``A_CLK`` and
+``A_BIST_CLK``) are on a branch of their own from a buffer just above the clock pad, which reaches
+them about 1.1 ns (slow corner) before the registers' clock. The SRAM inputs need about 0.95 ns of
+hold at the slow corner, and the read path, whose clock-to-output is 6.4 to 6.6 ns, gains the same
+time. The link and ring registers are clocked through their clock multiplexers, whose outputs have
+trees of their own.
