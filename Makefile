@@ -131,7 +131,7 @@ $(FLOW_DIR)/$(TOP).gds: $(FLOW_DIR)/final.odb flow/gds.py flow/metal_fill.py
 	  -rd output=$(FLOW_DIR)/merged.gds >> $(FLOW_DIR)/gds.log 2>&1 || { tail -20 $(FLOW_DIR)/gds.log; exit 1; }
 	$(KLAYOUT_KIT) -r $(KIT_SCRIPTS)/filler.py -rd output_file=$(FLOW_DIR)/kit_fill.gds -rd no_activ \
 	  $(FLOW_DIR)/merged.gds >> $(FLOW_DIR)/gds.log 2>&1 || { tail -20 $(FLOW_DIR)/gds.log; exit 1; }
-	klayout -zz -r flow/metal_fill.py -rd input_file=$(FLOW_DIR)/kit_fill.gds -rd output_file=$@ \
+	klayout -zz -r flow/metal_fill.py -rd input_file=$(FLOW_DIR)/kit_fill.gds -rd output_file=$@ -rd threads=3 \
 	  >> $(FLOW_DIR)/gds.log 2>&1 || { tail -20 $(FLOW_DIR)/gds.log; exit 1; }
 	grep "^gds:" $(FLOW_DIR)/gds.log
 
