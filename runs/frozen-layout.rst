@@ -254,3 +254,59 @@ limit, a Metal1 rail of VDD at (485.10, 785.57) carrying 0.402 of 1 mA), the res
 on RTL and netlist, BIST on the final netlist (all signatures equal to the model's) and the scan
 flush of four chains of 1,800, 1,801, 1,800 and 1,801 flops. All passed. The worst setup and
 hold path of each mode are in runs/signoff-paths.rst.
+
+Metal density
+-------------
+
+The first whole run failed DRC on six Metal2 and five Metal3 windows. The project's 1 um squares,
+0.45 um from every shape, could not use the gaps that the routing leaves over the standard cells,
+which are narrower than a square with its clearance on both sides. flow/metal_fill.py now grows
+strips of 3, 2 and 1 um along each layer's preferred direction (Metal2 and Metal4 vertical, Metal3
+and Metal5 horizontal) and then across it, in the free area left 0.42 um from every shape of the
+layer and from the kit's fill, 1 um from TRANS and off the macros and pads. The strips are cut to
+the kit's 5 um maximum at the 0.42 um fill spacing, and a 200 um tile stops once it reaches 40%.
+
+The figures below are the lowest 800 um window and the global density on the frozen layout's GDS,
+built by the Makefile's rule. The kit's density deck (``run_drc.py --density_only``) reported
+"Passed" on the new fill, with gate poly at 21.66%; the per-window figures were computed with the
+deck's window placement by a script outside the project, which matched the deck's own figures to
+0.01% on an earlier layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - kit's fill alone
+     - with the strips (highest window)
+   * - Metal2
+     - 15.87%, global 34.51%
+     - 37.35%, global 42.88% (45.3%)
+   * - Metal3
+     - 16.70%, global 41.01%
+     - 37.60%, global 50.25% (55.9%)
+   * - Metal4
+     - 18.51%, global 42.76%
+     - 41.22%, global 51.86% (57.2%)
+   * - Metal5
+     - 21.67%, global 41.97%
+     - 30.75%, global 50.72% (58.7%)
+
+The kit's deck with its metal-fill and off-grid tables found no fill violation on the whole chip;
+its only marker, ``metal1_pin_Offgrid`` on the cells' Metal1 pins, lies on a layer that the fill
+does not touch and is not among sign-off's rules. The full deck with the extra rules ran on a 400 um
+square of the densest fill and found nothing inside the cut. The whole DRC in sign-off is the
+check that counts, and it ran in the release run (runs/release-1.0.rst). The fill's coupling to
+the signal wires is not in the extracted parasitics, since sign-off extracts from the database,
+which has no fill.
+
+No timing or router violation was left on the routed database, so no ECO stage was needed.
+
+Record
+------
+
+A second whole run, ``signoff run signoff/octa_chip.toml --record`` in the project's own checkout
+(commit 8fbe60f, the same layout and GDS as the first), wrote runs/signoff.csv with its main
+figures: setup +1.0245 ns, hold +0.1313 ns, 35.06 mW, 959,495 um2 of cells, 3.70 m of wire and
+49,285 synthesized cells. It compared the locked limits (lock passed) and ended with 28 items
+passed, DRC density open as before and the record failing only on its own pending row. The file is
+written by sign-off and is not edited by hand.

@@ -99,3 +99,13 @@ decap; utilization counts cells and macros over the core.
      - 11 (density only)
      - 959,495
      - 52.08%
+   * - record run of the frozen layout (runs/frozen-layout.rst)
+     - 8fbe60f (flow of 9047631)
+     - whole sign-off with --record
+     - +1.025 (sign-off)
+     - 0
+     - +0.131 (sign-off)
+     - 0
+     - 11 (density only, fill of before 55d6977)
+     - 959,495
+     - 52.08%

@@ -1,0 +1,16 @@
+name,figure,value
+octa_chip,bench_repeat_cycles,3166
+octa_chip,bench_stall_cycles,0
+octa_chip,cell_area_um2,959495
+octa_chip,core_area_um2,3.87763e+06
+octa_chip,die_area_um2,7.4529e+06
+octa_chip,excepted_endpoints,2284
+octa_chip,exceptions,39
+octa_chip,hold_slack_ns,0.131346
+octa_chip,max_delays_ns,128.503
+octa_chip,period_ns,8.503
+octa_chip,power_mw,35.0569
+octa_chip,setup_slack_ns,1.0245
+octa_chip,synth_cells,49285
+octa_chip,timed_endpoints,69777
+octa_chip,wire_length_um,3.69559e+06
