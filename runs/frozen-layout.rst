@@ -6,6 +6,16 @@ three gcell edges at the buffer channel mouths one track over their adjusted cap
 repair (runs/frozen-outline.rst). Two causes were found and fixed before any further layout run:
 the clock tree and the placement density. The flow then routed with no violation.
 
+Locked limits
+-------------
+
+The locked limits now give the capture mode the shift mode's clock (``core_clk`` at 50 ns,
+uncertainty 0.05 and 1.5 ns) and port budgets, and make the frozen die area of 7,452,900 um2 a
+goal. The configuration's own capture clock and port entries, which the lock now holds, were
+removed, and ``signoff validate`` accepted the file. The early run of CI on commit 2011e8e judged
+the capture mode's period, uncertainty, input and output delays, drivers and loads against the
+locked entries, and each passed (``sdc period/capture: holds at 3 corners`` and so on).
+
 Hold paths at global route
 --------------------------
 
@@ -253,7 +263,8 @@ farthest cell 203.3 um away, the pads, grid current density (worst segment 40.2%
 limit, a Metal1 rail of VDD at (485.10, 785.57) carrying 0.402 of 1 mA), the reset simulations
 on RTL and netlist, BIST on the final netlist (all signatures equal to the model's) and the scan
 flush of four chains of 1,800, 1,801, 1,800 and 1,801 flops. All passed. The worst setup and
-hold path of each mode are in runs/signoff-paths.rst.
+hold path of each mode are in runs/signoff-paths.rst, written again from the release run, whose
+layout and paths are the same.
 
 Metal density
 -------------

@@ -109,3 +109,13 @@ decap; utilization counts cells and macros over the core.
      - 11 (density only, fill of before 55d6977)
      - 959,495
      - 52.08%
+   * - release 1.0 (runs/release-1.0.rst)
+     - 2011e8e
+     - clean checkout: make signoff, make views, release run
+     - +1.025 (sign-off)
+     - 0
+     - +0.131 (sign-off)
+     - 0
+     - 0
+     - 959,495
+     - 52.08%
