@@ -121,19 +121,24 @@ check-floorplan: $(FLOW_DIR)/place.odb
 # metal fill where the kit's leaves the standard-cell area short
 KLAYOUT_KIT := env PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz
 KIT_SCRIPTS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
-$(FLOW_DIR)/$(TOP).gds: $(FLOW_DIR)/final.odb flow/gds.py flow/metal_fill.py
-	die=$$(awk '/^UNITS DISTANCE MICRONS/ {units = $$4} /^DIEAREA/ {print $$7 / units, $$8 / units}' $(FLOW_DIR)/final.def); \
+# $(1) the folder of final.odb and final.def
+define make_gds
+	die=$$(awk '/^UNITS DISTANCE MICRONS/ {units = $$4} /^DIEAREA/ {print $$7 / units, $$8 / units}' $(1)/final.def); \
 	  $(KLAYOUT_KIT) -r $(KIT_SCRIPTS)/sealring.py -rd width=$${die% *} -rd height=$${die#* } \
-	  -rd output=$(FLOW_DIR)/sealring.gds > $(FLOW_DIR)/gds.log 2>&1
-	klayout -zz -r flow/gds.py -rd def_file=$(FLOW_DIR)/final.def -rd "lef_files=$(LEFS)" \
+	  -rd output=$(1)/sealring.gds > $(1)/gds.log 2>&1
+	klayout -zz -r flow/gds.py -rd def_file=$(1)/final.def -rd "lef_files=$(LEFS)" \
 	  -rd layer_map=$(PLATFORM)/sg13g2.map -rd "cell_gds=$(CELL_GDS)" -rd allow_empty=RM_IHPSG13_1P_BITKIT_ \
-	  -rd seal_gds=$(FLOW_DIR)/sealring.gds -rd fill_size_um=3.4 -rd fill_pitch_um=5.0 -rd fill_margin_um=1.5 \
-	  -rd output=$(FLOW_DIR)/merged.gds >> $(FLOW_DIR)/gds.log 2>&1 || { tail -20 $(FLOW_DIR)/gds.log; exit 1; }
-	$(KLAYOUT_KIT) -r $(KIT_SCRIPTS)/filler.py -rd output_file=$(FLOW_DIR)/kit_fill.gds -rd no_activ \
-	  $(FLOW_DIR)/merged.gds >> $(FLOW_DIR)/gds.log 2>&1 || { tail -20 $(FLOW_DIR)/gds.log; exit 1; }
-	klayout -zz -r flow/metal_fill.py -rd input_file=$(FLOW_DIR)/kit_fill.gds -rd output_file=$@ -rd threads=3 \
-	  >> $(FLOW_DIR)/gds.log 2>&1 || { tail -20 $(FLOW_DIR)/gds.log; exit 1; }
-	grep "^gds:" $(FLOW_DIR)/gds.log
+	  -rd seal_gds=$(1)/sealring.gds -rd fill_size_um=3.4 -rd fill_pitch_um=5.0 -rd fill_margin_um=1.5 \
+	  -rd output=$(1)/merged.gds >> $(1)/gds.log 2>&1 || { tail -20 $(1)/gds.log; exit 1; }
+	$(KLAYOUT_KIT) -r $(KIT_SCRIPTS)/filler.py -rd output_file=$(1)/kit_fill.gds -rd no_activ \
+	  $(1)/merged.gds >> $(1)/gds.log 2>&1 || { tail -20 $(1)/gds.log; exit 1; }
+	klayout -zz -r flow/metal_fill.py -rd input_file=$(1)/kit_fill.gds -rd output_file=$(1)/$(TOP).gds -rd threads=3 \
+	  >> $(1)/gds.log 2>&1 || { tail -20 $(1)/gds.log; exit 1; }
+	grep "^gds:" $(1)/gds.log
+endef
+
+$(FLOW_DIR)/$(TOP).gds: $(FLOW_DIR)/final.odb flow/gds.py flow/metal_fill.py
+	$(call make_gds,$(FLOW_DIR))
 
 # insertion delay and skew by clock and domain, SRAM clocks and port registers, one corner a session
 clock-report: $(FLOW_DIR)/final.odb
@@ -173,6 +178,64 @@ model-check: $(BUILD)/tests/model.pass
 ci:
 	scripts/ci.sh
 
+# metal-only ECO 1 on the routed database of release 1.0: its source changes are the patches in eco/, applied
+# to a copy, and its layout is a script on final.odb
+
+ECO1_DIR := $(BUILD)/eco1
+ECO1_SRC := $(ECO1_DIR)/src
+ECO1_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO1_RTL := $(addprefix $(ECO1_SRC)/,$(RTL))
+ECO1_SYNTH_DIR := $(ECO1_DIR)/synth
+ECO1_NETLIST := $(ECO1_SYNTH_DIR)/$(TOP).synth.v
+ECO1_FLOW_DIR := $(ECO1_DIR)/flow
+ECO1_COPIED := rtl tb model doc tests design.json
+
+.PHONY: eco1-src eco1-synth eco1 eco1-gds
+eco1-src: $(ECO1_DIR)/design.json
+eco1-synth: $(ECO1_NETLIST)
+eco1: $(ECO1_FLOW_DIR)/final.odb
+eco1-gds: $(ECO1_FLOW_DIR)/$(TOP).gds
+
+$(ECO1_DIR)/src.sum: $(shell find $(ECO1_COPIED) -type f 2>/dev/null | sort) $(ECO1_PATCHES) scripts/eco_design.py
+$(ECO1_DIR)/design.json: $(ECO1_DIR)/src.sum
+	rm -rf $(ECO1_SRC)
+	mkdir -p $(ECO1_SRC)
+	cp -r $(ECO1_COPIED) $(ECO1_SRC)/
+	@for patch in $(ECO1_PATCHES); do \
+	  echo "patch $$patch"; patch -d $(ECO1_SRC) -p1 -s --no-backup-if-mismatch < $$patch || exit 1; \
+	done
+	python3 scripts/eco_design.py $(ECO1_SRC) > $@
+$(ECO1_RTL): $(ECO1_DIR)/design.json
+
+$(ECO1_SYNTH_DIR)/inputs.sum: $(ECO1_RTL) $(SDC) $(ECO1_DIR)/design.json tools/synth.tcl tools/eco.mk
+
+$(ECO1_FLOW_DIR)/final.sum: $(FLOW_DIR)/final.odb flow/eco1.tcl flow/timing.tcl flow/config.tcl $(FLOW_HOOKS) $(SDC) \
+  $(TEST_SDCS)
+$(ECO1_FLOW_DIR)/final.odb: $(ECO1_FLOW_DIR)/final.sum
+	ECO_BUILD=$(ECO1_FLOW_DIR) $(PNR) flow/eco1.tcl > $(ECO1_FLOW_DIR)/eco1.log 2>&1 \
+	  || { tail -30 $(ECO1_FLOW_DIR)/eco1.log; exit 1; }
+	@grep -E "^(eco1|timing)" $(ECO1_FLOW_DIR)/eco1.log
+
+$(ECO1_FLOW_DIR)/$(TOP).gds: $(ECO1_FLOW_DIR)/final.odb flow/gds.py flow/metal_fill.py
+	$(call make_gds,$(ECO1_FLOW_DIR))
+
+# the ECO's area before and after, with only the wires of the nets that it touched
+ECO1_AREA := 2160 780 2260 1010
+.PHONY: image-eco1
+image-eco1: $(ECO1_FLOW_DIR)/final.odb
+	mkdir -p $(RUNS_DIR)
+	@nets="$$(sed -n 's/^eco1: [0-9]* nets touched: //p' $(ECO1_FLOW_DIR)/eco1.log) eco1_byte_0"; \
+	for stage in base eco1; do \
+	  def=$(FLOW_DIR)/final.def; [ $$stage = eco1 ] && def=$(ECO1_FLOW_DIR)/final.def; \
+	  QT_QPA_PLATFORM=offscreen IMAGE_DEF=$$def IMAGE_FILE=$(ECO1_FLOW_DIR)/area_$$stage.png IMAGE_AREA="$(ECO1_AREA)" \
+	    IMAGE_NETS="$$nets" IMAGE_WIDTH=600 openroad -exit -no_init flow/image.tcl > $(ECO1_FLOW_DIR)/image_$$stage.log 2>&1 \
+	    || { tail -20 $(ECO1_FLOW_DIR)/image_$$stage.log; exit 1; }; \
+	done
+	convert $(ECO1_FLOW_DIR)/area_base.png $(ECO1_FLOW_DIR)/area_eco1.png +append -resize 700x -colors 48 \
+	  $(RUNS_DIR)/$(TOP)_eco1_area.png
+
+include tools/eco.mk
+
 # project checks of the layout, and simulations of the netlists
 
 include tools/sim.mk
@@ -205,8 +268,9 @@ sim_run = mkdir -p $(CHECKS_DIR); $(call SIMULATE,$(1),$(SIM_CHECK_OPTIONS) $(3)
   || { tail -20 $(CHECKS_DIR)/$(2).log; exit 1; }; echo "$(2)"; grep -E '^FIGURE' $(CHECKS_DIR)/$(2).log; \
   grep -E '^[a-z]+: pass' $(CHECKS_DIR)/$(2).log
 
-.PHONY: checks check-util check-decap check-spares check-pads check-current sim-reset sim-bist-netlist sim-scan
-checks: check-util check-decap check-spares check-pads check-current sim-reset sim-bist-netlist sim-scan
+CHECK_TARGETS := check-util check-decap check-spares check-pads check-current sim-reset sim-bist-netlist sim-scan
+.PHONY: checks $(CHECK_TARGETS)
+checks: $(CHECK_TARGETS)
 
 check-util: $(CHECK_DEF)
 	@$(call check_layout,utilization,scripts/utilization.tcl,CHECK_DEF=$(CHECK_DEF) CHECK_STAGE=$(CHECK_STAGE))
@@ -225,9 +289,10 @@ check-current:
 	@$(call check_layout,current_density,scripts/current_density.tcl,CHECK_DEF=$(CURRENT_DEF) CHECK_CURRENT_DIR=$(CURRENT_DIR) CHECK_TECH_LEF=$(TECH_LEF))
 
 # control outputs after rst_n, from an unknown and from a random start, on the RTL and on a netlist
-sim-reset: $(RTL) $(SIM_NETLIST) tests/netlist/reset_tb.sv $(NETLIST_BENCH_FILES)
-	@$(call sim_run,reset_tb,reset_rtl_unknown,$(SIM_CELLS) $(SRAM_MODELS) $(RTL) tests/netlist/reset_tb.sv,+seed=1)
-	@$(call sim_run,reset_tb,reset_rtl_random,$(call sim_random_rtl,2) $(SIM_CELLS) $(SRAM_MODELS) $(RTL) \
+RESET_RTL ?= $(RTL)
+sim-reset: $(RESET_RTL) $(SIM_NETLIST) tests/netlist/reset_tb.sv $(NETLIST_BENCH_FILES)
+	@$(call sim_run,reset_tb,reset_rtl_unknown,$(SIM_CELLS) $(SRAM_MODELS) $(RESET_RTL) tests/netlist/reset_tb.sv,+seed=1)
+	@$(call sim_run,reset_tb,reset_rtl_random,$(call sim_random_rtl,2) $(SIM_CELLS) $(SRAM_MODELS) $(RESET_RTL) \
 	  tests/netlist/reset_tb.sv,+seed=2)
 	@$(call sim_run,reset_tb,reset_netlist_unknown,$(SIM_NETLIST_OPTIONS) $(SIM_CELLS) $(SRAM_MODELS) \
 	  $(SIM_NETLIST) tests/netlist/reset_tb.sv,+seed=1)
@@ -256,15 +321,43 @@ BENCH_PERIOD := $(shell python3 -c 'import json; print(json.load(open("design.js
 bench-kit-srams: $(BUILD)/tests/bench_kit_srams.pass
 $(BUILD)/tests/bench_kit_srams.pass: $(RTL) $(BENCH_FILES) tb/octa_tb_runs.svh $(BENCH_KIT_SRAMS) design.json
 
-# the whole sign-off on the final GDS, then the project's own checks on the final design; each runs
-# even when the other fails
-.PHONY: signoff
-signoff: $(FLOW_DIR)/$(TOP).gds
+# the whole sign-off of release 1.0 and of ECO 1, each on its final GDS and followed by the project's own checks
+# on its final design; every step runs even when another fails. A check that fails and stands in signoff/pending
+# as CONFIGURATION/TARGET is reported as open.
+ECO1_NAME := $(TOP)-eco1
+BASE_CHECK_SETTINGS := CHECK_DEF=$(FLOW_DIR)/final.def CHECK_STAGE=final SIM_NETLIST=$(FLOW_DIR)/final.v \
+  SCAN_NETLIST=$(FLOW_DIR)/final.v CHECK_GDS=$(FLOW_DIR)/$(TOP).gds
+ECO1_CHECK_SETTINGS := CHECK_DEF=$(ECO1_FLOW_DIR)/final.def CHECK_STAGE=final SIM_NETLIST=$(ECO1_FLOW_DIR)/final.v \
+  SCAN_NETLIST=$(ECO1_FLOW_DIR)/final.v CHECK_GDS=$(ECO1_FLOW_DIR)/$(TOP).gds RESET_RTL="$(ECO1_RTL)" \
+  CHECKS_DIR=$(BUILD)/checks_eco1 CURRENT_DEF=$(BUILD)/signoff/$(ECO1_NAME)/layout/final.def \
+  CURRENT_DIR=$(BUILD)/signoff/$(ECO1_NAME)/ir
+
+# $(1) the configuration's name, $(2) the checks' settings
+define run_checks
+	@for check in $(CHECK_TARGETS); do \
+	  if $(MAKE) --no-print-directory $$check $(2); then continue; fi; \
+	  if grep -q "^$(1)/$$check[[:space:]]" signoff/pending 2>/dev/null; then \
+	    echo "$(1)/$$check: failed, listed as open in signoff/pending"; \
+	  else \
+	    echo "$(1)/$$check: FAILED"; touch $(BUILD)/signoff.failed; \
+	  fi; \
+	done
+endef
+
+.PHONY: signoff signoff-base signoff-eco1
+signoff: $(FLOW_DIR)/$(TOP).gds $(ECO1_FLOW_DIR)/$(TOP).gds $(ECO1_NETLIST)
 	rm -f $(BUILD)/signoff.failed
-	signoff run signoff/$(TOP).toml || touch $(BUILD)/signoff.failed
-	$(MAKE) checks CHECK_DEF=$(FLOW_DIR)/final.def CHECK_STAGE=final SIM_NETLIST=$(FLOW_DIR)/final.v \
-	  SCAN_NETLIST=$(FLOW_DIR)/final.v || touch $(BUILD)/signoff.failed
+	$(MAKE) --no-print-directory signoff-base
+	$(MAKE) --no-print-directory signoff-eco1
 	test ! -e $(BUILD)/signoff.failed
+
+signoff-base: $(FLOW_DIR)/$(TOP).gds
+	signoff run signoff/$(TOP).toml || touch $(BUILD)/signoff.failed
+	$(call run_checks,$(TOP),$(BASE_CHECK_SETTINGS))
+
+signoff-eco1: $(ECO1_FLOW_DIR)/$(TOP).gds $(ECO1_NETLIST) $(ECO1_DIR)/design.json
+	signoff run signoff/$(TOP)_eco1.toml || touch $(BUILD)/signoff.failed
+	$(call run_checks,$(ECO1_NAME),$(ECO1_CHECK_SETTINGS))
 
 # hand-off views of the final database
 

@@ -11,4 +11,18 @@ foreach net [[ord::get_db_block] getNets] {
     }
   }
 }
-save_image -width $::env(IMAGE_WIDTH) $::env(IMAGE_FILE)
+# only the wires of the nets that IMAGE_NETS lists, where it is given
+if {[info exists ::env(IMAGE_NETS)]} {
+  foreach net [[ord::get_db_block] getNets] {
+    if {[lsearch -exact $::env(IMAGE_NETS) [$net getName]] < 0 && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+
+# a part of the die, in um, where IMAGE_AREA gives one
+if {[info exists ::env(IMAGE_AREA)]} {
+  save_image -area $::env(IMAGE_AREA) -width $::env(IMAGE_WIDTH) $::env(IMAGE_FILE)
+} else {
+  save_image -width $::env(IMAGE_WIDTH) $::env(IMAGE_FILE)
+}

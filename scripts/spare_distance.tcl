@@ -6,8 +6,26 @@ read_def $::env(CHECK_DEF)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# spare cells carry their group's number in their names
+# spare cells carry their group's number in their names; a group counts only while every cell in it is
+# unused, with its inputs on the group's tie nets and its outputs open, since an ECO takes spares out of service
 set group_pattern {^spare_([0-9]+)_}
+set used [dict create]
+foreach inst [$block getInsts] {
+  if {![regexp $group_pattern [$inst getName] -> group]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$iterm isSpecial] || [$iterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[$iterm isInputSignal] && ![string match "spare_${group}_tie_*" [$net getName]]
+        || [$iterm isOutputSignal] && ![string match "spare_${group}_tie_*" [$net getName]]} {
+      dict set used $group 1
+    }
+  }
+}
+
 set cells {}
 set sums [dict create]
 foreach inst [$block getInsts] {
@@ -20,7 +38,7 @@ foreach inst [$block getInsts] {
   set x [expr {([$box xMin] + [$box xMax]) / (2.0 * $dbu)}]
   set y [expr {([$box yMin] + [$box yMax]) / (2.0 * $dbu)}]
   lappend cells [list [$inst getName] $x $y]
-  if {[regexp $group_pattern [$inst getName] -> group]} {
+  if {[regexp $group_pattern [$inst getName] -> group] && ![dict exists $used $group]} {
     lassign [expr {[dict exists $sums $group] ? [dict get $sums $group] : {0.0 0.0 0}}] sum_x sum_y count
     dict set sums $group [list [expr {$sum_x + $x}] [expr {$sum_y + $y}] [expr {$count + 1}]]
   }
@@ -61,6 +79,7 @@ foreach cell $cells {
 set limit 250.0
 set pass [expr {$worst <= $limit}]
 
+puts [format "spare_groups_used %d (%s)" [dict size $used] [join [lsort -integer [dict keys $used]] ", "]]
 puts [format "spare_cells %d" $spare_cells]
 puts [format "spare_groups %d (%d to %d cells)" [llength $centres] [tcl::mathfunc::min {*}$sizes] \
   [tcl::mathfunc::max {*}$sizes]]
