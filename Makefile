@@ -370,37 +370,50 @@ TYP_LIBS := $(PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
   $(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_typ_1p20V_25C.lib
 CDLS := $(PLATFORM)/cdl/sg13g2_stdcell.cdl $(PLATFORM)/cdl/sg13g2_io.cdl \
   $(PLATFORM)/cdl/RM_IHPSG13_1P_512x64_c2_bm_bist.cdl $(KIT)/sg13g2_sram/cdl/RM_IHPSG13_1P_512x32_c2_bm_bist.cdl
-FINAL_FILES := $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v $(FLOW_DIR)/$(TOP).gds
+ECO1_VIEWS_DIR := $(ECO1_DIR)/views
+ECO1_VIEWS_WORK := $(ECO1_DIR)/views_work
 
 # the final files are checked in the recipe rather than named as prerequisites, since their stage rules would run
 # the flow again; a GDS older than the database is refused, as it would not be the layout of these views. The
 # constraints are copied as signed off, and sdc/sources.txt lists the files that they source.
-.PHONY: views views-check
-views: TOOL_THREADS = 2
-views:
-	@for file in $(FINAL_FILES); do test -e $$file || { echo "views: $$file is missing, make gds first"; exit 1; }; done
-	@test ! $(FLOW_DIR)/final.odb -nt $(FLOW_DIR)/$(TOP).gds || { echo "views: the GDS is older than final.odb"; exit 1; }
-	rm -rf $(VIEWS_DIR) $(VIEWS_WORK)
-	mkdir -p $(VIEWS_DIR)/sdc $(VIEWS_WORK)
-	cp $(FLOW_DIR)/$(TOP).gds $(VIEWS_DIR)/
-	cp constraints/*.sdc $(VIEWS_DIR)/sdc/
-	grep -H '^[[:space:]]*source' $(VIEWS_DIR)/sdc/*.sdc | sed 's|^$(VIEWS_DIR)/sdc/||' \
-	  > $(VIEWS_DIR)/sdc/sources.txt || true
-	VIEWS_DIR=$(VIEWS_DIR) VIEWS_WORK=$(VIEWS_WORK) VIEWS_CDLS="$(CDLS)" $(PNR) flow/views.tcl \
-	  > $(VIEWS_WORK)/views.log 2>&1 || { tail -20 $(VIEWS_WORK)/views.log; exit 1; }
+# $(1) the folder of the final database, $(2) the views' folder, $(3) a work folder
+define make_views
+	@for file in $(1)/final.odb $(1)/final.def $(1)/final.v $(1)/$(TOP).gds; do \
+	  test -e $$file || { echo "views: $$file is missing, make its GDS first"; exit 1; }; done
+	@test ! $(1)/final.odb -nt $(1)/$(TOP).gds || { echo "views: the GDS in $(1) is older than final.odb"; exit 1; }
+	rm -rf $(2) $(3)
+	mkdir -p $(2)/sdc $(3)
+	cp $(1)/$(TOP).gds $(2)/
+	cp constraints/*.sdc $(2)/sdc/
+	grep -H '^[[:space:]]*source' $(2)/sdc/*.sdc | sed 's|^$(2)/sdc/||' > $(2)/sdc/sources.txt || true
+	FLOW_BUILD=$(1) VIEWS_DIR=$(2) VIEWS_WORK=$(3) VIEWS_CDLS="$(CDLS)" $(PNR) flow/views.tcl \
+	  > $(3)/views.log 2>&1 || { tail -20 $(3)/views.log; exit 1; }
 	@for corner in $(VIEWS_CORNERS); do \
 	  case $$corner in slow*) libs="$(SLOW_LIBS)";; typ*) libs="$(TYP_LIBS)";; fast*) libs="$(FAST_LIBS)";; esac; \
 	  echo "liberty $$corner"; \
-	  VIEWS_DIR=$(VIEWS_DIR) VIEWS_WORK=$(VIEWS_WORK) VIEWS_CORNER=$$corner VIEWS_LIBS="$$libs" \
-	    $(PNR) flow/views_liberty.tcl > $(VIEWS_WORK)/liberty_$$corner.log 2>&1 \
-	    || { tail -20 $(VIEWS_WORK)/liberty_$$corner.log; exit 1; }; \
+	  FLOW_BUILD=$(1) VIEWS_DIR=$(2) VIEWS_WORK=$(3) VIEWS_CORNER=$$corner VIEWS_LIBS="$$libs" \
+	    $(PNR) flow/views_liberty.tcl > $(3)/liberty_$$corner.log 2>&1 \
+	    || { tail -20 $(3)/liberty_$$corner.log; exit 1; }; \
 	done
-	@grep -h "^views:" $(VIEWS_WORK)/views.log $(VIEWS_WORK)/liberty_*.log
-	@ls -l $(VIEWS_DIR) $(VIEWS_DIR)/sdc
+	@grep -h "^views:" $(3)/views.log $(3)/liberty_*.log
+	@ls -l $(2) $(2)/sdc
+endef
 
 # the GDS, abstract, timing models and parasitics read back by the tools that take them, and a damaged copy of
-# each refused
-views-check:
-	VIEWS_DIR=$(VIEWS_DIR) VIEWS_WORK=$(VIEWS_WORK) VIEWS_DEF=$(FLOW_DIR)/final.def VIEWS_LEFS="$(LEFS)" \
+# each refused; $(1) the folder of the final database, $(2) the views' folder, $(3) a work folder
+define check_views
+	VIEWS_DIR=$(2) VIEWS_WORK=$(3) VIEWS_DEF=$(1)/final.def VIEWS_LEFS="$(LEFS)" \
 	  VIEWS_SLOW_LIBS="$(SLOW_LIBS)" VIEWS_TYP_LIBS="$(TYP_LIBS)" VIEWS_FAST_LIBS="$(FAST_LIBS)" VIEWS_THREADS=2 \
 	  klayout -zz -r scripts/views_check.py
+endef
+
+# release 1.0's views in build/views, ECO 1's in build/eco1/views
+.PHONY: views views-check
+views: TOOL_THREADS = 2
+views:
+	$(call make_views,$(FLOW_DIR),$(VIEWS_DIR),$(VIEWS_WORK))
+	$(call make_views,$(ECO1_FLOW_DIR),$(ECO1_VIEWS_DIR),$(ECO1_VIEWS_WORK))
+
+views-check:
+	$(call check_views,$(FLOW_DIR),$(VIEWS_DIR),$(VIEWS_WORK))
+	$(call check_views,$(ECO1_FLOW_DIR),$(ECO1_VIEWS_DIR),$(ECO1_VIEWS_WORK))
