@@ -234,6 +234,21 @@ image-eco1: $(ECO1_FLOW_DIR)/final.odb
 	convert $(ECO1_FLOW_DIR)/area_base.png $(ECO1_FLOW_DIR)/area_eco1.png +append -resize 700x -colors 48 \
 	  $(RUNS_DIR)/$(TOP)_eco1_area.png
 
+# setup and hold slack of the ECO's bit 0 in func and capture at each corner, on the parasitics of ECO 1's
+# sign-off run, which this target does not start
+ECO1_BIT0_PIN := u_core.u_map.fifo_data[0]$$_DFFE_PN0P_/D
+.PHONY: eco1-bit0-slack
+eco1-bit0-slack:
+	@mkdir -p $(ECO1_DIR)/slack
+	@for mode in func capture; do for corner in $(VIEWS_CORNERS); do \
+	  case $$corner in slow*) libs="$(SLOW_LIBS)";; typ*) libs="$(TYP_LIBS)";; fast*) libs="$(FAST_LIBS)";; esac; \
+	  SLACK_LIBS="$$libs" SLACK_LEFS="$(LEFS)" SLACK_DEF=$(ECO1_FLOW_DIR)/final.def SLACK_MODE=$$mode \
+	    SLACK_SPEF=$(BUILD)/signoff/$(ECO1_NAME)/parasitics/$$corner.spef SLACK_SDC=constraints/$$mode.sdc \
+	    SLACK_CORNER=$$corner SLACK_PIN='$(ECO1_BIT0_PIN)' openroad -exit -no_init -threads 4 scripts/endpoint_slack.tcl \
+	    > $(ECO1_DIR)/slack/$${mode}_$$corner.log 2>&1 || { tail -5 $(ECO1_DIR)/slack/$${mode}_$$corner.log; exit 1; }; \
+	  grep "^endpoint_slack" $(ECO1_DIR)/slack/$${mode}_$$corner.log; \
+	done; done
+
 include tools/eco.mk
 
 # project checks of the layout, and simulations of the netlists
