@@ -233,6 +233,27 @@ high. The FPGA cannot stall the map. The map of block b leaves while repeats 0 a
 b + 1 arrive, and the last byte leaves before pair 0 of block b + 1 starts. A restart abandons a
 map in progress: the FPGA then discards the bytes it received of it.
 
+Each byte is the pixel's decorrelation on a scale of 0 to 255. With the pixel's correlation sum c
+and structure sum t over the three repeat pairs and the ring's ``noise_floor`` F, the two releases
+give:
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - t < 3F (masked)
+     - t >= 3F
+   * - 1.0
+     - 0
+     - (85 x (49,152 - c) + 8,192) >> 14
+   * - 1.1
+     - 0
+     - max(1, (85 x (49,152 - c) + 8,192) >> 14)
+
+The shifted term is 255 x (1 - c / 49,152) rounded. In release 1.1 only a masked pixel reads 0,
+so the host can tell it from fully correlated static tissue (c of 49,056 or more), which reads 0
+in release 1.0 and 1 in release 1.1. Every other byte is the same in both releases.
+
 In test mode ``map_data[3:0]`` show the scan chain outputs, and ``map_data[7:4]`` and
 ``map_valid`` are not defined.
 
