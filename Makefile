@@ -283,7 +283,8 @@ sim_run = mkdir -p $(CHECKS_DIR); $(call SIMULATE,$(1),$(SIM_CHECK_OPTIONS) $(3)
   || { tail -20 $(CHECKS_DIR)/$(2).log; exit 1; }; echo "$(2)"; grep -E '^FIGURE' $(CHECKS_DIR)/$(2).log; \
   grep -E '^[a-z]+: pass' $(CHECKS_DIR)/$(2).log
 
-CHECK_TARGETS := check-util check-decap check-spares check-pads check-current sim-reset sim-bist-netlist sim-scan
+CHECK_TARGETS := check-util check-decap check-spares check-pads check-current check-density sim-reset \
+  sim-bist-netlist sim-scan
 .PHONY: checks $(CHECK_TARGETS)
 checks: $(CHECK_TARGETS)
 
@@ -302,6 +303,14 @@ check-pads: $(CHECK_DEF)
 # from the segment currents of a whole sign-off run, which this target does not start
 check-current:
 	@$(call check_layout,current_density,scripts/current_density.tcl,CHECK_DEF=$(CURRENT_DEF) CHECK_CURRENT_DIR=$(CURRENT_DIR) CHECK_TECH_LEF=$(TECH_LEF))
+
+# lowest and highest 800 um window and global density of Metal1 to Metal5, on the GDS as it stands, which
+# this target does not build
+CHECK_GDS ?= $(FLOW_DIR)/$(TOP).gds
+check-density:
+	@mkdir -p $(CHECKS_DIR); klayout -zz -r scripts/density_windows.py -rd input=$(CHECK_GDS) -rd threads=$(TOOL_THREADS) \
+	  > $(CHECKS_DIR)/density_windows.log 2>&1; status=$$?; grep -E '^(density|ERROR)' $(CHECKS_DIR)/density_windows.log; \
+	  exit $$status
 
 # control outputs after rst_n, from an unknown and from a random start, on the RTL and on a netlist
 RESET_RTL ?= $(RTL)
