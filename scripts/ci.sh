@@ -26,6 +26,8 @@ for tool in signoff make python3; do
 done
 
 step function signoff run signoff/octa_chip.toml -j 6 --only lock,design,bench,coverage,mutants --out build/ci/function
+step eco1-sources make eco1-src
+step eco1-bench signoff run signoff/octa_chip_eco1.toml -j 6 --only lock,design,bench --out build/ci/eco1
 step model make model-check
 step bench-kit-srams make bench-kit-srams
 step flow make flow-ci
