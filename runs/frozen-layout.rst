@@ -157,6 +157,12 @@ changes at the clock edge at the pin then need that much delay: each link input 
 delay cells in the link strip. This costs area there, not routing at the channels, and is left as
 it is.
 
+In the release layout the chains are shorter: 19 link inputs carry six delay cells, six carry five
+and ``link_data[10]`` carries seven. In ``func`` the chains take 15% to 35% of the window of the
+worst link inputs (setup slack, hold slack and data path together, by corner), and the worst link
+input keeps +2.668 ns of setup (slow corner) and +2.541 ns of hold (fast corner). The figures by
+corner and their source are in OCTA chip integration, section Link input window.
+
 Placement density
 -----------------
 
@@ -277,11 +283,26 @@ and Metal5 horizontal) and then across it, in the free area left 0.42 um from ev
 layer and from the kit's fill, 1 um from TRANS and off the macros and pads. The strips are cut to
 the kit's 5 um maximum at the 0.42 um fill spacing, and a 200 um tile stops once it reaches 40%.
 
-The figures below are the lowest 800 um window and the global density on the frozen layout's GDS,
-built by the Makefile's rule. The kit's density deck (``run_drc.py --density_only``) reported
-"Passed" on the new fill, with gate poly at 21.66%; the per-window figures were computed with the
-deck's window placement by a script outside the project, which matched the deck's own figures to
-0.01% on an earlier layout.
+The kit's density deck (``run_drc.py --density_only``) reported "Passed" on the new fill, with
+gate poly at 21.66%. The figures below, the lowest 800 um window and the global density of each
+layer, are from scripts/density_windows.py (``make check-density``). It places the windows at the
+kit deck's 400 um step from the chip's lower-left corner, with a last row and column on the top and
+right edges, and counts drawn metal and filler together as the deck does. The column with the
+strips is ``make check-density`` on the release GDS (the frozen layout, built by the Makefile's
+rule), which took 245 s with 4 threads and 3.7 GB of memory. The column of the kit's fill alone is
+the same script on that build's GDS before the strips (``kit_fill.gds``). Both give the figures
+first recorded here, which had come from a script outside the project. The global figures with
+the strips are also those of the density log of the release's sign-off run.
+
+The check was seen to fail on a copy of the release GDS without the Metal5 filler (exit status 1):
+
+::
+
+   density Metal5: lowest window 1.92% at (1600.00, 1600.00), limit at least 25%, highest 37.08% at (0.00, 1930.00), limit at most 75%, global 27.62%, limit 35% to 60%, fail
+   density: 36 windows of 800 x 800 um a layer, fail, 268 s
+
+The kit's density deck on the same copy flagged 19 M5Fil.h windows, the lowest at 1.917% with the
+same corner, and M5.j at 27.617%.
 
 .. list-table::
    :header-rows: 1
@@ -289,6 +310,9 @@ deck's window placement by a script outside the project, which matched the deck'
    * - layer
      - kit's fill alone
      - with the strips (highest window)
+   * - Metal1
+     - 36.99%, global 45.37%
+     - 36.99%, global 45.37% (50.5%)
    * - Metal2
      - 15.87%, global 34.51%
      - 37.35%, global 42.88% (45.3%)
