@@ -14,3 +14,18 @@ octa_chip,setup_slack_ns,1.0245
 octa_chip,synth_cells,49285
 octa_chip,timed_endpoints,69777
 octa_chip,wire_length_um,3.69559e+06
+octa_chip-eco1,bench_repeat_cycles,3166
+octa_chip-eco1,bench_stall_cycles,0
+octa_chip-eco1,cell_area_um2,959495
+octa_chip-eco1,core_area_um2,3.87763e+06
+octa_chip-eco1,die_area_um2,7.4529e+06
+octa_chip-eco1,excepted_endpoints,2284
+octa_chip-eco1,exceptions,39
+octa_chip-eco1,hold_slack_ns,0.131346
+octa_chip-eco1,max_delays_ns,128.503
+octa_chip-eco1,period_ns,8.503
+octa_chip-eco1,power_mw,35.0147
+octa_chip-eco1,setup_slack_ns,0.999568
+octa_chip-eco1,synth_cells,49382
+octa_chip-eco1,timed_endpoints,69777
+octa_chip-eco1,wire_length_um,3.6974e+06
