@@ -119,3 +119,23 @@ decap; utilization counts cells and macros over the core.
      - 0
      - 959,495
      - 52.08%
+   * - ECO 1, development (runs/eco1.rst)
+     - 2628b0f
+     - ECO stage on release 1.0's routed database; sign-off by parts
+     - +1.002 (sign-off, first ECO database)
+     - 0
+     - +0.131 (sign-off)
+     - 0
+     - 0 (router), DRC passed (partial sign-off)
+     - 959,495
+     - 52.08%
+   * - release 1.1 (runs/release-1.1.rst)
+     - b6b4abb, 58392ba
+     - clean checkout: make signoff-eco1, views, release run, make signoff-base
+     - +1.000 (sign-off)
+     - 0
+     - +0.131 (sign-off)
+     - 0
+     - 0
+     - 959,495
+     - 52.08%

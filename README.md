@@ -11,51 +11,77 @@ pixel and returns an 8-bit map on the same link clock. It is a full chip in IHP 
 ![layout](runs/octa_chip_final.png)
 
 The picture shows the routed layout of release 1.0 (commit 2011e8e): the three buffer pairs in
-the west column, the map pair at the east edge and the pad ring.
+the west column, the map pair at the east edge and the pad ring. Release 1.1 has the same layout
+but for the wires of one metal-only change (runs/eco1.rst).
 
-Release 1.0 is signed off. From a clean checkout of commit 2011e8e with an empty build folder,
-`make signoff` ended in SIGNOFF PASS with every project check passing, and the release run
-(`signoff run signoff/octa_chip.toml --release`) passed as well (runs/release-1.0.rst). No item is
-pending.
+There are two releases, and each has its own GDS:
+
+| release | what it is | GDS | sign-off configuration |
+|---|---|---|---|
+| 1.0 | the frozen design (commit 2011e8e) | `build/flow/octa_chip.gds`, `build/views/octa_chip.gds` | signoff/octa_chip.toml |
+| 1.1 | release 1.0 with ECO 1: a kept pixel never reads map byte 0 (commit 58392ba) | `build/eco1/flow/octa_chip.gds`, `build/eco1/views/octa_chip.gds` | signoff/octa_chip_eco1.toml (`octa_chip-eco1`) |
+
+ECO 1 is a metal-only change on release 1.0's routed database. Its RTL, model, bench and plan changes
+are the patches in eco/, which make applies to a copy in `build/eco1/src`, and its layout is
+flow/eco1.tcl, a stage after `final` that maps the new bit 0 of the map byte onto nine spare gates
+of group 44 and routes the touched nets on Metal1 to Metal5. It adds, moves, resizes and removes no
+cell. The interface specification gives both releases' map byte rule (section Map port).
+
+Release 1.0 is signed off: from a clean checkout of commit 2011e8e, `make signoff` ended in SIGNOFF
+PASS with every project check passing, and its release run passed (runs/release-1.0.rst).
+
+Release 1.1 (configuration `octa_chip-eco1`) is signed off by sign-off: in a clean checkout, the
+release run `signoff run signoff/octa_chip_eco1.toml --release` at commit 58392ba ended in SIGNOFF
+PASS (31 items), and `make signoff-eco1` at commit b6b4abb, whose build inputs are the same, passed
+every item but the record, whose rows 58392ba adds (runs/release-1.1.rst). One project check is open
+on release 1.1: the spare distance after the ECO (Status).
+`make signoff-base`, the release 1.0 half of `make signoff`, was started again in the release 1.1
+checkout at 18:34 and had not ended when these figures were written; its database and GDS inputs
+are byte for byte release 1.0's.
 
 ## Targets and results
 
-Figures come from the sign-off run of `make signoff` in the release checkout (commit 2011e8e,
-runs/release-1.0.rst) unless a row names another run. The slow corner is 1.08 V and
+Figures of release 1.0 come from the sign-off run of `make signoff` in its release checkout (commit
+2011e8e, runs/release-1.0.rst), and those of release 1.1 from the ECO's sign-off run in the release
+1.1 checkout (runs/release-1.1.rst), unless a row names another run. The slow corner is 1.08 V and
 125 C, the typical 1.20 V and 25 C, the fast 1.32 V and -40 C, each with 5% on-chip variation.
 
-| target | required | measured | status |
-|---|---|---|---|
-| core clock, setup at the slow corner | 8.503 ns, slack at least 0 | +1.025 ns (func, bist); +26.68 ns (shift, capture) | met |
-| hold at every corner, every mode | slack at least 0 | +0.131 ns at the fast corner (estimate, see below); +0.240 ns typical; +0.408 ns slow | met |
-| port budgets of the link, map, stall, ring and scan ports | the locked limits | met (sign-off sdc, slack, clocks) | closed |
-| throughput, one repeat pair | at most 3,300 core cycles | 3,166 (bench workload, measured at the ports) | closed |
-| full-rate link, stalls after the first A-line | 0 link cycles | 0 (bench workload) | closed |
-| die area | at most 7,452,900 um2 | 7,452,900 um2 (2730 x 2730 um) | closed |
-| cells | about 31,000 planned | 46,448 logic cells at synthesis with LAGS 13 (runs/lags.rst) | over the plan, within the locked size limit |
-| square core at 52% utilization | 52% | 52.08% (scripts/utilization.tcl, final design) | closed |
-| pads | 45 signal, 6 VDD, 6 VSS, 4 I/O supply pairs, sides per the architecture | as required (scripts/pad_check.tcl) | closed |
-| signals on Metal2 to Metal5, grid on TopMetal1 and TopMetal2 with Metal5 over the SRAMs | as required | as built; sign-off routing passes | closed |
-| static IR drop at the workload's power | 1.6% of 1.2 V per rail | VDD 0.38% (4.55 mV), VSS 0.34% (4.07 mV) at 35.1 mW | closed |
-| grid current density | under 70% of the DC limit | 40.2%, a Metal1 rail of VDD at (485.1, 785.6) um, 0.402 of 1 mA (scripts/current_density.tcl) | closed |
-| decap in the free row space | at least 60% | 69.99% (scripts/decap_share.tcl) | closed |
-| spare groups, distance from any cell | about 1% of cell area, 250 um | 52 groups, 1.0% of cell area, farthest cell 203.3 um | closed |
-| antennas | clean | no violation | closed |
-| DRC and LVS without waivers, with fill and seal ring | clean | both pass, 863 rules and density; lowest 800 um windows Metal2 37.4%, Metal3 37.6%, Metal4 41.2%, Metal5 30.8% (runs/frozen-layout.rst) | closed |
-| bench, coverage, mutants | every run passes; 90% lines and branches; 85% and 70% of mutants | 12 of 12 runs; lines 98.8%, branches 98.4%; mutants 90% and 90% | closed |
-| gate-level simulation of the final netlist | every bench run | passes (sign-off gatesim) | closed |
-| scan, BIST and reset simulations on the final netlist | pass | 4 chains of 1,800, 1,801, 1,800 and 1,801 flushed; all 8 signatures equal the model's, and a planted stuck bit is reported as a fail; no control output unknown after rst_n | closed |
+| target | required | release 1.0 | release 1.1 | status |
+|---|---|---|---|---|
+| core clock, setup at the slow corner | 8.503 ns, slack at least 0 | +1.025 ns (func, bist); +26.68 ns (shift, capture) | +1.000 ns (func, bist), on the ECO's new bit 0; +26.68 ns (shift, capture) | met |
+| hold at every corner, every mode | slack at least 0 | +0.131 ns fast (estimate, see below); +0.240 ns typical; +0.408 ns slow | the same | met |
+| port budgets of the link, map, stall, ring and scan ports | the locked limits | met (sign-off sdc, slack, clocks) | met | closed |
+| throughput, one repeat pair | at most 3,300 core cycles | 3,166 (bench workload, measured at the ports) | 3,166 | closed |
+| full-rate link, stalls after the first A-line | 0 link cycles | 0 (bench workload) | 0 | closed |
+| die area | at most 7,452,900 um2 | 7,452,900 um2 (2730 x 2730 um) | the same | closed |
+| cells | about 31,000 planned | 46,448 logic cells at synthesis with LAGS 13 (runs/lags.rst) | 46,631 in the resynthesized reference; the layout keeps release 1.0's cells | over the plan, within the locked size limit |
+| square core at 52% utilization | 52% | 52.08% (scripts/utilization.tcl, final design) | 52.08% | closed |
+| pads | 45 signal, 6 VDD, 6 VSS, 4 I/O supply pairs, sides per the architecture | as required (scripts/pad_check.tcl) | as required | closed |
+| signals on Metal2 to Metal5, grid on TopMetal1 and TopMetal2 with Metal5 over the SRAMs | as required | as built; sign-off routing passes | ECO wires on Metal1 to Metal5, top metals unchanged (frozen check) | closed |
+| ECO: no cell added, moved, resized or removed | 0 each | | 0, 0, 0, 0; 21 nets rerouted | closed |
+| static IR drop at the workload's power | 1.6% of 1.2 V per rail | VDD 0.38% (4.55 mV), VSS 0.34% (4.07 mV) at 35.1 mW | VDD 0.38% (4.55 mV), VSS 0.34% (4.07 mV) at 35.0 mW | closed |
+| grid current density | under 70% of the DC limit | 40.2%, a Metal1 rail of VDD at (485.1, 785.6) um, 0.402 of 1 mA (scripts/current_density.tcl) | 40.2%, the same rail | closed |
+| decap in the free row space | at least 60% | 69.99% (scripts/decap_share.tcl) | 69.99% | closed |
+| spare groups, distance from any cell | about 1% of cell area, 250 um | 52 groups, 1.0% of cell area, farthest cell 203.3 um | 51 unused groups, farthest cell 311.2 um | **open in release 1.1** (signoff/pending) |
+| antennas | clean | no violation | no violation | closed |
+| DRC and LVS without waivers, with fill and seal ring | clean | both pass, 863 rules and density | both pass, 863 rules and density | closed |
+| metal density, lowest 800 um window (scripts/density_windows.py) | at least 25% | Metal1 37.0%, Metal2 37.4%, Metal3 37.6%, Metal4 41.2%, Metal5 30.8% | Metal1 37.0%, Metal2 37.4%, Metal3 37.6%, Metal4 41.2%, Metal5 30.8% | closed |
+| bench, coverage, mutants | every run passes; 90% lines and branches; 85% and 70% of mutants | 12 of 12 runs; lines 98.8%, branches 98.4%; mutants 90% and 90% | 12 of 12 runs of the patched bench; lines 98.8%, branches 98.4%; mutants 90% and 90% | closed |
+| gate-level simulation of the final netlist | every bench run | passes (sign-off gatesim) | passes | closed |
+| scan, BIST and reset simulations on the final netlist | pass | 4 chains of 1,800, 1,801, 1,800 and 1,801 flushed; all 8 signatures equal the model's, and a planted stuck bit is reported as a fail; no control output unknown after rst_n | the same on the ECO's netlist | closed |
 
 Each corner times the SRAMs with their own views: `slow_1p08V_125C` at the slow corner,
 `typ_1p20V_25C` at the typical one and `fast_1p32V_m55C` at the fast one, since the kit has no
 SRAM view at -40 C. Figures of the fast corner rest on that -55 C view and are estimates: the fast
-hold slack above, and the fast setup slack (+4.881 ns).
+hold slack above, and the fast setup slack (+4.881 ns in both releases).
 
 ## Status
 
 The RTL is frozen at commit a9ecefb, after the last changes that the first full pass called for.
 A later RTL change needs a reason from a report, a review or a failing test, and is listed here
-with that reason. None has been made since.
+with that reason. The only one since is ECO 1 (eco/1-map-byte-rtl.patch), asked for by the host's
+display software, which reads map byte 0 as masked. It is a patch on a copy, so rtl/ is release
+1.0's.
 
 Closed:
 
@@ -69,9 +95,18 @@ Closed:
   router violation or antenna. Every sign-off class passes on it, and its figures are recorded in
   runs/signoff.csv.
 - The project's own checks and the netlist simulations, each seen to fail once on a bad input.
-- The hand-off views (`make views`), each read back by the tool that takes it.
+- The hand-off views (`make views`) of both releases, each read back by the tool that takes it.
+- ECO 1 (runs/eco1.rst): nine spare gates and the touched nets rerouted on Metal1 to Metal5, with no
+  cell added, moved, resized or removed; its release run ends in SIGNOFF PASS (runs/release-1.1.rst).
 
-Open, none of which sign-off counts against the release:
+Open in release 1.1:
+
+- After ECO 1 the farthest cell from an unused spare group is 311.2 um away, over the 250 um reach
+  (`u_core.u_map.u_map_fifo.storage_q[10][2]`, east of the map SRAMs' channel, whose group 44 the
+  ECO used). It stands in signoff/pending as `octa_chip-eco1/check-spares`, and `make signoff`
+  reports it as open.
+
+Open, none of which sign-off counts against either release:
 
 - The chip has about 46,400 logic cells against the 31,000 planned, at the smallest accepted lag
   count; the capture range is therefore plus or minus 6 pixels, and the review's 8-pixel drift case
@@ -90,8 +125,12 @@ Open, none of which sign-off counts against the release:
   - `hold_count != 4` stuck at 1: the correlator gives one hold per A-line, four per pass, and the
     pass start clears the count, so it never passes 4.
 - The link and ring registers see the core tree's latency and their own tree's in the test modes
-  (3.35 ns at the slow corner), so each link input carries about eight delay cells for hold in
-  shift and capture (runs/frozen-layout.rst).
+  (3.35 ns at the slow corner), so each link input carries five to seven delay cells for hold in
+  shift and capture. In func they take 15% to 35% of the worst link inputs' window, which keep
+  +2.668 ns of setup (slow) and +2.541 ns of hold (fast) (OCTA chip integration, Link input window).
+- The outputs use the 16 mA pad, whose Liberty limit is 2.1 pF at the slow corner against the 5 pF
+  board load; no pad of the kit is rated for 5 pF there (OCTA chip integration, Output drive).
+- The same five mutants survive ECO 1's patched bench; none lies in the ECO's logic.
 
 ## Building and testing
 
@@ -103,9 +142,11 @@ command `signoff`, which is the project's sign-off: only its SIGNOFF PASS signs 
 |---|---|
 | `make ci` | the tests that CI runs (`.ci/run` calls it): sign-off's lock, design, bench, coverage and mutant checks, the model check, the bench on the kit's SRAM models, the flow through global placement with its gate and equivalence, the early sign-off and the floorplan check |
 | `make gds` | RTL to the final GDS with pad ring, seal ring and fill (`build/flow/octa_chip.gds`) |
-| `make signoff` | the GDS, then the whole sign-off run and the project's own checks |
-| `make checks` | the project's own checks: utilization, decap share, spare distance, pads, current density, the reset, BIST and scan simulations on netlists |
-| `make views` | the hand-off views of the final database, in `build/views/` (below) |
+| `make eco1`, `make eco1-gds` | ECO 1 on release 1.0's final database, and its GDS (`build/eco1/flow/octa_chip.gds`) |
+| `make signoff` | both GDS, then for release 1.0 and for ECO 1 the whole sign-off run and the project's own checks (`make signoff-base`, `make signoff-eco1`) |
+| `make checks` | the project's own checks: utilization, decap share, spare distance, pads, current density, metal density, the reset, BIST and scan simulations on netlists |
+| `make eco1-bit0-slack` | slack of ECO 1's new bit in func and capture at each corner, after `make signoff-eco1` |
+| `make views` | the hand-off views of both final databases, in `build/views/` and `build/eco1/views/` (below) |
 | `make views-check` | each view read back by the tool that takes it, and a damaged copy of each refused |
 | `make clock-report` | insertion delay and skew of each clock tree |
 
@@ -114,7 +155,9 @@ files.
 
 ## Hand-off views
 
-`make views` writes them from the final database after `make gds`; none is committed.
+`make views` writes them from each final database after `make gds` and `make eco1-gds`; none is
+committed. Release 1.0's are in `build/views/` as below, and release 1.1's have the same names in
+`build/eco1/views/`.
 
 | view | path |
 |---|---|
@@ -134,10 +177,11 @@ files.
 | rtl/ | the SystemVerilog RTL, one module per file |
 | model/ | the bit-exact reference model and the BIST signature generator |
 | tb/ | the self-checking testbench and its SRAM models |
-| tests/ | the model check, netlist benches and bad inputs of the project's own checks |
+| tests/ | the model check, netlist benches, and in tests/cases the project's own bad inputs of its checks |
+| eco/ | ECO 1's patches to the RTL, model, bench and plan, applied by make to a copy |
 | constraints/ | one SDC per timing mode: func, shift, bist, capture |
 | flow/ | the layout stages, their settings and the views |
 | scripts/ | the project's own checks, the pinout and path excerpt generators and the CI driver |
-| signoff/ | the sign-off configuration, the locked limits and the list of open items |
+| signoff/ | the sign-off configurations of both releases, the locked limits and the list of open items |
 | tools/ | everything that names the team's synthesis, layout, simulation and equivalence tools |
 | runs/ | the table of runs, records of the runs that decided something, sign-off excerpts and pictures |
