@@ -35,9 +35,10 @@ release run `signoff run signoff/octa_chip_eco1.toml --release` at commit 58392b
 PASS (31 items), and `make signoff-eco1` at commit b6b4abb, whose build inputs are the same, passed
 every item but the record, whose rows 58392ba adds (runs/release-1.1.rst). One project check is open
 on release 1.1: the spare distance after the ECO (Status).
+
 `make signoff-base`, the release 1.0 half of `make signoff`, was started again in the release 1.1
-checkout at 18:34 and had not ended when these figures were written; its database and GDS inputs
-are byte for byte release 1.0's.
+checkout at 18:34 and had not ended when these figures were written. The final DEF that it reads
+is byte for byte release 1.0's.
 
 ## Targets and results
 
