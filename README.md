@@ -36,9 +36,9 @@ PASS (31 items), and `make signoff-eco1` at commit b6b4abb, whose build inputs a
 every item but the record, whose rows 58392ba adds (runs/release-1.1.rst). One project check is open
 on release 1.1: the spare distance after the ECO (Status).
 
-`make signoff-base`, the release 1.0 half of `make signoff`, was started again in the release 1.1
-checkout at 18:34 and had not ended when these figures were written. The final DEF that it reads
-is byte for byte release 1.0's.
+`make signoff-base`, the release 1.0 half of `make signoff`, ran again in the release 1.1 checkout
+at commit 58392ba: SIGNOFF PASS (30 items), and the project checks that had ended by 19:34 passed (utilization, decap, spare distance 203.3 um, pads, current density); the density check and the netlist simulations were still running when this was committed. Its final DEF is byte for byte release
+1.0's.
 
 ## Targets and results
 
