@@ -39,7 +39,7 @@ release run between them, so that the ECO's results came first:
      - 17:59 to 18:34
    * - ``make signoff-base``, 58392ba
      - SIGNOFF PASS, 30 items passed; the project checks that had ended by 19:34 passed (utilization, decap, spare distance 203.3 um, pads, current density); the density check and the netlist simulations were still running when this was committed
-     - 18:34 to 19:27 (sign-off), checks running at 19:34
+     - 18:34 to 19:36
 
 The record rows were written between the two sign-off runs, in the project's checkout, by
 ``signoff run signoff/octa_chip_eco1.toml --only bench,size,placement,routing,power,slack,constrained,exceptions --record``

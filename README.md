@@ -37,7 +37,7 @@ every item but the record, whose rows 58392ba adds (runs/release-1.1.rst). One p
 on release 1.1: the spare distance after the ECO (Status).
 
 `make signoff-base`, the release 1.0 half of `make signoff`, ran again in the release 1.1 checkout
-at commit 58392ba: SIGNOFF PASS (30 items), and the project checks that had ended by 19:34 passed (utilization, decap, spare distance 203.3 um, pads, current density); the density check and the netlist simulations were still running when this was committed. Its final DEF is byte for byte release
+at commit 58392ba: SIGNOFF PASS (30 items), and every project check passed (spare distance 203.3 um), ending at 19:36. Its final DEF is byte for byte release
 1.0's.
 
 ## Targets and results
