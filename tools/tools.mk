@@ -16,6 +16,8 @@ $(SYNTH_DIR)/$(TOP).synth.v: $(SYNTH_DIR)/inputs.sum
 	  SYNTH_RTL="$(RTL)" SYNTH_SDC=$(SDC) SYNTH_SDC_DIR=$(SDC_HELPER_DIR) \
 	  $(SYNTH_TOOL) tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 \
 	  || { tail -40 $(SYNTH_DIR)/synth.log; exit 1; }
+	@! grep -E "SDC-002|no path is timed" $(SYNTH_DIR)/synth.log || { echo "synth: the constraints were not read whole"; \
+	  rm -f $@; exit 1; }
 	tools/cell_counts.sh $(SYNTH_DIR)/$(TOP).cells.rpt > $(SYNTH_DIR)/$(TOP).counts.txt
 	cat $(SYNTH_DIR)/$(TOP).counts.txt
 
