@@ -1,15 +1,42 @@
 TOP := octa_chip
 BUILD := build
-SYNTH_DIR := $(BUILD)/synth
-FLOW_DIR := $(BUILD)/flow
 RUNS_DIR := runs
 
-# sources
-RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
-ifeq ($(strip $(RTL)),)
-RTL := $(wildcard rtl/*.sv)
+# the design that the synthesis and layout rules build: releases 1.0 and 1.1 with GRADE empty, and the 133 MHz
+# speed grade with GRADE=133, from ECO 1's patched sources, its own core clock setting and its own build folder
+GRADE ?=
+BASE_FLOW_DIR := $(BUILD)/flow
+ECO1_DIR := $(BUILD)/eco1
+ECO1_SRC := $(ECO1_DIR)/src
+BASE_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+ifeq ($(strip $(BASE_RTL)),)
+BASE_RTL := $(wildcard rtl/*.sv)
 endif
+G133_DIR := $(BUILD)/g133
+G133_NAME := $(TOP)_133
+ifeq ($(GRADE),)
+SYNTH_DIR := $(BUILD)/synth
+FLOW_DIR := $(BASE_FLOW_DIR)
+RTL := $(BASE_RTL)
+CORE_CLOCK_SDC := constraints/core_clock.sdc
 SDC := constraints/func.sdc
+FLOW_CONFIG := flow/config.tcl
+DESIGN_JSON := design.json
+else ifeq ($(GRADE),133)
+SYNTH_DIR := $(G133_DIR)/synth
+FLOW_DIR := $(G133_DIR)/flow
+RTL := $(addprefix $(ECO1_SRC)/,$(BASE_RTL))
+CORE_CLOCK_SDC := constraints/core_clock_133.sdc
+SDC := constraints/func_133.sdc
+FLOW_CONFIG := flow/config.tcl flow/grade_133.tcl
+DESIGN_JSON := $(G133_DIR)/design.json
+else
+$(error GRADE is empty or 133, not $(GRADE))
+endif
+# the functional constraints with the files that they source, for the steps' input sums
+SDC_FILES := $(SDC) $(CORE_CLOCK_SDC) constraints/modes/func.sdc
+BASE_SDC := constraints/func.sdc
+BASE_SDC_FILES := $(BASE_SDC) constraints/core_clock.sdc constraints/modes/func.sdc
 SDC_HELPER_DIR := /opt/signoff
 
 # kit views, slow corner; macros come last
@@ -52,6 +79,7 @@ export FLOW_FAST_LIBS := $(FAST_LIBS)
 export FLOW_TEST_SDCS := $(TEST_SDCS)
 export FLOW_SDC := $(SDC)
 export FLOW_PLATFORM := $(PLATFORM)
+export FLOW_GRADE := $(GRADE)
 
 # bench sources
 BENCH_FILES := model/octa_model_pkg.sv tb/octa_tb_pkg.sv tb/octa_tb.sv
@@ -79,24 +107,24 @@ $(BUILD)/%.sum: FORCE
 	@sha256sum $(filter-out FORCE,$^) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-$(SYNTH_DIR)/inputs.sum: $(RTL) $(SDC) design.json tools/synth.tcl tools/tools.mk
+$(SYNTH_DIR)/inputs.sum: $(RTL) $(SDC_FILES) $(DESIGN_JSON) tools/synth.tcl tools/tools.mk
 
 # layout stages, each from the database of the one before
-$(FLOW_DIR)/floorplan.sum: $(NETLIST) flow/floorplan.tcl flow/config.tcl
-$(FLOW_DIR)/scan.sum: $(FLOW_DIR)/floorplan.odb flow/scan.tcl flow/config.tcl
-$(FLOW_DIR)/macros.sum: $(FLOW_DIR)/scan.odb flow/macros.tcl flow/config.tcl
-$(FLOW_DIR)/grid.sum: $(FLOW_DIR)/macros.odb flow/grid.tcl flow/config.tcl
-$(FLOW_DIR)/global.sum: $(FLOW_DIR)/grid.odb flow/global.tcl flow/scan_stitch.tcl flow/config.tcl $(SDC)
-$(FLOW_DIR)/place.sum: $(FLOW_DIR)/global.odb flow/place.tcl flow/config.tcl $(SDC)
-$(FLOW_DIR)/gate.sum: $(FLOW_DIR)/global.odb flow/gate.tcl flow/config.tcl $(SDC)
-$(FLOW_DIR)/spares.sum: $(FLOW_DIR)/place.odb flow/spares.tcl flow/spare_distance.tcl flow/config.tcl
-$(FLOW_DIR)/cts.sum: $(FLOW_DIR)/spares.odb flow/cts.tcl flow/timing.tcl flow/config.tcl $(FLOW_HOOKS) $(SDC) $(TEST_SDCS)
-$(FLOW_DIR)/groute.sum: $(FLOW_DIR)/cts.odb flow/groute.tcl flow/timing.tcl flow/config.tcl $(SDC) $(TEST_SDCS)
-$(FLOW_DIR)/route.sum: $(FLOW_DIR)/groute.odb flow/route.tcl flow/timing.tcl flow/config.tcl $(FLOW_HOOKS) $(SDC) \
+$(FLOW_DIR)/floorplan.sum: $(NETLIST) flow/floorplan.tcl $(FLOW_CONFIG)
+$(FLOW_DIR)/scan.sum: $(FLOW_DIR)/floorplan.odb flow/scan.tcl $(FLOW_CONFIG)
+$(FLOW_DIR)/macros.sum: $(FLOW_DIR)/scan.odb flow/macros.tcl $(FLOW_CONFIG)
+$(FLOW_DIR)/grid.sum: $(FLOW_DIR)/macros.odb flow/grid.tcl $(FLOW_CONFIG)
+$(FLOW_DIR)/global.sum: $(FLOW_DIR)/grid.odb flow/global.tcl flow/scan_stitch.tcl $(FLOW_CONFIG) $(SDC_FILES)
+$(FLOW_DIR)/place.sum: $(FLOW_DIR)/global.odb flow/place.tcl $(FLOW_CONFIG) $(SDC_FILES)
+$(FLOW_DIR)/gate.sum: $(FLOW_DIR)/global.odb flow/gate.tcl $(FLOW_CONFIG) $(SDC_FILES)
+$(FLOW_DIR)/spares.sum: $(FLOW_DIR)/place.odb flow/spares.tcl flow/spare_distance.tcl $(FLOW_CONFIG)
+$(FLOW_DIR)/cts.sum: $(FLOW_DIR)/spares.odb flow/cts.tcl flow/timing.tcl $(FLOW_CONFIG) $(FLOW_HOOKS) $(SDC_FILES) $(TEST_SDCS)
+$(FLOW_DIR)/groute.sum: $(FLOW_DIR)/cts.odb flow/groute.tcl flow/timing.tcl $(FLOW_CONFIG) $(SDC_FILES) $(TEST_SDCS)
+$(FLOW_DIR)/route.sum: $(FLOW_DIR)/groute.odb flow/route.tcl flow/timing.tcl $(FLOW_CONFIG) $(FLOW_HOOKS) $(SDC_FILES) \
   $(TEST_SDCS)
-$(FLOW_DIR)/decap.sum: $(FLOW_DIR)/route.odb flow/decap.tcl flow/config.tcl $(FLOW_HOOKS)
-$(FLOW_DIR)/final.sum: $(FLOW_DIR)/decap.odb flow/final.tcl flow/timing.tcl flow/spare_distance.tcl flow/config.tcl \
-  $(FLOW_HOOKS) $(SDC) $(TEST_SDCS)
+$(FLOW_DIR)/decap.sum: $(FLOW_DIR)/route.odb flow/decap.tcl $(FLOW_CONFIG) $(FLOW_HOOKS)
+$(FLOW_DIR)/final.sum: $(FLOW_DIR)/decap.odb flow/final.tcl flow/timing.tcl flow/spare_distance.tcl $(FLOW_CONFIG) \
+  $(FLOW_HOOKS) $(SDC_FILES) $(TEST_SDCS)
 
 $(FLOW_DIR)/%.odb: $(FLOW_DIR)/%.sum
 	$(PNR) flow/$*.tcl > $(FLOW_DIR)/$*.log 2>&1 || { tail -30 $(FLOW_DIR)/$*.log; exit 1; }
@@ -181,10 +209,8 @@ ci:
 # metal-only ECO 1 on the routed database of release 1.0: its source changes are the patches in eco/, applied
 # to a copy, and its layout is a script on final.odb
 
-ECO1_DIR := $(BUILD)/eco1
-ECO1_SRC := $(ECO1_DIR)/src
 ECO1_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO1_RTL := $(addprefix $(ECO1_SRC)/,$(RTL))
+ECO1_RTL := $(addprefix $(ECO1_SRC)/,$(BASE_RTL))
 ECO1_SYNTH_DIR := $(ECO1_DIR)/synth
 ECO1_NETLIST := $(ECO1_SYNTH_DIR)/$(TOP).synth.v
 ECO1_FLOW_DIR := $(ECO1_DIR)/flow
@@ -207,10 +233,10 @@ $(ECO1_DIR)/design.json: $(ECO1_DIR)/src.sum
 	python3 scripts/eco_design.py $(ECO1_SRC) > $@
 $(ECO1_RTL): $(ECO1_DIR)/design.json
 
-$(ECO1_SYNTH_DIR)/inputs.sum: $(ECO1_RTL) $(SDC) $(ECO1_DIR)/design.json tools/synth.tcl tools/eco.mk
+$(ECO1_SYNTH_DIR)/inputs.sum: $(ECO1_RTL) $(BASE_SDC_FILES) $(ECO1_DIR)/design.json tools/synth.tcl tools/eco.mk
 
-$(ECO1_FLOW_DIR)/final.sum: $(FLOW_DIR)/final.odb flow/eco1.tcl flow/timing.tcl flow/config.tcl $(FLOW_HOOKS) $(SDC) \
-  $(TEST_SDCS)
+$(ECO1_FLOW_DIR)/final.sum: $(BASE_FLOW_DIR)/final.odb flow/eco1.tcl flow/timing.tcl flow/config.tcl $(FLOW_HOOKS) \
+  $(BASE_SDC_FILES) $(TEST_SDCS)
 $(ECO1_FLOW_DIR)/final.odb: $(ECO1_FLOW_DIR)/final.sum
 	ECO_BUILD=$(ECO1_FLOW_DIR) $(PNR) flow/eco1.tcl > $(ECO1_FLOW_DIR)/eco1.log 2>&1 \
 	  || { tail -30 $(ECO1_FLOW_DIR)/eco1.log; exit 1; }
@@ -226,7 +252,7 @@ image-eco1: $(ECO1_FLOW_DIR)/final.odb
 	mkdir -p $(RUNS_DIR)
 	@nets="$$(sed -n 's/^eco1: [0-9]* nets touched: //p' $(ECO1_FLOW_DIR)/eco1.log) eco1_byte_0"; \
 	for stage in base eco1; do \
-	  def=$(FLOW_DIR)/final.def; [ $$stage = eco1 ] && def=$(ECO1_FLOW_DIR)/final.def; \
+	  def=$(BASE_FLOW_DIR)/final.def; [ $$stage = eco1 ] && def=$(ECO1_FLOW_DIR)/final.def; \
 	  QT_QPA_PLATFORM=offscreen IMAGE_DEF=$$def IMAGE_FILE=$(ECO1_FLOW_DIR)/area_$$stage.png IMAGE_AREA="$(ECO1_AREA)" \
 	    IMAGE_NETS="$$nets" IMAGE_WIDTH=600 openroad -exit -no_init flow/image.tcl > $(ECO1_FLOW_DIR)/image_$$stage.log 2>&1 \
 	    || { tail -20 $(ECO1_FLOW_DIR)/image_$$stage.log; exit 1; }; \
@@ -251,6 +277,23 @@ eco1-bit0-slack:
 
 include tools/eco.mk
 
+# the 133 MHz speed grade: ECO 1's patched sources, with the design description at the grade's core clock; the
+# synthesis and layout rules above build it with GRADE=133 in build/g133
+G133 := $(MAKE) --no-print-directory GRADE=133
+.PHONY: g133-src g133-synth g133-place g133 g133-gds
+g133-src: $(G133_DIR)/design.json
+$(G133_DIR)/design.json: $(ECO1_DIR)/design.json scripts/grade_design.py constraints/core_clock_133.sdc
+	@mkdir -p $(G133_DIR)
+	python3 scripts/grade_design.py $(ECO1_DIR)/design.json constraints/core_clock_133.sdc > $@
+g133-synth: g133-src
+	$(G133) synth
+g133-place: g133-src
+	$(G133) place
+g133: g133-src
+	$(G133) final
+g133-gds: g133-src
+	$(G133) gds
+
 # project checks of the layout, and simulations of the netlists
 
 include tools/sim.mk
@@ -261,6 +304,8 @@ SIGNOFF_DIR := $(BUILD)/signoff/$(TOP)
 # layout checks read a DEF: placed now, final later
 CHECK_DEF ?= $(FLOW_DIR)/place.def
 CHECK_STAGE ?= placed
+# 1 where the spares must also stay within reach with any one group out of service
+CHECK_SPARES_ONE_OUT ?= 0
 CURRENT_DEF ?= $(SIGNOFF_DIR)/layout/final.def
 CURRENT_DIR ?= $(SIGNOFF_DIR)/ir
 
@@ -295,7 +340,7 @@ check-decap: $(CHECK_DEF)
 	@$(call check_layout,decap_share,scripts/decap_share.tcl,CHECK_DEF=$(CHECK_DEF))
 
 check-spares: $(CHECK_DEF)
-	@$(call check_layout,spare_distance,scripts/spare_distance.tcl,CHECK_DEF=$(CHECK_DEF))
+	@$(call check_layout,spare_distance,scripts/spare_distance.tcl,CHECK_DEF=$(CHECK_DEF) CHECK_SPARES_ONE_OUT=$(CHECK_SPARES_ONE_OUT))
 
 check-pads: $(CHECK_DEF)
 	@$(call check_layout,pad_check,scripts/pad_check.tcl,CHECK_DEF=$(CHECK_DEF))
@@ -400,7 +445,8 @@ ECO1_VIEWS_WORK := $(ECO1_DIR)/views_work
 # the final files are checked in the recipe rather than named as prerequisites, since their stage rules would run
 # the flow again; a GDS older than the database is refused, as it would not be the layout of these views. The
 # constraints are copied as signed off, and sdc/sources.txt lists the files that they source.
-# $(1) the folder of the final database, $(2) the views' folder, $(3) a work folder
+# $(1) the folder of the final database, $(2) the views' folder, $(3) a work folder, $(4) the release's
+# constraint files under constraints/, $(5) its functional constraints
 define make_views
 	@for file in $(1)/final.odb $(1)/final.def $(1)/final.v $(1)/$(TOP).gds; do \
 	  test -e $$file || { echo "views: $$file is missing, make its GDS first"; exit 1; }; done
@@ -408,14 +454,14 @@ define make_views
 	rm -rf $(2) $(3)
 	mkdir -p $(2)/sdc $(3)
 	cp $(1)/$(TOP).gds $(2)/
-	cp constraints/*.sdc $(2)/sdc/
-	grep -H '^[[:space:]]*source' $(2)/sdc/*.sdc | sed 's|^$(2)/sdc/||' > $(2)/sdc/sources.txt || true
-	FLOW_BUILD=$(1) VIEWS_DIR=$(2) VIEWS_WORK=$(3) VIEWS_CDLS="$(CDLS)" $(PNR) flow/views.tcl \
+	cd constraints && cp --parents $(4) ../$(2)/sdc/
+	cd $(2)/sdc && grep -H '^[[:space:]]*source' $(4) > sources.txt || true
+	FLOW_SDC=$(5) FLOW_BUILD=$(1) VIEWS_DIR=$(2) VIEWS_WORK=$(3) VIEWS_CDLS="$(CDLS)" $(PNR) flow/views.tcl \
 	  > $(3)/views.log 2>&1 || { tail -20 $(3)/views.log; exit 1; }
 	@for corner in $(VIEWS_CORNERS); do \
 	  case $$corner in slow*) libs="$(SLOW_LIBS)";; typ*) libs="$(TYP_LIBS)";; fast*) libs="$(FAST_LIBS)";; esac; \
 	  echo "liberty $$corner"; \
-	  FLOW_BUILD=$(1) VIEWS_DIR=$(2) VIEWS_WORK=$(3) VIEWS_CORNER=$$corner VIEWS_LIBS="$$libs" \
+	  FLOW_SDC=$(5) FLOW_BUILD=$(1) VIEWS_DIR=$(2) VIEWS_WORK=$(3) VIEWS_CORNER=$$corner VIEWS_LIBS="$$libs" \
 	    $(PNR) flow/views_liberty.tcl > $(3)/liberty_$$corner.log 2>&1 \
 	    || { tail -20 $(3)/liberty_$$corner.log; exit 1; }; \
 	done
@@ -431,13 +477,19 @@ define check_views
 	  klayout -zz -r scripts/views_check.py
 endef
 
-# release 1.0's views in build/views, ECO 1's in build/eco1/views
+# release 1.0's views in build/views, release 1.1's (ECO 1) in build/eco1/views and release 2.0's (the 133 MHz
+# grade) in build/g133/views, each with the constraints of its modes
+RELEASE1_SDCS := func.sdc bist.sdc core_clock.sdc shift.sdc capture.sdc modes/func.sdc modes/bist.sdc
+G133_SDCS := func_133.sdc bist_133.sdc core_clock_133.sdc shift.sdc capture.sdc modes/func.sdc modes/bist.sdc
+G133_VIEWS_DIR := $(G133_DIR)/views
 .PHONY: views views-check
 views: TOOL_THREADS = 2
 views:
-	$(call make_views,$(FLOW_DIR),$(VIEWS_DIR),$(VIEWS_WORK))
-	$(call make_views,$(ECO1_FLOW_DIR),$(ECO1_VIEWS_DIR),$(ECO1_VIEWS_WORK))
+	$(call make_views,$(BASE_FLOW_DIR),$(VIEWS_DIR),$(VIEWS_WORK),$(RELEASE1_SDCS),$(BASE_SDC))
+	$(call make_views,$(ECO1_FLOW_DIR),$(ECO1_VIEWS_DIR),$(ECO1_VIEWS_WORK),$(RELEASE1_SDCS),$(BASE_SDC))
+	$(call make_views,$(G133_DIR)/flow,$(G133_VIEWS_DIR),$(G133_DIR)/views_work,$(G133_SDCS),constraints/func_133.sdc)
 
 views-check:
-	$(call check_views,$(FLOW_DIR),$(VIEWS_DIR),$(VIEWS_WORK))
+	$(call check_views,$(BASE_FLOW_DIR),$(VIEWS_DIR),$(VIEWS_WORK))
 	$(call check_views,$(ECO1_FLOW_DIR),$(ECO1_VIEWS_DIR),$(ECO1_VIEWS_WORK))
+	$(call check_views,$(G133_DIR)/flow,$(G133_VIEWS_DIR),$(G133_DIR)/views_work)

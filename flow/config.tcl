@@ -99,6 +99,13 @@ set spare_reach 250.0
 set spare_row_step 10.0
 # groups placed after the grid and channel ones stop short of the reach, since later legalizing moves cells
 set spare_reach_margin 15.0
+# those groups are added until every row point is within reach of this many groups, or this many are added
+set spare_rank 1
+set spare_added_groups 20
+# grid points this close to a macro are left out, and with spare_skip_channels those in a macro pair's pin
+# channel, which has groups of its own
+set spare_grid_halo $macro_halo
+set spare_skip_channels 0
 
 # cells that no repair may use: pads, the clock gates that the RTL instantiates, and the kit's latch gates
 set dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
@@ -126,3 +133,8 @@ set antenna_margin 30
 set decap_cells {sg13g2_decap_8 sg13g2_decap_4}
 set decap_share 0.7
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# a speed grade's own settings, over these
+if {[info exists ::env(FLOW_GRADE)] && $::env(FLOW_GRADE) ne ""} {
+  source flow/grade_$::env(FLOW_GRADE).tcl
+}

@@ -25,6 +25,12 @@ set wiring_faults [wiring_faults]
 puts "final: $violations violations, $antennas antenna nets, $wiring_faults wiring faults"
 lassign [worst_spare_distance $block] worst worst_cell
 puts "final: farthest cell [$worst_cell getName] at [format %.1f $worst] um from a spare group, reach $spare_reach um"
+lassign [worst_spare_distance $block 2] worst_out worst_out_cell
+puts "final: with its nearest group out of service, farthest cell [$worst_out_cell getName] at\
+  [format %.1f $worst_out] um from a spare group"
+if {$spare_rank == 2 && $worst_out > $worst} {
+  set worst $worst_out
+}
 report_design_area
 
 write_db $build/final.odb

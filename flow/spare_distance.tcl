@@ -27,9 +27,27 @@ proc spare_group_centres {block} {
   return $centres
 }
 
-# largest straight-line distance from a standard cell's centre to the nearest group centre, in microns,
-# with the cell that has it; fill and decap cells are left out
-proc worst_spare_distance {block} {
+# distance from (x, y) to the nearest group centre with rank 1, and to the second nearest with rank 2, which is
+# the nearest once the group closest to the point is out of service
+proc ranked_distance {x y centres rank} {
+  set nearest Inf
+  set second Inf
+  foreach centre $centres {
+    lassign $centre group_x group_y
+    set distance [expr {hypot($x - $group_x, $y - $group_y)}]
+    if {$distance < $nearest} {
+      set second $nearest
+      set nearest $distance
+    } elseif {$distance < $second} {
+      set second $distance
+    }
+  }
+  return [expr {$rank == 2 ? $second : $nearest}]
+}
+
+# largest straight-line distance from a standard cell's centre to the nearest group centre (rank 1) or to the
+# second nearest (rank 2), in microns, with the cell that has it; fill and decap cells are left out
+proc worst_spare_distance {block {rank 1}} {
   set dbu [$block getDbUnitsPerMicron]
   set centres [dict values [spare_group_centres $block]]
   set worst 0.0
@@ -41,14 +59,7 @@ proc worst_spare_distance {block} {
       continue
     }
     lassign [box_centre [$inst getBBox]] x y
-    set nearest Inf
-    foreach centre $centres {
-      lassign $centre group_x group_y
-      set distance [expr {hypot($x - $group_x, $y - $group_y)}]
-      if {$distance < $nearest} {
-        set nearest $distance
-      }
-    }
+    set nearest [ranked_distance $x $y $centres $rank]
     if {$nearest > $worst} {
       set worst $nearest
       set worst_cell $inst
@@ -57,9 +68,9 @@ proc worst_spare_distance {block} {
   return [list [expr {$worst / $dbu}] $worst_cell]
 }
 
-# the same over points along every row, so that cells that later steps add anywhere stay within reach;
+# the same over points along every row, at the given rank, so that cells that later steps add anywhere stay within reach;
 # returns the distance in microns and the point in database units
-proc worst_row_distance {block step} {
+proc worst_row_distance {block step {rank 1}} {
   set dbu [$block getDbUnitsPerMicron]
   set centres [dict values [spare_group_centres $block]]
   set pitch [expr {round($step * $dbu)}]
@@ -69,14 +80,7 @@ proc worst_row_distance {block step} {
     set box [$row getBBox]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
     for {set x [$box xMin]} {$x <= [$box xMax]} {incr x $pitch} {
-      set nearest Inf
-      foreach centre $centres {
-        lassign $centre group_x group_y
-        set distance [expr {hypot($x - $group_x, $y - $group_y)}]
-        if {$distance < $nearest} {
-          set nearest $distance
-        }
-      }
+      set nearest [ranked_distance $x $y $centres $rank]
       if {$nearest > $worst} {
         set worst $nearest
         set worst_point [list $x $y]

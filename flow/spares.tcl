@@ -85,19 +85,22 @@ proc place_group {group x y} {
 
 # two groups in each buffer channel, at a quarter and three quarters of its length, and one in the map channel
 set targets {}
+set channels {}
 foreach pair $buffer_pairs {
   set upper [[macro_named [lindex $pair 0]] getBBox]
   set lower [[macro_named [lindex $pair 1]] getBBox]
   set y [expr {([$lower yMax] + [$upper yMin]) / 2}]
   lappend targets [list [expr {[$lower xMin] + [$lower dx] / 4}] $y]
   lappend targets [list [expr {[$lower xMin] + 3 * [$lower dx] / 4}] $y]
+  lappend channels [list [$lower xMin] [$lower yMax] [$lower xMax] [$upper yMin]]
 }
 set upper [[macro_named [lindex $map_pair 0]] getBBox]
 set lower [[macro_named [lindex $map_pair 1]] getBBox]
 lappend targets [list [expr {([$lower xMin] + [$lower xMax]) / 2}] [expr {([$lower yMax] + [$upper yMin]) / 2}]]
+lappend channels [list [$lower xMin] [$lower yMax] [$lower xMax] [$upper yMin]]
 
-# a grid elsewhere, without the points that fall on a macro or its halo
-set halo [expr {round($macro_halo * $dbu)}]
+# a grid elsewhere, without the points that fall on a macro or within spare_grid_halo of it
+set halo [expr {round($spare_grid_halo * $dbu)}]
 set columns [expr {int(ceil([$core dx] / ($spare_pitch * $dbu)))}]
 set rows [expr {int(ceil([$core dy] / ($spare_pitch * $dbu)))}]
 set pitch_x [expr {[$core dx] / $columns}]
@@ -114,6 +117,14 @@ for {set column 0} {$column < $columns} {incr column} {
         set covered 1
       }
     }
+    if {$spare_skip_channels} {
+      foreach channel $channels {
+        lassign $channel left bottom right top
+        if {$x > $left && $x < $right && $y > $bottom && $y < $top} {
+          set covered 1
+        }
+      }
+    }
     if {!$covered} {
       lappend targets [list $x $y]
     }
@@ -128,19 +139,22 @@ foreach target $targets {
 }
 detailed_placement
 
-# a further group at the row point farthest from any group, until every site in the rows is within reach
-lassign [worst_row_distance $block $spare_row_step] worst point
-while {$worst > $spare_reach - $spare_reach_margin && $group < [llength $targets] + 20} {
+# a further group at the row point farthest from any group, until every site in the rows is within reach;
+# with spare_rank 2, until every site is within reach of two groups, so that it stays within reach with any
+# one group out of service
+lassign [worst_row_distance $block $spare_row_step $spare_rank] worst point
+while {$worst > $spare_reach - $spare_reach_margin && $group < [llength $targets] + $spare_added_groups} {
   lassign $point x y
   puts [format "spares: the row point (%.0f, %.0f) is %.1f um from a group; group %d added there" \
     [expr {$x / $dbu}] [expr {$y / $dbu}] $worst $group]
   place_group $group {*}$point
   incr group
   detailed_placement
-  lassign [worst_row_distance $block $spare_row_step] worst point
+  lassign [worst_row_distance $block $spare_row_step $spare_rank] worst point
 }
 check_placement
 lassign [worst_spare_distance $block] worst worst_cell
+lassign [worst_spare_distance $block 2] worst_out worst_out_cell
 
 set spare_area 0.0
 set cell_area 0.0
@@ -162,8 +176,13 @@ foreach inst [$block getInsts] {
 puts [format "spares: %d groups, %d cells, %.0f um2, %.2f%% of %.0f um2 of standard cells" $group $spare_count \
   $spare_area [expr {100 * $spare_area / $cell_area}] $cell_area]
 puts "spares: farthest cell [$worst_cell getName] at [format %.1f $worst] um from a group centre, reach $spare_reach um"
+puts "spares: with its nearest group out of service, farthest cell [$worst_out_cell getName] at\
+  [format %.1f $worst_out] um from a group centre"
 if {$worst > $spare_reach} {
   error "spares: [$worst_cell getName] lies [format %.1f $worst] um from the nearest group"
+}
+if {$spare_rank == 2 && $worst_out > $spare_reach} {
+  error "spares: [$worst_out_cell getName] lies [format %.1f $worst_out] um from its second nearest group"
 }
 
 write_db $build/spares.odb

@@ -9,14 +9,29 @@ read_db $build/final.odb
 read_spef $views/${design}_$corner.spef
 
 # the functional constraints without the board's input drivers, since write_timing_model would count the driving
-# cell's delay into every arc of the model
-set sdc [open $::env(FLOW_SDC)]
-set lines [lsearch -all -inline -not -regexp [split [read $sdc] \n] {^\s*set_driving_cell\M}]
-close $sdc
-set sdc [open $::env(VIEWS_WORK)/func_$corner.sdc w]
-puts $sdc [join $lines \n]
-close $sdc
-read_sdc $::env(VIEWS_WORK)/func_$corner.sdc
+# cell's delay into every arc of the model: set_driving_cell is set aside while they are read, with the files
+# that they source, and is counted so that a change in how the command is found can't pass unseen
+set ::views_driving_cells 0
+set set_aside {}
+foreach command {::set_driving_cell ::sta::set_driving_cell} {
+  if {[info commands $command] ne ""} {
+    rename $command ${command}_views
+    lappend set_aside $command
+  }
+  proc $command {args} {
+    incr ::views_driving_cells
+  }
+}
+read_sdc $::env(FLOW_SDC)
+foreach command {::set_driving_cell ::sta::set_driving_cell} {
+  rename $command {}
+}
+foreach command [lreverse $set_aside] {
+  rename ${command}_views $command
+}
+if {$::views_driving_cells == 0} {
+  error "views: no set_driving_cell line of $::env(FLOW_SDC) was set aside"
+}
 set_propagated_clock [all_clocks]
 
 puts [format "views: liberty %s, setup WNS %.3f ns, hold WNS %.3f ns" $corner [worst_slack -max] [worst_slack -min]]

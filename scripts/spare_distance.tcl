@@ -59,25 +59,41 @@ dict for {group entry} $sums {
   incr spare_cells $count
 }
 
-# largest distance from a cell's centre to its nearest group's centre
+# largest distance from a cell's centre to its nearest group's centre, and to its second nearest, which is the
+# nearest once any one group is out of service (the worst group to lose for a cell is its nearest)
 set worst 0.0
 set worst_cell ""
+set worst_out 0.0
+set worst_out_cell ""
 foreach cell $cells {
   lassign $cell name x y
   set nearest Inf
-  foreach centre $centres {
+  set second Inf
+  set nearest_group ""
+  foreach centre $centres group [dict keys $sums] {
     set distance [expr {hypot($x - [lindex $centre 0], $y - [lindex $centre 1])}]
     if {$distance < $nearest} {
+      set second $nearest
       set nearest $distance
+      set nearest_group $group
+    } elseif {$distance < $second} {
+      set second $distance
     }
   }
   if {$nearest > $worst} {
     set worst $nearest
     set worst_cell [format "%s at (%.1f, %.1f)" $name $x $y]
   }
+  if {$second > $worst_out} {
+    set worst_out $second
+    set worst_out_cell [format "%s at (%.1f, %.1f), group %s out of service" $name $x $y $nearest_group]
+  }
 }
 set limit 250.0
+# CHECK_SPARES_ONE_OUT=1 also bounds the second figure, as the 133 MHz grade's spares must meet it
+set one_out [expr {[info exists ::env(CHECK_SPARES_ONE_OUT)] && $::env(CHECK_SPARES_ONE_OUT) eq "1"}]
 set pass [expr {$worst <= $limit}]
+set pass_out [expr {!$one_out || $worst_out <= $limit}]
 
 puts [format "spare_groups_used %d (%s)" [dict size $used] [join [lsort -integer [dict keys $used]] ", "]]
 puts [format "spare_cells %d" $spare_cells]
@@ -86,6 +102,9 @@ puts [format "spare_groups %d (%d to %d cells)" [llength $centres] [tcl::mathfun
 puts [format "cells_measured %d" [llength $cells]]
 puts [format "spare_distance_um %.1f (limit at most %.0f, %s) %s" $worst $limit $worst_cell \
   [expr {$pass ? "pass" : "FAIL"}]]
-if {!$pass} {
+puts [format "spare_distance_one_out_um %.1f (%s, %s) %s" $worst_out \
+  [expr {$one_out ? [format "limit at most %.0f" $limit] : "not bounded"}] $worst_out_cell \
+  [expr {!$one_out ? "reported" : $pass_out ? "pass" : "FAIL"}]]
+if {!$pass || !$pass_out} {
   exit 1
 }

@@ -1,3 +1,4 @@
+# BIST mode, shared by every release: the functional mode with the march running
 source [file join [file dirname [info script]] func.sdc]
 
 # bist times a running march, so busy_q is held at 1, which keeps the BIST clock gate open and the restart request raised

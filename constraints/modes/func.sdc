@@ -1,6 +1,9 @@
+# functional mode, shared by every release: the core clock's period and setup uncertainty come from the
+# setting that the entry file sources first (core_period and core_setup_uncertainty, in ns)
+
 # core clock
-create_clock -name core_clk -period 8.503 [get_ports core_clk]
-set_clock_uncertainty -setup 0.256 [get_clocks core_clk]
+create_clock -name core_clk -period $core_period [get_ports core_clk]
+set_clock_uncertainty -setup $core_setup_uncertainty [get_clocks core_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks core_clk]
 
 # link clock
@@ -28,7 +31,7 @@ set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 5.0 [all_outputs]
 
 # rst_n asserts asynchronously and each domain releases it through its own reset_sync, so it gets a bound instead of a clock
-set_max_delay 8.503 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # sample link
@@ -52,32 +55,32 @@ set pixel_fifo u_core.u_link_rx.u_pixel_fifo
 set map_fifo u_core.u_map.u_map_fifo
 
 # gray pointers are bounded by the faster clock's period, so that their bits arrive within one pointer step of each other
-set_max_delay 8.503 -ignore_clock_latency -from [get_cells $pixel_fifo.wr_gray_q*] -to [get_pins $pixel_fifo.u_wr_ptr_sync.stage1_q*/D]
+set_max_delay $core_period -ignore_clock_latency -from [get_cells $pixel_fifo.wr_gray_q*] -to [get_pins $pixel_fifo.u_wr_ptr_sync.stage1_q*/D]
 set_false_path -hold -from [get_cells $pixel_fifo.wr_gray_q*] -to [get_pins $pixel_fifo.u_wr_ptr_sync.stage1_q*/D]
-set_max_delay 8.503 -ignore_clock_latency -from [get_cells $map_fifo.rd_gray_q*] -to [get_pins $map_fifo.u_rd_ptr_sync.stage1_q*/D]
+set_max_delay $core_period -ignore_clock_latency -from [get_cells $map_fifo.rd_gray_q*] -to [get_pins $map_fifo.u_rd_ptr_sync.stage1_q*/D]
 set_false_path -hold -from [get_cells $map_fifo.rd_gray_q*] -to [get_pins $map_fifo.u_rd_ptr_sync.stage1_q*/D]
 
 # a pixel word is read only after its write pointer has passed the synchronizer, so it is held data bounded by one core period
-set_max_delay 8.503 -ignore_clock_latency -from [get_cells $pixel_fifo.storage_q*] -to [get_clocks core_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_cells $pixel_fifo.storage_q*] -to [get_clocks core_clk]
 set_false_path -hold -from [get_cells $pixel_fifo.storage_q*] -to [get_clocks core_clk]
 
 # the ring's update, start and clear toggles are single-bit levels into a two-stage synchronizer, bounded by one core period
-set_max_delay 8.503 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_pins u_core.u_ring.u_core_toggle_sync.stage1_q*/D]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_pins u_core.u_ring.u_core_toggle_sync.stage1_q*/D]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_pins u_core.u_ring.u_core_toggle_sync.stage1_q*/D]
 
 # the noise floor holds still from the ring load until the synchronized update toggle copies it, so one core period bounds it
-set_max_delay 8.503 -ignore_clock_latency -from [get_cells u_core.u_ring.noise_floor_q*] -to [get_clocks core_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_cells u_core.u_ring.noise_floor_q*] -to [get_clocks core_clk]
 set_false_path -hold -from [get_cells u_core.u_ring.noise_floor_q*] -to [get_clocks core_clk]
 
 # the stream reset asserts the core's stream reset asynchronously and u_core_stream_rst_sync releases it, so one core period bounds it
-set_max_delay 8.503 -ignore_clock_latency -from [get_cells u_core.u_reset_seq.stream_reset*] -to [get_clocks core_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_cells u_core.u_reset_seq.stream_reset*] -to [get_clocks core_clk]
 set_false_path -hold -from [get_cells u_core.u_reset_seq.stream_reset*] -to [get_clocks core_clk]
 
 # into the link clock
 # gray pointers are bounded by the faster clock's period, so that their bits arrive within one pointer step of each other
-set_max_delay 8.503 -ignore_clock_latency -from [get_cells $pixel_fifo.rd_gray_q*] -to [get_pins $pixel_fifo.u_rd_ptr_sync.stage1_q*/D]
+set_max_delay $core_period -ignore_clock_latency -from [get_cells $pixel_fifo.rd_gray_q*] -to [get_pins $pixel_fifo.u_rd_ptr_sync.stage1_q*/D]
 set_false_path -hold -from [get_cells $pixel_fifo.rd_gray_q*] -to [get_pins $pixel_fifo.u_rd_ptr_sync.stage1_q*/D]
-set_max_delay 8.503 -ignore_clock_latency -from [get_cells $map_fifo.wr_gray_q*] -to [get_pins $map_fifo.u_wr_ptr_sync.stage1_q*/D]
+set_max_delay $core_period -ignore_clock_latency -from [get_cells $map_fifo.wr_gray_q*] -to [get_pins $map_fifo.u_wr_ptr_sync.stage1_q*/D]
 set_false_path -hold -from [get_cells $map_fifo.wr_gray_q*] -to [get_pins $map_fifo.u_wr_ptr_sync.stage1_q*/D]
 
 # a map byte is read only after its write pointer has passed the synchronizer, so it is held data bounded by one link period
