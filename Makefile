@@ -277,6 +277,27 @@ eco1-bit0-slack:
 
 include tools/eco.mk
 
+# a timing digest of one mode at one corner (scripts/timing_digest.tcl): the worst endpoints by unit, the SRAMs'
+# read and input paths and the worst path with its clocks; on a stage's DEF with estimated wires, or with
+# DIGEST_SPEF on extracted ones. make timing-digest GRADE=133 DIGEST_STAGE=place DIGEST_MODE=func DIGEST_CORNER=slow
+DIGEST_STAGE ?= place
+DIGEST_MODE ?= func
+DIGEST_CORNER ?= slow
+DIGEST_SPEF ?=
+DIGEST_COUNT ?= 100
+.PHONY: timing-digest
+timing-digest:
+	@mkdir -p $(FLOW_DIR)/digest
+	@case $(DIGEST_CORNER) in slow*) libs="$(SLOW_LIBS)";; typ*) libs="$(TYP_LIBS)";; fast*) libs="$(FAST_LIBS)";; \
+	  *) echo "timing-digest: no corner $(DIGEST_CORNER)"; exit 1;; esac; \
+	sdc=$(SDC); case $(DIGEST_MODE) in func) ;; bist) sdc=$(subst func,bist,$(SDC));; *) sdc=constraints/$(DIGEST_MODE).sdc;; esac; \
+	DIGEST_LEFS="$(LEFS)" DIGEST_LIBS="$$libs" DIGEST_DEF=$(FLOW_DIR)/$(DIGEST_STAGE).def DIGEST_SDC=$$sdc \
+	  DIGEST_MODE=$(DIGEST_MODE) DIGEST_CORNER=$(DIGEST_CORNER) DIGEST_SPEF=$(DIGEST_SPEF) DIGEST_COUNT=$(DIGEST_COUNT) \
+	  DIGEST_PLATFORM=$(PLATFORM) openroad -exit -no_init -threads 4 scripts/timing_digest.tcl \
+	  > $(FLOW_DIR)/digest/$(DIGEST_STAGE)_$(DIGEST_MODE)_$(DIGEST_CORNER).log 2>&1 \
+	  || { tail -20 $(FLOW_DIR)/digest/$(DIGEST_STAGE)_$(DIGEST_MODE)_$(DIGEST_CORNER).log; exit 1; }
+	@grep "^digest" $(FLOW_DIR)/digest/$(DIGEST_STAGE)_$(DIGEST_MODE)_$(DIGEST_CORNER).log
+
 # the 133 MHz speed grade: ECO 1's patched sources, with the design description at the grade's core clock; the
 # synthesis and layout rules above build it with GRADE=133 in build/g133
 G133 := $(MAKE) --no-print-directory GRADE=133
@@ -390,43 +411,60 @@ BENCH_PERIOD := $(shell python3 -c 'import json; print(json.load(open("design.js
 bench-kit-srams: $(BUILD)/tests/bench_kit_srams.pass
 $(BUILD)/tests/bench_kit_srams.pass: $(RTL) $(BENCH_FILES) tb/octa_tb_runs.svh $(BENCH_KIT_SRAMS) design.json
 
-# the whole sign-off of release 1.0 and of ECO 1, each on its final GDS and followed by the project's own checks
-# on its final design; every step runs even when another fails. A check that fails and stands in signoff/pending
-# as CONFIGURATION/TARGET is reported as open.
+# the whole sign-off of each release on its final GDS, followed by the project's own checks on its final design:
+# make signoff for release 2.0 (the 133 MHz grade, octa_chip_133), make signoff-1.0 and make signoff-1.1 for the
+# 117.6 MHz releases. Every step runs even when another fails, and the target fails at its end if one did; a check
+# that fails and stands in signoff/pending as CONFIGURATION/TARGET is reported as open.
 ECO1_NAME := $(TOP)-eco1
-BASE_CHECK_SETTINGS := CHECK_DEF=$(FLOW_DIR)/final.def CHECK_STAGE=final SIM_NETLIST=$(FLOW_DIR)/final.v \
-  SCAN_NETLIST=$(FLOW_DIR)/final.v CHECK_GDS=$(FLOW_DIR)/$(TOP).gds
+BASE_CHECK_SETTINGS := CHECK_DEF=$(BASE_FLOW_DIR)/final.def CHECK_STAGE=final SIM_NETLIST=$(BASE_FLOW_DIR)/final.v \
+  SCAN_NETLIST=$(BASE_FLOW_DIR)/final.v CHECK_GDS=$(BASE_FLOW_DIR)/$(TOP).gds
 ECO1_CHECK_SETTINGS := CHECK_DEF=$(ECO1_FLOW_DIR)/final.def CHECK_STAGE=final SIM_NETLIST=$(ECO1_FLOW_DIR)/final.v \
   SCAN_NETLIST=$(ECO1_FLOW_DIR)/final.v CHECK_GDS=$(ECO1_FLOW_DIR)/$(TOP).gds RESET_RTL="$(ECO1_RTL)" \
   CHECKS_DIR=$(BUILD)/checks_eco1 CURRENT_DEF=$(BUILD)/signoff/$(ECO1_NAME)/layout/final.def \
   CURRENT_DIR=$(BUILD)/signoff/$(ECO1_NAME)/ir
+G133_FLOW_DIR := $(G133_DIR)/flow
+G133_CHECK_SETTINGS := CHECK_DEF=$(G133_FLOW_DIR)/final.def CHECK_STAGE=final SIM_NETLIST=$(G133_FLOW_DIR)/final.v \
+  SCAN_NETLIST=$(G133_FLOW_DIR)/final.v STITCH_LOG=$(G133_FLOW_DIR)/global.log CHECK_GDS=$(G133_FLOW_DIR)/$(TOP).gds \
+  RESET_RTL="$(ECO1_RTL)" CHECK_SPARES_ONE_OUT=1 CHECKS_DIR=$(BUILD)/checks_133 \
+  CURRENT_DEF=$(BUILD)/signoff/$(G133_NAME)/layout/final.def CURRENT_DIR=$(BUILD)/signoff/$(G133_NAME)/ir
 
-# $(1) the configuration's name, $(2) the checks' settings
+# $(1) the configuration's name, $(2) the checks' settings, $(3) the file that marks a failure
 define run_checks
 	@for check in $(CHECK_TARGETS); do \
 	  if $(MAKE) --no-print-directory $$check $(2); then continue; fi; \
 	  if grep -q "^$(1)/$$check[[:space:]]" signoff/pending 2>/dev/null; then \
 	    echo "$(1)/$$check: failed, listed as open in signoff/pending"; \
 	  else \
-	    echo "$(1)/$$check: FAILED"; touch $(BUILD)/signoff.failed; \
+	    echo "$(1)/$$check: FAILED"; touch $(3); \
 	  fi; \
 	done
 endef
 
-.PHONY: signoff signoff-base signoff-eco1
-signoff: $(FLOW_DIR)/$(TOP).gds $(ECO1_FLOW_DIR)/$(TOP).gds $(ECO1_NETLIST)
-	rm -f $(BUILD)/signoff.failed
-	$(MAKE) --no-print-directory signoff-base
-	$(MAKE) --no-print-directory signoff-eco1
-	test ! -e $(BUILD)/signoff.failed
+# $(1) the release, $(2) the file that marks a failure
+define signoff_verdict
+	@if [ -e $(2) ]; then echo "make signoff: release $(1) FAILED"; exit 1; fi
+	@echo "make signoff: release $(1) passed: sign-off and every project check, or open as listed in signoff/pending"
+endef
 
-signoff-base: $(FLOW_DIR)/$(TOP).gds
-	signoff run signoff/$(TOP).toml || touch $(BUILD)/signoff.failed
-	$(call run_checks,$(TOP),$(BASE_CHECK_SETTINGS))
+.PHONY: signoff signoff-1.0 signoff-1.1
+signoff: g133-src
+	@rm -f $(BUILD)/signoff-2.0.failed
+	$(G133) gds synth
+	signoff run signoff/$(G133_NAME).toml || touch $(BUILD)/signoff-2.0.failed
+	$(call run_checks,$(G133_NAME),$(G133_CHECK_SETTINGS),$(BUILD)/signoff-2.0.failed)
+	$(call signoff_verdict,2.0,$(BUILD)/signoff-2.0.failed)
 
-signoff-eco1: $(ECO1_FLOW_DIR)/$(TOP).gds $(ECO1_NETLIST) $(ECO1_DIR)/design.json
-	signoff run signoff/$(TOP)_eco1.toml || touch $(BUILD)/signoff.failed
-	$(call run_checks,$(ECO1_NAME),$(ECO1_CHECK_SETTINGS))
+signoff-1.0: $(BASE_FLOW_DIR)/$(TOP).gds
+	@rm -f $(BUILD)/signoff-1.0.failed
+	signoff run signoff/$(TOP).toml || touch $(BUILD)/signoff-1.0.failed
+	$(call run_checks,$(TOP),$(BASE_CHECK_SETTINGS),$(BUILD)/signoff-1.0.failed)
+	$(call signoff_verdict,1.0,$(BUILD)/signoff-1.0.failed)
+
+signoff-1.1: $(ECO1_FLOW_DIR)/$(TOP).gds $(ECO1_NETLIST) $(ECO1_DIR)/design.json
+	@rm -f $(BUILD)/signoff-1.1.failed
+	signoff run signoff/$(TOP)_eco1.toml || touch $(BUILD)/signoff-1.1.failed
+	$(call run_checks,$(ECO1_NAME),$(ECO1_CHECK_SETTINGS),$(BUILD)/signoff-1.1.failed)
+	$(call signoff_verdict,1.1,$(BUILD)/signoff-1.1.failed)
 
 # hand-off views of the final database
 
