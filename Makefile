@@ -298,6 +298,21 @@ timing-digest:
 	  || { tail -20 $(FLOW_DIR)/digest/$(DIGEST_STAGE)_$(DIGEST_MODE)_$(DIGEST_CORNER).log; exit 1; }
 	@grep "^digest" $(FLOW_DIR)/digest/$(DIGEST_STAGE)_$(DIGEST_MODE)_$(DIGEST_CORNER).log
 
+# the link inputs' delay chains and their setup and hold slack in func at each corner (scripts/link_window.tcl), on
+# the parasitics of the design's last whole sign-off run, which this target does not start
+WINDOW_NAME := $(if $(GRADE),$(G133_NAME),$(TOP))
+.PHONY: link-window
+link-window:
+	@mkdir -p $(FLOW_DIR)/window
+	@for corner in $(VIEWS_CORNERS); do \
+	  case $$corner in slow*) libs="$(SLOW_LIBS)";; typ*) libs="$(TYP_LIBS)";; fast*) libs="$(FAST_LIBS)";; esac; \
+	  WINDOW_LEFS="$(LEFS)" WINDOW_LIBS="$$libs" WINDOW_DEF=$(FLOW_DIR)/final.def \
+	    WINDOW_SPEF=$(BUILD)/signoff/$(WINDOW_NAME)/parasitics/$$corner.spef WINDOW_SDC=$(SDC) WINDOW_CORNER=$$corner \
+	    WINDOW_MODE=func openroad -exit -no_init -threads 4 scripts/link_window.tcl > $(FLOW_DIR)/window/$$corner.log 2>&1 \
+	    || { tail -5 $(FLOW_DIR)/window/$$corner.log; exit 1; }; \
+	  grep "^link_window" $(FLOW_DIR)/window/$$corner.log; \
+	done
+
 # the 133 MHz speed grade: ECO 1's patched sources, with the design description at the grade's core clock; the
 # synthesis and layout rules above build it with GRADE=133 in build/g133
 G133 := $(MAKE) --no-print-directory GRADE=133
