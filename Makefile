@@ -178,20 +178,21 @@ clock-report: $(FLOW_DIR)/final.odb
 	  grep -v "^\[\|^OpenROAD\|^Features\|license" $(FLOW_DIR)/clock_report_$$corner.log; \
 	done
 
-# drawn large so that the cells show, then scaled down
+# drawn large so that the cells show, then scaled down; the grade's pictures carry its name
+IMAGE_NAME := $(if $(GRADE),$(G133_NAME),$(TOP))
 image: $(FLOW_DIR)/place.odb
 	mkdir -p $(RUNS_DIR)
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(FLOW_DIR)/place.def IMAGE_FILE=$(FLOW_DIR)/place.png \
 	  IMAGE_WIDTH=2400 openroad -exit -no_init flow/image.tcl > $(FLOW_DIR)/image.log 2>&1 \
 	  || { tail -20 $(FLOW_DIR)/image.log; exit 1; }
-	convert $(FLOW_DIR)/place.png -resize 600x600 -colors 64 $(RUNS_DIR)/$(TOP)_place.png
+	convert $(FLOW_DIR)/place.png -resize 600x600 -colors 64 $(RUNS_DIR)/$(IMAGE_NAME)_place.png
 
 image-final: $(FLOW_DIR)/final.odb
 	mkdir -p $(RUNS_DIR)
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(FLOW_DIR)/final.def IMAGE_FILE=$(FLOW_DIR)/final.png \
 	  IMAGE_WIDTH=2400 openroad -exit -no_init flow/image.tcl > $(FLOW_DIR)/image_final.log 2>&1 \
 	  || { tail -20 $(FLOW_DIR)/image_final.log; exit 1; }
-	convert $(FLOW_DIR)/final.png -resize 600x600 -colors 64 $(RUNS_DIR)/$(TOP)_final.png
+	convert $(FLOW_DIR)/final.png -resize 600x600 -colors 64 $(RUNS_DIR)/$(IMAGE_NAME)_final.png
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR)
@@ -460,6 +461,21 @@ define signoff_verdict
 	@if [ -e $(2) ]; then echo "make signoff: release $(1) FAILED"; exit 1; fi
 	@echo "make signoff: release $(1) passed: sign-off and every project check, or open as listed in signoff/pending"
 endef
+
+# the project's checks alone on each release's final design, after its sign-off run
+.PHONY: checks-2.0 checks-1.0 checks-1.1
+checks-2.0:
+	@rm -f $(BUILD)/checks-2.0.failed
+	$(call run_checks,$(G133_NAME),$(G133_CHECK_SETTINGS),$(BUILD)/checks-2.0.failed)
+	$(call signoff_verdict,2.0 (project checks),$(BUILD)/checks-2.0.failed)
+checks-1.0:
+	@rm -f $(BUILD)/checks-1.0.failed
+	$(call run_checks,$(TOP),$(BASE_CHECK_SETTINGS),$(BUILD)/checks-1.0.failed)
+	$(call signoff_verdict,1.0 (project checks),$(BUILD)/checks-1.0.failed)
+checks-1.1:
+	@rm -f $(BUILD)/checks-1.1.failed
+	$(call run_checks,$(ECO1_NAME),$(ECO1_CHECK_SETTINGS),$(BUILD)/checks-1.1.failed)
+	$(call signoff_verdict,1.1 (project checks),$(BUILD)/checks-1.1.failed)
 
 .PHONY: signoff signoff-1.0 signoff-1.1
 signoff: g133-src

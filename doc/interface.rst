@@ -6,6 +6,31 @@ The chip has 45 signal pads and 20 supply pads. An acquisition FPGA drives the s
 registers through a serial register ring on ``ring_clk``. The core runs on ``core_clk`` from a
 board oscillator. The three clocks are mutually asynchronous.
 
+Core clock
+----------
+
+Every release has the same pins and port timing, and differs only in the core clock that it is
+signed off for. A longer period than the release's own meets timing too, as long as the core keeps
+up with the link: the passes of a repeat pair take at most 3,300 core cycles and must end within
+the 2,048 link cycles of the next repeat block, which bounds ``core_clk`` at 12.4 ns with the link
+at 20 ns. The bench and sign-off run each release at its own period only, so the upper bound is
+derived, not simulated.
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - ``core_clk`` period in ``func`` and ``bist``
+     - frequency
+   * - 1.0 and 1.1
+     - 8.503 ns to 12.4 ns
+     - 117.6 MHz down to 80.6 MHz
+   * - 2.0
+     - 7.5 ns to 12.4 ns
+     - 133.3 MHz down to 80.6 MHz
+
+In ``shift`` and ``capture`` ``core_clk`` runs at 50 ns (20 MHz) in every release.
+
 Pads
 ----
 
@@ -64,7 +89,7 @@ board load.
      - in
      - south
      - (clock)
-     - core clock, 117.6 MHz
+     - core clock, 117.6 MHz or 133.3 MHz by release (Core clock)
    * - ``rst_n``
      - in
      - south
@@ -419,7 +444,7 @@ BIST
 
 A load that writes ``bist_start`` 1 together with ``core_soft_reset`` 1 starts a run. The load
 clears the ring's ``bist_done`` and ``bist_fail``. The run waits until the restart has reset the
-core's streaming logic, runs for about 10,250 core cycles (87 us), and then sets ``bist_done``,
+core's streaming logic, runs for about 10,250 core cycles (87 us at 117.6 MHz, 77 us at 133.3 MHz), and then sets ``bist_done``,
 with ``bist_fail`` and the signatures. ``bist_done`` is set only by the end of a run that started
 after the load, so a poll right after a start reads 0.
 

@@ -538,3 +538,52 @@ them about 1.1 ns (slow corner) before the registers' clock. The SRAM inputs nee
 hold at the slow corner, and the read path, whose clock-to-output is 6.4 to 6.6 ns, gains the same
 time. The link and ring registers are clocked through their clock multiplexers, whose outputs have
 trees of their own.
+
+Speed grade 133
+---------------
+
+Release 2.0 is a second grade of the chip with ``core_clk`` at 7.5 ns (133.3 MHz) in ``func`` and
+``bist`` and a setup uncertainty of 0.225 ns. The function is release 1.1's, with the map byte rule
+synthesized into the netlist. Pinout, pad ring, outline, the link, map, ring and scan clocks and
+every port budget are those of releases 1.0 and 1.1, so the grade is a drop-in part. The two
+releases at 117.6 MHz are built and signed off beside it.
+
+The ``func`` and ``bist`` constraints of every release share one body, which takes the core period
+and its setup uncertainty from the release's core clock setting. Every bound that follows the core
+period (the reset input, the Gray pointers, the held FIFO words and the ring levels into the core)
+scales with it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - releases 1.0 and 1.1
+     - release 2.0
+   * - core period, setup uncertainty
+     - 8.503 ns, 0.256 ns
+     - 7.5 ns, 0.225 ns
+   * - stage logic at the slow corner (period less uncertainty, derate and register overhead)
+     - about 6.9 ns
+     - about 6.0 ns
+   * - SRAM clock pins ahead of the registers (slow corner)
+     - about 1.1 ns
+     - 1.2 to 1.5 ns
+   * - spare groups
+     - 52 groups of 17 cells, every cell within 250 um of a group
+     - 98 groups of 9 cells, every cell within 250 um of a group with any one group out of service
+   * - utilization of the core
+     - 52.1%
+     - 52.0%
+
+The floorplan is release 1.0's, since no report of the grade showed it limiting: the same die, core,
+pad ring, pin order, SRAM placement and grid, the four scan chains on the link and map pins, and
+the SRAMs' own branch of the core tree. With the SRAMs' clock-to-output of 6.4 to 6.6 ns at the
+slow corner, the read path has about 0.3 ns before skew at 7.5 ns. The SRAM branch from the clock
+pad therefore clocks the SRAMs 1.2 to 1.5 ns ahead of the registers, and the SRAM input paths, whose
+address and data have several nanoseconds to spare, keep the difference as hold margin.
+
+The spare groups are smaller and twice as dense as in releases 1.0 and 1.1, so that an ECO that
+takes a group out of service leaves every cell within reach of another. A group holds one each of
+``nand2_2``, ``nor2_2``, ``inv_2``, ``mux2_1``, ``a21oi_1``, ``o21ai_1`` and ``xor2_1`` with two tie
+cells, and the groups take about 1% of the cell area. No grid group stands inside an SRAM pair's pin
+channel, which keeps its own groups, so that the channel mouths stay free for the read buses.

@@ -53,6 +53,7 @@ set paths [lrange [lsort -command {apply {{a b} {
 }}} $paths] 0 [expr {$count - 1}]]
 # path objects last only until the next search, so the worst one is read now
 set worst [lindex $paths 0]
+set worst_endpoint [get_full_name [get_property $worst endpoint]]
 set worst_line [format "digest %s: worst setup path slack %.4f ns, %s to %s" $tag [get_property $worst slack] \
   [get_full_name [get_property $worst startpoint]] [get_full_name [get_property $worst endpoint]]]
 set units [dict create]
@@ -99,4 +100,4 @@ foreach {kind selection} [list read [list -through $sram_outputs] inputs [list -
 
 # the worst path in full, with its clock paths, for the latencies and the derates' share
 puts $worst_line
-report_checks -path_delay max -group_path_count 1 -format full_clock_expanded -digits 4 -fields {fanout cap slew}
+report_checks -path_delay max -to [get_pins $worst_endpoint] -format full_clock_expanded -digits 4 -fields {fanout cap slew}
