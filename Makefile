@@ -459,7 +459,7 @@ endef
 # $(1) the release, $(2) the file that marks a failure
 define signoff_verdict
 	@if [ -e $(2) ]; then echo "make signoff: release $(1) FAILED"; exit 1; fi
-	@echo "make signoff: release $(1) passed: sign-off and every project check, or open as listed in signoff/pending"
+	@echo "make signoff: release $(1): no step failed that signoff/pending does not list (the sign-off verdict is above)"
 endef
 
 # the project's checks alone on each release's final design, after its sign-off run

@@ -145,8 +145,9 @@ what limits it; upsizing them is the first thing to try for a faster clock.
 Clock insertion
 ---------------
 
-The core tree has 14 levels from the pad; the registers' clock arrives 2.57 to 2.78 ns after the edge
-at the slow corner (1.10 to 1.24 ns fast), and sign-off's ``clock_latency_ns`` is 2.496 ns. The pad
+The core tree has 14 levels from the pad. With the 5% late derate, the registers' clock arrives 2.57 to
+2.78 ns after the edge at the slow corner (1.10 to 1.24 ns fast), and sign-off's ``clock_latency_ns``
+is 2.496 ns. The pad
 and the shared trunk up to the worst path's branch point take 1.56 ns, whose derate pessimism
 removal returns; the unshared part of the worst path's clocks costs 0.046 ns of derate. A shorter
 trunk from the pad would therefore gain little on the worst paths, and was not tried.
@@ -154,8 +155,8 @@ trunk from the pad would therefore gain little on the worst paths, and was not t
 SRAM paths
 ----------
 
-The SRAM clock pins arrive 1.29 to 1.37 ns after the edge at the slow corner, 1.2 to 1.5 ns ahead of
-the registers. Slack in func on the sign-off parasitics (``make timing-digest`` at each corner):
+With the same derate, the SRAM clock pins see the edge 1.29 to 1.37 ns after the pad at the slow
+corner, 1.2 to 1.5 ns ahead of the registers. Slack in func on the sign-off parasitics (``make timing-digest`` at each corner):
 
 .. list-table::
    :header-rows: 1
@@ -185,8 +186,9 @@ Test-mode clocks of the link and ring registers
 -----------------------------------------------
 
 The tree builder already drives the clock multiplexers' ``core_clk`` inputs from a leaf that arrives
-at 1.21 ns (slow corner), so that in ``shift`` and ``capture`` the link registers are clocked at 2.67
-to 2.73 ns and the ring registers at 2.57 to 2.76 ns, within the core registers' 2.57 to 2.78 ns. The
+at 1.21 ns (slow corner, late derate), so that in ``shift`` and ``capture`` the link registers are
+clocked at 2.67 to 2.73 ns and the ring registers at 2.57 to 2.76 ns, within the core registers'
+2.57 to 2.78 ns. The
 link inputs' delay chains follow from that latency: with a minimum input delay of 0 in the scan
 modes, each input needs about the registers' clock latency of delay for hold. The chains could
 shrink only if the link registers' test-mode clock came earlier than the core registers', which

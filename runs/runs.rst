@@ -139,3 +139,33 @@ decap; utilization counts cells and macros over the core.
      - 0
      - 959,495
      - 52.08%
+   * - grade 133, attempt 1 (runs/grade-133.rst)
+     - 23dfa66 before the spare changes
+     - global route (flow)
+     - +0.578 (flow, after the tree)
+     - 0
+     -
+     - one gcell edge over by one track
+     -
+     -
+     -
+   * - grade 133, attempt 2 (runs/grade-133.rst)
+     - 23dfa66 before the spare changes
+     - spares (flow)
+     - +0.187 (flow, placement)
+     - 0
+     -
+     -
+     -
+     -
+     -
+   * - grade 133, attempt 3 (runs/grade-133.rst)
+     - 23dfa66
+     - GDS, whole sign-off
+     - +0.516 (sign-off)
+     - 0
+     - +0.119 (sign-off)
+     - 0
+     - DRC_G133
+     - 955,441
+     - 51.98%
