@@ -166,6 +166,6 @@ decap; utilization counts cells and macros over the core.
      - 0
      - +0.119 (sign-off)
      - 0
-     - DRC_G133
+     - in the release checkout (runs/release-2.0.rst)
      - 955,441
      - 51.98%
