@@ -211,3 +211,54 @@ the cell area. From the final design (scripts/spare_distance.tcl with ``CHECK_SP
 
 The check with ``CHECK_SPARES_ONE_OUT=1`` fails on release 1.0's final design, whose cell
 ``rebuffer5676`` at (381.4, 383.7) lies 440.9 um from a group once group 7 is out of service.
+
+Sign-off in the development checkout
+------------------------------------
+
+The whole sign-off run (``signoff run signoff/octa_chip_133.toml --record``, at commit 23dfa66's
+layout) started before the GDS merge had ended, so its DRC and LVS found no GDS. They were run again
+on the finished GDS in a run of their own (``--only drc,lvs``), where both passed. The whole run's
+summary, with the open items that were then not yet listed::
+
+   PASS  size         2 of 2 items passed
+   PASS  structure    6 of 6 items passed
+   ERROR drc          0 of 1 items passed (no GDS yet)
+   ERROR lvs          0 of 1 items passed (no GDS yet)
+   PASS  placement    3 of 3 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  antenna      1 of 1 items passed
+   PASS  crossings    15 of 15 items passed
+   PASS  parasitics   3 of 3 items passed
+   PASS  electrical   37 of 37 items passed
+   PASS  slack        72 of 72 items passed
+   PASS  corners      18 of 18 items passed
+   ERROR coverage     1 of 2 items passed
+   PASS  grid         11 of 11 items passed
+   PASS  clocks       26 of 26 items passed
+   PASS  constrained  33 of 33 items passed
+   PASS  exceptions   3 of 3 items passed
+   PASS  sdc          40 of 40 items passed
+   OPEN  bench        15 of 17 items passed
+   PASS  power        5 of 5 items passed
+   PASS  macros       11 of 11 items passed
+   ERROR mutants      0 of 1 items passed
+   FAIL  gatesim      20 of 24 items passed
+   PASS  routing      5 of 5 items passed
+   PASS  rtl          7 of 7 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  goals        3 of 3 items passed
+
+The decks run on the finished GDS::
+
+   PASS  lvs          25 of 25 items passed, 1584 s
+   PASS  drc          3 of 3 items passed, 3282 s
+   drc deck pass ran 863 KLayout rules, density
+   lvs top/octa_chip pass compared 235943 instances, 59964 nets and 49 ports
+
+Coverage, mutants and the gate-level simulation fail only through the bench's link run (signoff/pending).
+The project checks on the final design (``make checks-2.0``) all passed: utilization 51.98%, decap
+70.00%, spares 165.7 um and 229.6 um with one group out of service, pads, current density 37.3%
+(a Metal1 rail of VSS), the lowest 800 um metal windows (Metal1 36.96%, Metal2 37.35%, Metal3
+37.58%, Metal4 40.55%, Metal5 30.34%), the reset simulations from an unknown and a random start on
+the RTL and the final netlist, the BIST simulation (all eight signatures equal the model's) and the
+scan flush of the four chains (1,800, 1,801, 1,800 and 1,801 flops in 3,702 shifts at 50 ns).
