@@ -42,24 +42,24 @@ its layout settings over the common ones are in flow/grade_133.tcl (runs/grade-1
 - Release 1.1 (`octa_chip-eco1`) is signed off by sign-off: its release run at commit 58392ba ended in
   SIGNOFF PASS (31 items) (runs/release-1.1.rst). One project check is open on it: the spare distance
   after the ECO (Status).
-- Release 2.0 (`octa_chip_133`) is **not signed off**. Its whole sign-off run at commit 23dfa66's
-  layout passed every timing, electrical, power, IR drop, routing and equivalence check at 7.5 ns
-  (its DRC and LVS are those of the release checkout, runs/release-2.0.rst), but the locked testbench's link
-  run fails at the grade's clock, and with it the coverage, mutant and gate-level simulation checks
-  that need every run to pass (Status). Its sign-off therefore cannot end in SIGNOFF PASS: with
-  these items listed in signoff/pending it ends in SIGNOFF OPEN at best, and its release run, which
-  allows nothing open, cannot pass.
+- Release 2.0 (`octa_chip_133`) is **not signed off**. From a clean checkout of the release 2.0
+  commit (9e1e2e2), `make signoff` ended in SIGNOFF OPEN: 26 items passed, among them every timing,
+  electrical, power, IR drop, routing, equivalence, DRC, LVS and record check at 7.5 ns, and every
+  project check passed. Open are the locked testbench's link run, which fails at the grade's clock,
+  and with it the coverage, mutant and gate-level simulation checks that need every run to pass
+  (Status, signoff/pending). Its release run, which allows nothing open, cannot pass and was not run.
 
-The clean-checkout runs of `make signoff`, `make signoff-1.0` and `make signoff-1.1` at the release
-2.0 commit are recorded in runs/release-2.0.rst.
+In the same clean checkout, `make signoff-1.1` ended in SIGNOFF PASS (31 items) with the spare
+distance open as before, and both 117.6 MHz final DEFs were byte for byte the ones built before the
+grade's changes. The runs are recorded in runs/release-2.0.rst.
 
 ## Targets and results
 
 Figures of release 1.0 come from the sign-off run of `make signoff` in its release checkout (commit
 2011e8e, runs/release-1.0.rst), those of release 1.1 from the ECO's sign-off run in the release
-1.1 checkout (runs/release-1.1.rst), and those of release 2.0 from its whole sign-off run at commit
-23dfa66 with the layout of that commit, and its project checks (runs/grade-133.rst), unless a row
-names another run. The slow corner is 1.08 V and 125 C, the typical 1.20 V and 25 C, the fast 1.32 V
+1.1 checkout (runs/release-1.1.rst), and those of release 2.0 from `make signoff` in the release 2.0
+checkout (commit 9e1e2e2, runs/release-2.0.rst), whose figures equal the development run's
+(runs/grade-133.rst), unless a row names another run. The slow corner is 1.08 V and 125 C, the typical 1.20 V and 25 C, the fast 1.32 V
 and -40 C, each with 5% on-chip variation.
 
 | target | required | release 1.0 | release 1.1 | release 2.0 | status |
@@ -80,7 +80,7 @@ and -40 C, each with 5% on-chip variation.
 | decap in the free row space | at least 60% | 69.99% (scripts/decap_share.tcl) | 69.99% | 70.00% | closed |
 | spare groups, distance from any cell | about 1% of cell area, 250 um; for 2.0 also with any one group out of service | 52 groups, 1.0% of cell area, farthest cell 203.3 um | 51 unused groups, farthest cell 311.2 um | 98 groups, 1.02%, farthest cell 165.7 um, and 229.6 um with the worst group out of service | **open in release 1.1** (signoff/pending) |
 | antennas | clean | no violation | no violation | no violation | closed |
-| DRC and LVS without waivers, with fill and seal ring | clean | both pass, 863 rules and density | both pass, 863 rules and density | in the release checkout's `make signoff` (runs/release-2.0.rst) | closed for 1.0 and 1.1 |
+| DRC and LVS without waivers, with fill and seal ring | clean | both pass, 863 rules and density | both pass, 863 rules and density | both pass, 863 rules and density (release checkout, runs/release-2.0.rst) | closed |
 | metal density, lowest 800 um window (scripts/density_windows.py) | at least 25% | Metal1 37.0%, Metal2 37.4%, Metal3 37.6%, Metal4 41.2%, Metal5 30.8% | Metal1 37.0%, Metal2 37.4%, Metal3 37.6%, Metal4 41.2%, Metal5 30.8% | Metal1 37.0%, Metal2 37.4%, Metal3 37.6%, Metal4 40.6%, Metal5 30.3% | closed |
 | bench, coverage, mutants | every run passes; 90% lines and branches; 85% and 70% of mutants | 12 of 12 runs; lines 98.8%, branches 98.4%; mutants 90% and 90% | 12 of 12 runs of the patched bench; lines 98.8%, branches 98.4%; mutants 90% and 90% | 10 of 12 runs (15 of 17 items): the link run fails with seeds 1 and 3; coverage and mutants not measured, as they need every run to pass | **open in release 2.0** (signoff/pending) |
 | gate-level simulation of the final netlist | every bench run | passes (sign-off gatesim) | passes | 20 of 24 items: the link run fails on both netlists, every other run passes | **open in release 2.0** |
