@@ -25,8 +25,10 @@ the other, with nothing between them, in the order below.
        signoff/pending lists them; every project check passed (exit 0)
      - 23:46 to 00:51
    * - ``make signoff-1.0``
-     - RESULT_10
-     - TIME_10
+     - release 1.0's layout and GDS, which ``make signoff-1.1`` had built in the same folder
+       and which make found up to date, then SIGNOFF PASS (30 items, ``record`` 17 of 17, DRC with 863 rules, LVS), and every project
+       check passed (exit 0)
+     - 00:51 to 01:57
 
 Both 117.6 MHz final DEFs of the clone are byte for byte those built from commit cdf4fef, before the
 grade's changes: release 1.0's sha256 ``631504e67a20...``, release 1.1's ``bb742bfe91ce...``.
@@ -101,3 +103,23 @@ The release run ``signoff run signoff/octa_chip_133.toml --release`` was not run
 item, so with the four items above it cannot pass, and the session's time went to the three make
 targets.
 
+Release 1.0
+-----------
+
+``make signoff-1.0``::
+
+   SIGNOFF PASS octa_chip: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   PASS  lvs          25 of 25 items passed, 1420 s
+   PASS  drc          3 of 3 items passed, 3128 s
+   PASS  record       17 of 17 items passed
+   utilization_pct 52.08 (final, limit 51 to 53) pass
+   decap_share_pct 69.99 (limit at least 60) pass
+   spare_distance_um 203.3 (limit at most 250, _056269_ at (738.5, 478.2)) pass
+   current_density_Metal1_pct 40.2 (0.402 of 1 mA, limit at most 70%, at VDD (485.10, 785.57) width 0.26 um) pass
+   density: 36 windows of 800 x 800 um a layer, pass, 205 s
+   bist: pass, done after 3 polls and 149.7 us, fail 0, all signatures equal the model's
+   scan: pass, 4 chains flushed in 3702 shifts at 50 ns
+   make signoff: release 1.0: no step failed that signoff/pending does not list (the sign-off verdict is above)
+
+Each target ended within the session, in 84, 65 and 66 minutes. The first built release 1.0's and
+ECO 1's layouts and the second the grade's; the third reused release 1.0's layout from the first.

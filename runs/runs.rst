@@ -169,3 +169,13 @@ decap; utilization counts cells and macros over the core.
      - in the release checkout (runs/release-2.0.rst)
      - 955,441
      - 51.98%
+   * - release 2.0 (runs/release-2.0.rst)
+     - 9e1e2e2
+     - clean checkout: make signoff-1.1, make signoff, make signoff-1.0
+     - +0.516 (sign-off, grade)
+     - 0
+     - +0.119 (sign-off, grade)
+     - 0
+     - 0 (863 rules and density)
+     - 955,441
+     - 51.98%

@@ -50,7 +50,8 @@ its layout settings over the common ones are in flow/grade_133.tcl (runs/grade-1
   (Status, signoff/pending). Its release run, which allows nothing open, cannot pass and was not run.
 
 In the same clean checkout, `make signoff-1.1` ended in SIGNOFF PASS (31 items) with the spare
-distance open as before, and both 117.6 MHz final DEFs were byte for byte the ones built before the
+distance open as before, `make signoff-1.0` ended in SIGNOFF PASS (30 items) with every project
+check passing, and both 117.6 MHz final DEFs were byte for byte the ones built before the
 grade's changes. The runs are recorded in runs/release-2.0.rst.
 
 ## Targets and results
