@@ -144,6 +144,12 @@ module octa_tb;
   int gap_percent = 0;
   bit random_allowance = 0;
   bit ignore_stall = 0;
+  // the link run's overflow window: pixels whose two words the fpga model sent within it, counted as
+  // block words of odd index whose first word moved in the window too (the window's block has no half
+  // pixel, so its odd words are second words)
+  bit overflow_window = 0;
+  int window_pixels = 0;
+  int window_last_index = -2;
 
   logic stall_seen = 1;
   logic map_valid_seen = 0;
@@ -185,6 +191,11 @@ module octa_tb;
     if (send_queue.size() == 0)
       return;
     block = send_queue[0];
+    if (overflow_window) begin
+      if (send_index % 2 == 1 && send_index == window_last_index + 1)
+        window_pixels++;
+      window_last_index = send_index;
+    end
     if (block.words[send_index][24])
       stream_started = 1;
     if (send_index == block.arrival_word) begin

@@ -460,12 +460,27 @@
     return block;
   endfunction
 
+  // The link run's overflow window. The fpga model ignores link_stall for OVERFLOW_WINDOW link cycles,
+  // but its restart rule still holds: after RESTART_STALL link cycles of stall it stops and waits for
+  // the stall to fall. So in one stall it sends RESTART_STALL words, 16 pixels, the pixel FIFO's depth,
+  // and whether they overflow the FIFO depends on what the slowed core takes meanwhile. The core runs at
+  // OVERFLOW_CORE_PERIOD for the window, whatever its own period: in RESTART_STALL link cycles it then
+  // takes ALLOWANCE pixels, so the FIFO gains 12 entries in each ignored stall, and a chip that raises
+  // link_stall with fewer than 12 entries free overflows (the allowance's 4 words need 2; this chip keeps
+  // 6). At the core's own period of 7.5 ns an eightfold slow-down (60 ns) took 10.7 pixels in that time,
+  // and the FIFO gained 5.3 entries, fewer than the 6 free: no word met a full FIFO.
+  localparam int PIXEL_FIFO_ENTRIES = 16;
+  localparam int OVERFLOW_WINDOW = 150;
+  localparam real OVERFLOW_CORE_PERIOD = RESTART_STALL * LINK_PERIOD / ALLOWANCE;
+
   task automatic run_link();
     link_block gaps;
     link_block lengths;
     link_block empty;
     link_block flow;
     link_block overflow;
+    longint window_start_cycles;
+    int window_cycles;
 
     gaps = tissue_block("gaps", 2.0, 3, 60);
     gaps.prefix_words = 5;
@@ -536,11 +551,28 @@
     note($sformatf("%0d flow-control stalls, the longest %0d link cycles", flow_stalls, longest_flow_stall));
 
     // words beyond the allowance into a full pixel FIFO, then a link soft reset
-    core_scale = 8.0;
+    if (!(send_queue.size() > 0 && send_queue[0] == overflow &&
+          overflow.words.size() - send_index >= OVERFLOW_WINDOW))
+      fail($sformatf("stimulus: fewer than %0d words of block overflow are left for the overflow window",
+                     OVERFLOW_WINDOW));
+    window_start_cycles = core_cycles;
+    window_pixels = 0;
+    window_last_index = -2;
+    overflow_window = 1;
+    core_scale = OVERFLOW_CORE_PERIOD / core_period;
     ignore_stall = 1;
-    link_cycles_wait(150);
+    link_cycles_wait(OVERFLOW_WINDOW);
     ignore_stall = 0;
     core_scale = 1.0;
+    overflow_window = 0;
+    window_cycles = int'(core_cycles - window_start_cycles);
+    // the core takes at most one pixel a core cycle, so more pixels than the FIFO's entries beyond
+    // that fill it and drop one, whatever it held when the window opened
+    if (window_pixels - window_cycles <= PIXEL_FIFO_ENTRIES)
+      fail($sformatf("stimulus: the overflow window sent %0d pixels in %0d core cycles, %s %0d entries",
+                     window_pixels, window_cycles, "too few to fill a pixel FIFO of", PIXEL_FIFO_ENTRIES));
+    note($sformatf("overflow window: %0d pixels sent in %0d core cycles of %0.1f ns", window_pixels, window_cycles,
+                   OVERFLOW_CORE_PERIOD));
     ring_access(control(1, 0, 1));
     expect_stall_rise("link soft reset after the overflow");
     ring_access(control(1, 0, 0));
