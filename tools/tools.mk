@@ -56,3 +56,12 @@ $(BUILD)/tests/bench_kit_srams.pass:
 	  else echo "FAIL $$run, see $$log"; failed=1; fi; \
 	done; exit $$failed
 	touch $@
+
+# one run of the grade's bench at another core period, from ECO 1's patched sources, for make bench-periods: the
+# log's name is RUN-PERIOD. The log is kept whatever the run's verdict, which bench-periods reads
+$(BUILD)/tests/bench_periods/%.log:
+	@mkdir -p $(dir $@)
+	cd $(ECO1_SRC) && $(SIM_TOOL) sim -DFUNCTIONAL -Itb --seed 1 --top octa_tb $(SIM_CELLS) \
+	  tb/sram_512x64_model.v tb/sram_512x32_model.v $(BASE_RTL) $(BENCH_FILES) \
+	  +test=$(word 1,$(subst -, ,$*)) +period_ns=$(word 2,$(subst -, ,$*)) > $(abspath $@).new 2>&1; \
+	  mv $(abspath $@).new $(abspath $@)
