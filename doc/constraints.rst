@@ -41,6 +41,12 @@ the bound and its reason are given below.
      - ``rst_n`` at 1
      - ``core_clk`` 50 ns, on every register
 
+The 133 MHz speed grade (release 2.1 and the superseded 2.0) times ``func`` and ``bist`` from
+func_133.sdc and bist_133.sdc. They source the same bodies (constraints/modes/) with ``core_clk``
+at 7.5 ns and 0.225 ns of setup uncertainty from core_clock_133.sdc, and add the transition limits
+of section Transition limits of the 133 MHz grade. ``shift`` and ``capture`` are the same in every
+release.
+
 Clocks
 ------
 
@@ -291,3 +297,63 @@ synchronizer on the same edge. capture.sdc therefore times every path of the chi
 clock with no crossing exception, and the tester's ports keep the budgets of shift (10 ns in and
 out). Hold is checked there at both corners, and the flow repairs it in this mode as in the
 others.
+
+Transition limits of the 133 MHz grade
+--------------------------------------
+
+The releases at 8.503 ns set no transition limit, so the only bound on a net is the Liberty's
+``max_transition`` of 2.5074 ns, the last slew at which the cells are characterized. Release 2.0,
+the first layout at 7.5 ns, handed off nets at up to 2.161 ns (a ``nand4_1`` and ``inv_1`` pairs
+driving 0.18 to 0.19 pF across the buffer column), and its worst path spent 4.27 ns of its 6.19 ns
+in three such cells. func_133.sdc and bist_133.sdc therefore set two limits on the paths of
+``core_clk``, whose period they come from:
+
+.. list-table::
+   :header-rows: 1
+
+   * - limit
+     - value
+     - derivation
+   * - data transition (``set_max_transition -data_path ... [get_clocks core_clk]``)
+     - 0.75 ns
+     - a tenth of the 7.5 ns period, so that no edge takes more than a tenth of the cycle that it
+       is timed in. It lies between the library's characterized input slews of 0.6408 and
+       1.263 ns, so every cell delay is interpolated between two characterized points, well away
+       from the tables' last point of 2.5074 ns.
+   * - clock transition (``set_max_transition -clock_path ... [get_clocks core_clk]``)
+     - 0.375 ns
+     - a twentieth of the period, half the data limit, so that the flops' clock-to-output,
+       setup and hold, which their tables index by the clock pin's slew, stay in the
+       characterized range next to the 0.3294 ns point. In release 2.0 the core clock's tree met
+       it with room (worst 0.235 ns, the clock pad's output).
+
+The link and ring clocks (20 and 100 ns) keep the library's limits, and so do the pins that face
+the board, which they time. A limit on the whole design (``[current_design]``) was tried first:
+it also bound the 11 output bond pads, which share the 5 pF board net with the output pads' ``pad``
+pins and reach 1.56 ns at the slow corner. Sign-off's electrical check counted them, and its
+configuration can list a board-side pin only on a pad or macro, which a bond pad is not to it.
+
+How the tools read the limits:
+
+- The flow's repair (``repair_design`` after global placement, after the tree and, in the grade,
+  again on the global route's estimates) takes both, with 10% of each kept in hand
+  (flow/grade_133.tcl). The flow's limits reports (``*_limits.rpt``) list both.
+- Sign-off's electrical check reads the data limit: on release 2.0's layout it failed with 4,144
+  pins over 0.75 ns at the slow corner and 449 at the typical one. It does not judge the clock
+  limit: a trial with the clock limit at 0.15 ns, which 26 clock pins of release 2.0 exceed,
+  passed it.
+- ``make transitions GRADE=133`` (scripts/transitions.tcl and scripts/limits_summary.py) counts
+  the pins over each limit at placement, after the tree, at global route and on the final design
+  with sign-off's extracted parasitics, with the board-side pins (ports, the pads' ``pad`` pins
+  and the bond pads) apart, and fails if any pin inside the pad ring is over a limit at the final
+  stage. It holds every pin inside the ring to the data limit, whatever its clock and on nets that
+  every mode holds constant too, so it is stricter than the constraints, and it is the check that
+  stands in for the clock limit. On release 2.0's final design it failed with 4,375 pins on 1,003
+  nets over the data limit, and none over the clock limit.
+
+The estimate of wires leaves out a net that every mode holds constant, so ``repair_design`` never
+saw the slew of the nets behind ``test_mode`` and ``scan_en``: in the grade's first layout with the
+limits, the ``test_mode`` net to the clock multiplexers and the scan output multiplexers reached
+0.779 ns. The grade's slew repair after the tree and at global route therefore lifts the case
+analysis on those two ports while it runs, with the clock tree's nets held untouched, and reads the
+constraints again after it.

@@ -121,6 +121,17 @@ set clock_max_skew 0.15
 set sram_clock_pad u_pad_core_clk
 # hold slack kept in hand at every corner and mode, which the SRAM inputs need
 set hold_margin 0.1
+# slew repair: the share (percent) of each transition limit that repair_design keeps in hand against the
+# estimated wires, and whether the global-route stage repairs the limits once more on the routed estimates;
+# the releases at 8.503 ns use neither, and the speed grade sets both for its transition limits
+set repair_slew_margin 0
+set groute_repair_design 0
+# ports whose case analysis the slew repair lifts: a net that every mode holds constant gets no estimated wire, so
+# repair_design never sees its slew; the grade lists test_mode and scan_en
+set repair_lifted_ports {}
+# longest span (um) from a cell of the srams' clock branch to a buffer that it drives; a longer arm gets a
+# repeater at its middle. 0 leaves the branch as the tree builder makes it
+set sram_clock_arm_reach 0
 
 # global routing: capacity kept back on the crowded lower layers, which shortens detailed routing; Metal3 keeps
 # more than usual, since the read buses leave the buffer column between its pairs on it and on Metal5,

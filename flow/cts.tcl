@@ -47,6 +47,53 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -sink
   -clk_nets sram_clock
 puts "clock tree: [llength $sram_clock_pins] sram clock pins on a branch from [$clock_root getName]"
 
+# with sram_clock_arm_reach, every arm of the branch from a cell to a buffer that it drives is measured, from the
+# branch's net down, and one longer than the reach gets a repeater of the root's kind at its middle
+if {$sram_clock_arm_reach > 0} {
+  set units [$block getDbUnitsPerMicron]
+  set nets [list $sram_clock]
+  set repeaters 0
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    set box [[$driver getInst] getBBox]
+    set dx [expr {([$box xMin] + [$box xMax]) / 2}]
+    set dy [expr {([$box yMin] + [$box yMax]) / 2}]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || [[$inst getMaster] isBlock]} {
+        continue
+      }
+      set box [$inst getBBox]
+      set lx [expr {([$box xMin] + [$box xMax]) / 2}]
+      set ly [expr {([$box yMin] + [$box yMax]) / 2}]
+      set span [expr {(abs($lx - $dx) + abs($ly - $dy)) / double($units)}]
+      if {$span > $sram_clock_arm_reach} {
+        set repeater [insert_buffer -buffer_cell $clock_root_buffer -load_pins [get_pins [$inst getName]/A] \
+          -location [list [expr {($dx + $lx) / 2.0 / $units}] [expr {($dy + $ly) / 2.0 / $units}]] \
+          -buffer_name sram_clock_repeater]
+        set repeater_inst [$block findInst [get_full_name $repeater]]
+        [[$repeater_inst findITerm X] getNet] setSigType CLOCK
+        puts [format "clock tree: a repeater on the %.0f um arm to %s" $span [$inst getName]]
+        incr repeaters
+      }
+      foreach out [$inst getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+          lappend nets [$out getNet]
+        }
+      }
+    }
+  }
+  puts "clock tree: $repeaters repeaters on the sram branch's arms over $sram_clock_arm_reach um"
+  detailed_placement
+}
+
 # port delays follow the tree once it is built, so every mode's constraints are read again
 set ::clock_tree_built 1
 read_modes
@@ -54,7 +101,7 @@ estimate_parasitics -placement
 report_scene_slacks tree
 
 # setup and hold in every scene, the test modes' hold included
-repair_design
+repair_slews -placement read_modes 1
 repair_timing -setup -hold -hold_margin $hold_margin
 detailed_placement
 check_placement

@@ -1,4 +1,5 @@
 source flow/config.tcl
+source flow/timing.tcl
 
 read_db $build/grid.odb
 foreach lib $::env(FLOW_LIBS) {
@@ -36,7 +37,7 @@ source flow/scan_stitch.tcl
 # placement with the chains, then buffers for fanout and slew
 global_placement -incremental -timing_driven -density $place_density -random_seed 1
 estimate_parasitics -placement
-repair_design
+repair_slews -placement {} 0
 global_connect
 
 write_db $build/global.odb

@@ -16,3 +16,25 @@ set spare_added_groups 40
 # read buses leave
 set spare_skip_channels 1
 set spare_added_groups 60
+
+# transition limits: the grade's constraints hold data transitions to 0.75 ns and clock transitions to 0.375 ns
+# (Timing constraints, section Transition limits of the 133 MHz grade). repair_design keeps 10% of each limit
+# in hand, so that a transition that the estimated wires read just under the limit stays under it once the
+# wires are routed and extracted, and repairs again at global route, where the routed estimates first show the
+# detours around the macros
+set repair_slew_margin 10
+set groute_repair_design 1
+# test_mode and scan_en are held by case analysis in every mode, so the wires of their nets are not estimated and
+# repair_design leaves them alone: in release 2.1's first layout the test_mode net to the clock multiplexers and the
+# scan output multiplexers (1.85 mm from its inverter) reached 0.779 ns. The slew repair lifts their case analysis
+set repair_lifted_ports {test_mode scan_en}
+# the srams' clock branch fans out from one buffer to four leaf buffers up to 1.1 mm away; the farthest leaf
+# buffer's input reached 0.532 ns in the same layout, over the 0.375 ns clock limit. A tree builder's limit on
+# the distance between buffers made the branch six levels deep and cost the read paths 0.55 ns, so only the long
+# arms get a repeater
+set sram_clock_arm_reach 700
+# global routing: the grade's slew repair adds about 600 buffers, many of them round the buffer column, and in four
+# trials one vertical gcell edge at a buffer pair's channel mouth came out one track over the adjusted capacity,
+# with free tracks left (GRT-9010). Reserving less of Metal4 alone or of Metal2 alone moved the edge elsewhere;
+# reserving less of both left no edge over
+set layer_adjustments {Metal2 0.35 Metal3 0.15 Metal4 0.05 Metal5 0.0}

@@ -22,8 +22,13 @@ if {[file exists $build/groute_congestion.rpt]} {
 estimate_parasitics -global_routing
 report_scene_slacks global_route
 
-# hold repair on the routed estimates, and the touched nets routed again
+# hold repair on the routed estimates, and the touched nets routed again; with groute_repair_design the slew
+# limits are repaired first on the same estimates
 global_route -start_incremental
+if {$groute_repair_design} {
+  repair_slews -global_routing read_modes 1
+  report_scene_slacks "slew repair"
+}
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental

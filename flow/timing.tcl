@@ -32,3 +32,45 @@ proc report_scene_slacks {stage} {
       [worst_slack -min -scene $name] [total_negative_slack -min -scene $name]]
   }
 }
+
+# repair_design with repair_slew_margin kept in hand. Once the tree is built ($lift 1), repair_lifted_ports' case
+# analysis is lifted in every mode for the repair, so that the nets behind those ports get estimated wires, which
+# the estimate leaves out of a net that every mode holds constant; the tree's nets are held untouched meanwhile,
+# and afterwards the constraints are read again by the script $reread and the wires estimated again. Before the
+# tree the clock nets are not yet marked, so nothing is lifted there. $estimate is the stage's estimate option.
+proc repair_slews {estimate reread lift} {
+  global repair_slew_margin repair_lifted_ports
+  set options {}
+  if {$repair_slew_margin > 0} {
+    lappend options -slew_margin $repair_slew_margin
+  }
+  if {!$lift || [llength $repair_lifted_ports] == 0} {
+    repair_design {*}$options
+    return
+  }
+  set tree_nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] eq "CLOCK"} {
+      lappend tree_nets [get_nets [$net getName]]
+    }
+  }
+  if {[llength $tree_nets] == 0} {
+    error "repair_slews: no clock net is marked, so the tree could not be held"
+  }
+  set_dont_touch $tree_nets
+  set modes {}
+  foreach mode [get_modes] {
+    lappend modes [get_name $mode]
+  }
+  foreach mode $modes {
+    set_mode $mode
+    unset_case_analysis [get_ports $repair_lifted_ports]
+  }
+  set_mode [lindex $modes 0]
+  puts "slew repair: case analysis on [join $repair_lifted_ports {, }] lifted in [join $modes {, }]"
+  estimate_parasitics $estimate
+  repair_design {*}$options
+  unset_dont_touch $tree_nets
+  uplevel #0 $reread
+  estimate_parasitics $estimate
+}
