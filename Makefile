@@ -114,7 +114,7 @@ $(FLOW_DIR)/floorplan.sum: $(NETLIST) flow/floorplan.tcl $(FLOW_CONFIG)
 $(FLOW_DIR)/scan.sum: $(FLOW_DIR)/floorplan.odb flow/scan.tcl $(FLOW_CONFIG)
 $(FLOW_DIR)/macros.sum: $(FLOW_DIR)/scan.odb flow/macros.tcl $(FLOW_CONFIG)
 $(FLOW_DIR)/grid.sum: $(FLOW_DIR)/macros.odb flow/grid.tcl $(FLOW_CONFIG)
-$(FLOW_DIR)/global.sum: $(FLOW_DIR)/grid.odb flow/global.tcl flow/scan_stitch.tcl $(FLOW_CONFIG) $(SDC_FILES)
+$(FLOW_DIR)/global.sum: $(FLOW_DIR)/grid.odb flow/global.tcl flow/scan_stitch.tcl flow/timing.tcl $(FLOW_CONFIG) $(SDC_FILES)
 $(FLOW_DIR)/place.sum: $(FLOW_DIR)/global.odb flow/place.tcl $(FLOW_CONFIG) $(SDC_FILES)
 $(FLOW_DIR)/gate.sum: $(FLOW_DIR)/global.odb flow/gate.tcl $(FLOW_CONFIG) $(SDC_FILES)
 $(FLOW_DIR)/spares.sum: $(FLOW_DIR)/place.odb flow/spares.tcl flow/spare_distance.tcl $(FLOW_CONFIG)
@@ -314,6 +314,35 @@ link-window:
 	  grep "^link_window" $(FLOW_DIR)/window/$$corner.log; \
 	done
 
+# transitions of the layout stages against the transition limits of the functional constraints
+# (scripts/transitions.tcl; the grade's are 0.75 ns for data and 0.375 ns for clocks), and the flow's own limits
+# reports summed up with the board-side pins apart (scripts/limits_summary.py). Placement, tree and global route
+# read wires estimated from the placement, the final stage the slow parasitics of the design's last whole
+# sign-off run. The target fails if a pin inside the pad ring is over a limit at the final stage.
+# TRANS_DIR and TRANS_SPEF read another build's stages: make transitions GRADE=133 TRANS_DIR=... TRANS_SPEF=...
+TRANS_DIR ?= $(FLOW_DIR)
+TRANS_SPEF ?= $(BUILD)/signoff/$(WINDOW_NAME)/parasitics/slow_1p08V_125C.spef
+TRANS_STAGES := place cts groute final
+.PHONY: transitions
+transitions:
+	@data=$$(sed -n 's/^set_max_transition -data_path \([0-9.]*\) \[get_clocks core_clk\]$$/\1/p' $(SDC)); \
+	clock=$$(sed -n 's/^set_max_transition -clock_path \([0-9.]*\) \[get_clocks core_clk\]$$/\1/p' $(SDC)); \
+	[ -n "$$data" -a -n "$$clock" ] || { echo "transitions: $(SDC) sets no data and clock transition limit"; exit 1; }; \
+	test -e $(TRANS_SPEF) || { echo "transitions: $(TRANS_SPEF) is missing, run the sign-off first"; exit 1; }; \
+	mkdir -p $(TRANS_DIR)/transitions; failed=0; \
+	for stage in $(TRANS_STAGES); do \
+	  spef=; [ $$stage = final ] && spef=$(TRANS_SPEF); \
+	  TRANS_LEFS="$(LEFS)" TRANS_LIBS="$(SLOW_LIBS)" TRANS_DEF=$(TRANS_DIR)/$$stage.def TRANS_SDC=$(SDC) \
+	    TRANS_TAG=$$stage TRANS_SPEF=$$spef TRANS_CLOCK_LIMIT=$$clock TRANS_DATA_LIMIT=$$data TRANS_PLATFORM=$(PLATFORM) \
+	    openroad -exit -no_init -threads 4 scripts/transitions.tcl > $(TRANS_DIR)/transitions/$$stage.log 2>&1 \
+	    || { tail -5 $(TRANS_DIR)/transitions/$$stage.log; exit 1; }; \
+	  grep "^transitions" $(TRANS_DIR)/transitions/$$stage.log; \
+	  if [ $$stage = final ] && grep -q "^transitions final: .* [1-9][0-9]* pins on" $(TRANS_DIR)/transitions/$$stage.log; then \
+	    failed=1; fi; \
+	done; \
+	python3 scripts/limits_summary.py $(addprefix $(TRANS_DIR)/,$(addsuffix _limits.rpt,$(TRANS_STAGES))) || failed=1; \
+	if [ $$failed = 1 ]; then echo "transitions: pins inside the ring over a limit at the final stage"; exit 1; fi
+
 # the 133 MHz speed grade: ECO 1's patched sources, with the design description at the grade's core clock; the
 # synthesis and layout rules above build it with GRADE=133 in build/g133
 G133 := $(MAKE) --no-print-directory GRADE=133
@@ -427,10 +456,29 @@ BENCH_PERIOD := $(shell python3 -c 'import json; print(json.load(open("design.js
 bench-kit-srams: $(BUILD)/tests/bench_kit_srams.pass
 $(BUILD)/tests/bench_kit_srams.pass: $(RTL) $(BENCH_FILES) tb/octa_tb_runs.svh $(BENCH_KIT_SRAMS) design.json
 
+# the grade's bench (ECO 1's patched sources) away from its own period, outside CI: the link run at 7.5 ns, at
+# release 1.0's 8.503 ns and at the interface's upper bound of 12.4 ns, and the workload run at that bound. Each
+# run has its own log (make -j4 runs them side by side); the target lists each run's verdict and figures and
+# fails if a run did not end in BENCH PASS
+BENCH_PERIOD_RUNS := link-7.5 link-8.503 link-12.4 workload-12.4
+BENCH_PERIOD_LOGS := $(addprefix $(BUILD)/tests/bench_periods/,$(addsuffix .log,$(BENCH_PERIOD_RUNS)))
+.PHONY: bench-periods
+bench-periods: $(BENCH_PERIOD_LOGS)
+	@failed=0; for log in $^; do \
+	  verdict=$$(grep -E '^BENCH (PASS|FAIL)' $$log); [ -n "$$verdict" ] || verdict="no verdict"; \
+	  echo "$$(basename $$log .log): $$verdict $$(grep '^FIGURE' $$log | cut -d' ' -f2- | tr '\n' ' ')"; \
+	  grep -m1 'overflow window' $$log | sed 's/^[0-9.]* ns: /  /'; \
+	  grep -m1 '^ERROR' $$log | sed 's/^/  first error: /'; \
+	  [ "$$verdict" = "BENCH PASS" ] || failed=1; \
+	done; exit $$failed
+$(BENCH_PERIOD_LOGS): $(ECO1_DIR)/design.json
+
 # the whole sign-off of each release on its final GDS, followed by the project's own checks on its final design:
-# make signoff for release 2.0 (the 133 MHz grade, octa_chip_133), make signoff-1.0 and make signoff-1.1 for the
+# make signoff for release 2.1 (the 133 MHz grade, octa_chip_133), make signoff-1.0 and make signoff-1.1 for the
 # 117.6 MHz releases. Every step runs even when another fails, and the target fails at its end if one did; a check
-# that fails and stands in signoff/pending as CONFIGURATION/TARGET is reported as open.
+# that fails and stands in signoff/pending as CONFIGURATION/TARGET is reported as open. SIGNOFF_ARGS=--release
+# runs the grade's sign-off with the release bars, under which nothing may be open.
+SIGNOFF_ARGS ?=
 ECO1_NAME := $(TOP)-eco1
 BASE_CHECK_SETTINGS := CHECK_DEF=$(BASE_FLOW_DIR)/final.def CHECK_STAGE=final SIM_NETLIST=$(BASE_FLOW_DIR)/final.v \
   SCAN_NETLIST=$(BASE_FLOW_DIR)/final.v CHECK_GDS=$(BASE_FLOW_DIR)/$(TOP).gds
@@ -463,11 +511,11 @@ define signoff_verdict
 endef
 
 # the project's checks alone on each release's final design, after its sign-off run
-.PHONY: checks-2.0 checks-1.0 checks-1.1
-checks-2.0:
-	@rm -f $(BUILD)/checks-2.0.failed
-	$(call run_checks,$(G133_NAME),$(G133_CHECK_SETTINGS),$(BUILD)/checks-2.0.failed)
-	$(call signoff_verdict,2.0 (project checks),$(BUILD)/checks-2.0.failed)
+.PHONY: checks-2.1 checks-1.0 checks-1.1
+checks-2.1:
+	@rm -f $(BUILD)/checks-2.1.failed
+	$(call run_checks,$(G133_NAME),$(G133_CHECK_SETTINGS),$(BUILD)/checks-2.1.failed)
+	$(call signoff_verdict,2.1 (project checks),$(BUILD)/checks-2.1.failed)
 checks-1.0:
 	@rm -f $(BUILD)/checks-1.0.failed
 	$(call run_checks,$(TOP),$(BASE_CHECK_SETTINGS),$(BUILD)/checks-1.0.failed)
@@ -479,11 +527,11 @@ checks-1.1:
 
 .PHONY: signoff signoff-1.0 signoff-1.1
 signoff: g133-src
-	@rm -f $(BUILD)/signoff-2.0.failed
+	@rm -f $(BUILD)/signoff-2.1.failed
 	$(G133) gds synth
-	signoff run signoff/$(G133_NAME).toml || touch $(BUILD)/signoff-2.0.failed
-	$(call run_checks,$(G133_NAME),$(G133_CHECK_SETTINGS),$(BUILD)/signoff-2.0.failed)
-	$(call signoff_verdict,2.0,$(BUILD)/signoff-2.0.failed)
+	signoff run signoff/$(G133_NAME).toml $(SIGNOFF_ARGS) || touch $(BUILD)/signoff-2.1.failed
+	$(call run_checks,$(G133_NAME),$(G133_CHECK_SETTINGS),$(BUILD)/signoff-2.1.failed)
+	$(call signoff_verdict,2.1,$(BUILD)/signoff-2.1.failed)
 
 signoff-1.0: $(BASE_FLOW_DIR)/$(TOP).gds
 	@rm -f $(BUILD)/signoff-1.0.failed
@@ -546,7 +594,7 @@ define check_views
 	  klayout -zz -r scripts/views_check.py
 endef
 
-# release 1.0's views in build/views, release 1.1's (ECO 1) in build/eco1/views and release 2.0's (the 133 MHz
+# release 1.0's views in build/views, release 1.1's (ECO 1) in build/eco1/views and release 2.1's (the 133 MHz
 # grade) in build/g133/views, each with the constraints of its modes
 RELEASE1_SDCS := func.sdc bist.sdc core_clock.sdc shift.sdc capture.sdc modes/func.sdc modes/bist.sdc
 G133_SDCS := func_133.sdc bist_133.sdc core_clock_133.sdc shift.sdc capture.sdc modes/func.sdc modes/bist.sdc
