@@ -120,7 +120,7 @@ $(FLOW_DIR)/gate.sum: $(FLOW_DIR)/global.odb flow/gate.tcl $(FLOW_CONFIG) $(SDC_
 $(FLOW_DIR)/spares.sum: $(FLOW_DIR)/place.odb flow/spares.tcl flow/spare_distance.tcl $(FLOW_CONFIG)
 $(FLOW_DIR)/cts.sum: $(FLOW_DIR)/spares.odb flow/cts.tcl flow/timing.tcl $(FLOW_CONFIG) $(FLOW_HOOKS) $(SDC_FILES) $(TEST_SDCS)
 $(FLOW_DIR)/groute.sum: $(FLOW_DIR)/cts.odb flow/groute.tcl flow/timing.tcl $(FLOW_CONFIG) $(SDC_FILES) $(TEST_SDCS)
-$(FLOW_DIR)/route.sum: $(FLOW_DIR)/groute.odb flow/route.tcl flow/timing.tcl $(FLOW_CONFIG) $(FLOW_HOOKS) $(SDC_FILES) \
+$(FLOW_DIR)/route.sum: $(FLOW_DIR)/groute.odb flow/route.tcl flow/slew_eco.tcl flow/timing.tcl $(FLOW_CONFIG) $(FLOW_HOOKS) $(SDC_FILES) \
   $(TEST_SDCS)
 $(FLOW_DIR)/decap.sum: $(FLOW_DIR)/route.odb flow/decap.tcl $(FLOW_CONFIG) $(FLOW_HOOKS)
 $(FLOW_DIR)/final.sum: $(FLOW_DIR)/decap.odb flow/final.tcl flow/timing.tcl flow/spare_distance.tcl $(FLOW_CONFIG) \

@@ -122,10 +122,16 @@ set sram_clock_pad u_pad_core_clk
 # hold slack kept in hand at every corner and mode, which the SRAM inputs need
 set hold_margin 0.1
 # slew repair: the share (percent) of each transition limit that repair_design keeps in hand against the
-# estimated wires, and whether the global-route stage repairs the limits once more on the routed estimates;
+# estimated wires, and whether the global-route stage repairs the limits once more on the routed estimates, with its
+# own margin;
 # the releases at 8.503 ns use neither, and the speed grade sets both for its transition limits
 set repair_slew_margin 0
 set groute_repair_design 0
+set groute_slew_margin 0
+# the routed ECO for transitions (flow/slew_eco.tcl): the data limit, and the share of it (percent) that the flow's
+# extraction must keep below; 0 runs no ECO
+set route_slew_limit 0.0
+set route_slew_margin 0
 # ports whose case analysis the slew repair lifts: a net that every mode holds constant gets no estimated wire, so
 # repair_design never sees its slew; the grade lists test_mode and scan_en
 set repair_lifted_ports {}

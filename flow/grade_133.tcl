@@ -24,6 +24,14 @@ set spare_added_groups 60
 # detours around the macros
 set repair_slew_margin 10
 set groute_repair_design 1
+set groute_slew_margin 10
+# after routing, an ECO on the extracted wires (flow/slew_eco.tcl) makes the drivers stronger where a net reads over
+# the data limit less 15%: in the first layout without it, sign-off's extraction read six pins on three long nets
+# of inv_1 pairs at 0.754 to 0.790 ns, 12 to 14% over the flow's own extraction (0.677 to 0.696 ns), and those nets
+# had passed the global route's estimate with 10% in hand. A margin of 25% at global route instead added 368
+# buffers there and left a gcell edge over its capacity after the repair
+set route_slew_limit 0.75
+set route_slew_margin 15
 # test_mode and scan_en are held by case analysis in every mode, so the wires of their nets are not estimated and
 # repair_design leaves them alone: in release 2.1's first layout the test_mode net to the clock multiplexers and the
 # scan output multiplexers (1.85 mm from its inverter) reached 0.779 ns. The slew repair lifts their case analysis

@@ -26,7 +26,7 @@ report_scene_slacks global_route
 # limits are repaired first on the same estimates
 global_route -start_incremental
 if {$groute_repair_design} {
-  repair_slews -global_routing read_modes 1
+  repair_slews -global_routing read_modes 1 $groute_slew_margin
   report_scene_slacks "slew repair"
 }
 repair_timing -hold -hold_margin $hold_margin

@@ -1,6 +1,7 @@
 source flow/config.tcl
 source flow/timing.tcl
 source $::env(FLOW_HOOKS)
+source flow/slew_eco.tcl
 
 read_corners
 read_db $build/groute.odb
@@ -18,6 +19,11 @@ puts "route: [drt::detailed_route_num_drvs] violations left by the first route"
 # setup and hold on extracted wires, with the hold margin kept through the earlier steps; this needs the free
 # rows, so decap comes after it
 repair_routed $hold_margin $extraction_rules $build/route_drc.rpt
+
+# with route_slew_margin, drivers of nets that the extracted wires read near the transition limit are made stronger
+if {$route_slew_margin > 0} {
+  slew_eco $route_slew_limit $route_slew_margin $extraction_rules $build/route_drc.rpt
+}
 
 set violations [route_violations $build/route_drc.rpt]
 set antennas [check_antennas -report_file $build/route_antennas.rpt]

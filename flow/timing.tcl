@@ -37,12 +37,16 @@ proc report_scene_slacks {stage} {
 # analysis is lifted in every mode for the repair, so that the nets behind those ports get estimated wires, which
 # the estimate leaves out of a net that every mode holds constant; the tree's nets are held untouched meanwhile,
 # and afterwards the constraints are read again by the script $reread and the wires estimated again. Before the
-# tree the clock nets are not yet marked, so nothing is lifted there. $estimate is the stage's estimate option.
-proc repair_slews {estimate reread lift} {
+# tree the clock nets are not yet marked, so nothing is lifted there. $estimate is the stage's estimate option,
+# and $margin a margin in place of repair_slew_margin.
+proc repair_slews {estimate reread lift {margin ""}} {
   global repair_slew_margin repair_lifted_ports
+  if {$margin eq ""} {
+    set margin $repair_slew_margin
+  }
   set options {}
-  if {$repair_slew_margin > 0} {
-    lappend options -slew_margin $repair_slew_margin
+  if {$margin > 0} {
+    lappend options -slew_margin $margin
   }
   if {!$lift || [llength $repair_lifted_ports] == 0} {
     repair_design {*}$options
