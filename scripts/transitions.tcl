@@ -1,7 +1,9 @@
 # Transitions of one layout stage at one corner against the constraints' limits: the worst transition on
-# clock-network pins and on data pins inside the pad ring, the pins over each limit, and the board-side pins
-# (top-level ports, the pad cells' pad pins and the bond pads), which the board's loads and drivers set and which are
-# listed apart.
+# clock-network pins and on data pins inside the pad ring, the pins over each limit, and apart from them the
+# board-side pins (top-level ports, the pad cells' pad pins and the bond pads), which the board's loads and drivers
+# set, and the untimed pins, which no arrival reaches since every mode holds their nets constant (the test_mode and
+# scan_en distribution). Data pins of every clock count, so the count is stricter than the grade's constraints,
+# which limit the core clock's paths alone.
 # TRANS_LEFS, TRANS_LIBS, TRANS_DEF, TRANS_SDC, TRANS_TAG; TRANS_SPEF for extracted wires, else the wires are
 # estimated from the placement with TRANS_PLATFORM's layer values; TRANS_CLOCK_LIMIT and TRANS_DATA_LIMIT (ns)
 # are the limits that the pins are counted against, TRANS_LIST how many of the worst pins to print.
@@ -109,6 +111,11 @@ foreach inst [$block getInsts] {
     }
     incr pins_seen
     set kind [expr {[dict exists $clock_nets [$net getName]] ? "clock" : "data"}]
+    # a data pin that no arrival reaches lies on a net that every mode holds constant, which no constraint times
+    if {$kind eq "data" && [get_property $pin arrival_max_rise] eq "-INF" &&
+        [get_property $pin arrival_max_fall] eq "-INF"} {
+      set kind "untimed"
+    }
     if {$is_pad && [[$iterm getMTerm] getName] eq "pad"} {
       lappend board [list $slew $name $kind]
     } else {
@@ -152,6 +159,22 @@ foreach kind {clock data} limit [list $clock_limit $data_limit] {
   set note [expr {$kind eq "clock" && !$tree_built ? " (no tree yet: the unbuffered clock nets)" : ""}]
   puts [format "transitions %s: %s worst %.3f ns at %s; %d pins on %d nets over %.3f ns%s" $tag $kind \
     [lindex $worst 0] [lindex $worst 1] $over [dict size $over_nets] $limit $note]
+}
+set untimed_worst ""
+set untimed_over 0
+foreach row $rows {
+  if {[lindex $row 2] eq "untimed"} {
+    if {$untimed_worst eq ""} {
+      set untimed_worst $row
+    }
+    if {[lindex $row 0] > $data_limit} {
+      incr untimed_over
+    }
+  }
+}
+if {$untimed_worst ne ""} {
+  puts [format "transitions %s: untimed (on nets that every mode holds constant, not counted) worst %.3f ns at %s;\
+    %d pins over %.3f ns" $tag [lindex $untimed_worst 0] [lindex $untimed_worst 1] $untimed_over $data_limit]
 }
 set shown 0
 foreach row $rows {
