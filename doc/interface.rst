@@ -13,8 +13,15 @@ Every release has the same pins and port timing, and differs only in the core cl
 signed off for. A longer period than the release's own meets timing too, as long as the core keeps
 up with the link: the passes of a repeat pair take at most 3,300 core cycles and must end within
 the 2,048 link cycles of the next repeat block, which bounds ``core_clk`` at 12.4 ns with the link
-at 20 ns. The bench and sign-off run each release at its own period only, so the upper bound is
-derived, not simulated.
+at 20 ns. Sign-off runs each release at its own period. The bound is simulated for blocks of full
+A-lines: the testbench's workload run passes at 12.4 ns on the grade's sources, with 3,163 core
+cycles for the passes of a repeat pair and no stall after the first A-line.
+
+A block whose A-lines are shorter than 256 pixels, which the chip flags as ``line_length_error``,
+has shorter repeats, while the passes take as long as for full A-lines; the bound then shrinks in
+proportion to the repeat's words, and a later repeat that arrives before the passes end raises
+``overrun``. The testbench's link run, whose block of short A-lines has a repeat of 1,522 words,
+passes up to 9.6 ns and raises ``overrun`` from 9.8 ns on.
 
 .. list-table::
    :header-rows: 1
@@ -25,7 +32,7 @@ derived, not simulated.
    * - 1.0 and 1.1
      - 8.503 ns to 12.4 ns
      - 117.6 MHz down to 80.6 MHz
-   * - 2.0
+   * - 2.1 (and the superseded 2.0)
      - 7.5 ns to 12.4 ns
      - 133.3 MHz down to 80.6 MHz
 

@@ -542,8 +542,8 @@ trees of their own.
 Speed grade 133
 ---------------
 
-Release 2.0 is a second grade of the chip with ``core_clk`` at 7.5 ns (133.3 MHz) in ``func`` and
-``bist`` and a setup uncertainty of 0.225 ns. The function is release 1.1's, with the map byte rule
+Release 2.1, which supersedes release 2.0, is a second grade of the chip with ``core_clk`` at 7.5 ns
+(133.3 MHz) in ``func`` and ``bist`` and a setup uncertainty of 0.225 ns. The function is release 1.1's, with the map byte rule
 synthesized into the netlist. Pinout, pad ring, outline, the link, map, ring and scan clocks and
 every port budget are those of releases 1.0 and 1.1, so the grade is a drop-in part. The two
 releases at 117.6 MHz are built and signed off beside it.
@@ -551,14 +551,17 @@ releases at 117.6 MHz are built and signed off beside it.
 The ``func`` and ``bist`` constraints of every release share one body, which takes the core period
 and its setup uncertainty from the release's core clock setting. Every bound that follows the core
 period (the reset input, the Gray pointers, the held FIFO words and the ring levels into the core)
-scales with it.
+scales with it. The grade's constraints add transition limits on the core clock's paths, 0.75 ns
+for data and 0.375 ns for clocks (Timing constraints, section Transition limits of the 133 MHz
+grade), which the grade's repairs keep with 10% in hand and a routed ECO mends where the extracted
+wires read near them.
 
 .. list-table::
    :header-rows: 1
 
    * - item
      - releases 1.0 and 1.1
-     - release 2.0
+     - release 2.1
    * - core period, setup uncertainty
      - 8.503 ns, 0.256 ns
      - 7.5 ns, 0.225 ns
@@ -571,13 +574,16 @@ scales with it.
    * - spare groups
      - 52 groups of 17 cells, every cell within 250 um of a group
      - 98 groups of 9 cells, every cell within 250 um of a group with any one group out of service
+   * - transition limits
+     - the library's, 2.51 ns
+     - 0.75 ns data, 0.375 ns clock, on the core clock's paths
    * - utilization of the core
      - 52.1%
-     - 52.0%
+     - 52.6%
 
 The floorplan is release 1.0's, since no report of the grade showed it limiting: the same die, core,
 pad ring, pin order, SRAM placement and grid, the four scan chains on the link and map pins, and
-the SRAMs' own branch of the core tree. With the SRAMs' clock-to-output of 6.4 to 6.6 ns at the
+the SRAMs' own branch of the core tree, whose arms over 700 um each carry a repeater in the grade. With the SRAMs' clock-to-output of 6.4 to 6.6 ns at the
 slow corner, the read path has about 0.3 ns before skew at 7.5 ns. The SRAM branch from the clock
 pad therefore clocks the SRAMs 1.2 to 1.5 ns ahead of the registers, and the SRAM input paths, whose
 address and data have several nanoseconds to spare, keep the difference as hold margin.

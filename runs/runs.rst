@@ -179,3 +179,13 @@ decap; utilization counts cells and macros over the core.
      - 0 (863 rules and density)
      - 955,441
      - 51.98%
+   * - grade 133 with transition limits (runs/grade-133.rst, Transition limit)
+     - e0d1ca1
+     - GDS, sign-off but DRC, LVS, coverage and mutants (with --record)
+     - +0.981 (sign-off)
+     - 0
+     - +0.113 (sign-off)
+     - 0
+     - in the release checkout (runs/release-2.1.rst)
+     - 978,292
+     - 52.57%

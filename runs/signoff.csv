@@ -31,16 +31,16 @@ octa_chip-eco1,timed_endpoints,69777
 octa_chip-eco1,wire_length_um,3.6974e+06
 octa_chip_133,bench_repeat_cycles,3168
 octa_chip_133,bench_stall_cycles,0
-octa_chip_133,cell_area_um2,955441
+octa_chip_133,cell_area_um2,978292
 octa_chip_133,core_area_um2,3.87763e+06
 octa_chip_133,die_area_um2,7.4529e+06
 octa_chip_133,excepted_endpoints,2284
 octa_chip_133,exceptions,39
-octa_chip_133,hold_slack_ns,0.119315
+octa_chip_133,hold_slack_ns,0.113056
 octa_chip_133,max_delays_ns,127.5
 octa_chip_133,period_ns,7.5
-octa_chip_133,power_mw,38.8035
-octa_chip_133,setup_slack_ns,0.515572
+octa_chip_133,power_mw,35.8612
+octa_chip_133,setup_slack_ns,0.98136
 octa_chip_133,synth_cells,49462
 octa_chip_133,timed_endpoints,69777
-octa_chip_133,wire_length_um,3.61388e+06
+octa_chip_133,wire_length_um,3.60211e+06

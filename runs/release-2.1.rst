@@ -1,0 +1,185 @@
+Release 2.1
+===========
+
+Release 2.1 is the 133 MHz speed grade, configuration ``octa_chip_133``, with two changes over the
+superseded release 2.0 (runs/release-2.0.rst): the testbench's link run fills the pixel FIFO at any
+core period, and the grade's constraints set a data and a clock transition limit, with which the
+grade was laid out anew (runs/grade-133.rst, section Transition limit). Releases 1.0 and 1.1 keep
+their constraints and layouts.
+
+The link run's overflow stimulus
+--------------------------------
+
+The link run's last part lets the FPGA model ignore ``link_stall`` for 150 link cycles while the
+core clock is slowed, and then expects ``pixel_fifo_overflow``. In release 2.0 it slowed the core
+clock eightfold, and at 7.5 ns the flag read 0.
+
+Trace
+~~~~~
+
+A scratch copy of the bench (not committed) printed, at every link edge of the window, the word
+sent, ``link_stall``, the model's count of stalled cycles, the FIFO's fill as its write side sees
+it (16 less ``wr_room``) and as the two pointers give it, each write and each dropped entry. Both
+periods run seed 1 of the release 1.1 RTL that the grade builds (ECO 1's patched sources), with the
+bench as it was in release 2.0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 7.5 ns (slowed to 60 ns)
+     - 8.503 ns (slowed to 68.0 ns)
+   * - window opens at
+     - 819,737 ns, block ``overflow`` at word 2,595 of 8,192 (5,597 left); fill 1, stall low
+     - 820,337 ns, word 2,596 of 8,192 (5,596 left); fill 1 (0 by the pointers), stall low
+   * - stalls in the window
+     - two, from link cycles 46 and 115; each held 32 cycles, the model's restart, which
+       stopped it until the stall fell
+     - two, from link cycles 33 and 101, as at 7.5 ns
+   * - words sent beyond the allowance
+     - 28 in each stall, 56 in all (32 words each while the stall was high, less the 4 allowed)
+     - 28 in each stall, 56 in all
+   * - FIFO fill during the window
+     - 10 entries (6 free) when the stall rose, then up to 15; 16 on the write side only in the
+       edge after the last write of each stall, with no write in it
+     - 10 when the stall rose, then 16 at link cycles 60, 62 and 63
+   * - a word met a full FIFO
+     - no: no entry dropped, flag 0, and the run failed on "pixel_fifo_overflow reads 0"
+     - yes: one dropped at cycle 63 and one at cycle 131, flag 1 from cycle 64, and the run passed
+
+In the window the model writes one entry every two link cycles, and the slowed core takes one
+every 60 ns (every three link cycles) at 7.5 ns or every 68 ns at 8.503 ns. The chip raises
+``link_stall`` with 6 entries free. The model goes on sending through the stall, but its restart
+rule stops it after 32 link cycles of stall, in which it writes 16 entries while the core takes
+640 / 60 = 10.7 at 7.5 ns and 9.4 at 8.503 ns. The FIFO therefore gains 5.3 entries, one short of
+the 6 free, at 7.5 ns, and 6.6 at 8.503 ns, enough for a drop. The flag and its crossing work at
+both periods: at 8.503 ns the flag rose at the edge after the dropped word, and at 7.5 ns no word
+was dropped, so a flag of 0 was the right reading. The fault lies in the stimulus, whose slow-down
+was tied to the 117.6 MHz period.
+
+Fix
+~~~
+
+The window now runs the core at a fixed period, whatever its own, from the specification's figures
+(tb/octa_tb_runs.svh, ``OVERFLOW_CORE_PERIOD``):
+
+- the model's restart comes after ``RESTART_STALL`` = 32 link cycles of stall, in which it sends 32
+  words at one word per link cycle, 16 pixels, as many as the FIFO's 16 entries;
+- the core takes one pixel per core cycle; at 32 x 20 / 4 = 160 ns it takes the allowance's count,
+  4, in those 32 cycles;
+- so the FIFO gains 12 entries in each ignored stall, and any chip that raises ``link_stall`` with
+  fewer than 12 entries free overflows; the allowance's 4 words need only 2, and this chip keeps 6;
+- the block has 8,192 words and the window opens at about word 2,596, so 5,596 words are left for a
+  window of 150.
+
+The same trace with the fix gives, at 7.5, 8.503 and 12.4 ns alike: two stalls of 28 words beyond
+the allowance each, the fill at 16, 13 dropped entries (7 in the first stall, 6 in the second), and
+40 pixels sent in 19 core cycles.
+
+Stimulus check
+~~~~~~~~~~~~~~
+
+Two ``stimulus:`` checks stand in the run, as the bench's others do:
+
+- before the window, the words of block ``overflow`` left must cover the window's 150 link cycles;
+- after it, the pixels sent in the window (block words of odd index whose first word also moved in
+  it) less the core cycles in it must exceed the FIFO's 16 entries. The core takes at most one
+  pixel a core cycle, so such a window drops an entry whatever the FIFO held when it opened. This
+  is stricter than asking whether the window could fill the FIFO: it does not count on the chip's
+  stall level.
+
+Seen to fail, each on a scratch copy with one change:
+
+- the window cut to 20 link cycles at 7.5 ns: "stimulus: the overflow window sent 9 pixels in 2
+  core cycles, too few to fill a pixel FIFO of 16 entries", then "pixel_fifo_overflow reads 0";
+- the RTL's overflow flag never set (``pixel_fifo_overflow <= 1'b1`` on a dropped entry made
+  ``1'b0``), window as committed, 7.5 ns: the stimulus check passed (40 pixels in 19 core cycles)
+  and the run failed on "after words beyond the allowance: pixel_fifo_overflow reads 0".
+
+Runs
+~~~~
+
+``make bench-periods`` (outside CI) runs the grade's bench from ECO 1's patched sources at other
+periods, seed 1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - result
+   * - link, 7.5 ns
+     - BENCH PASS; overflow window 40 pixels in 19 core cycles of 160 ns
+   * - link, 8.503 ns
+     - BENCH PASS; the same window
+   * - link, 12.4 ns
+     - BENCH FAIL, a listed miss: the overflow window is the same and its checks pass, but the
+       run's earlier part fails first, "after A-lines of 1 and 0 pixels: overrun reads 1"
+   * - workload, 12.4 ns
+     - BENCH PASS; repeat cycles 3,163, stall cycles 0
+
+The link run at 12.4 ns fails outside its overflow part, which is all that this change may touch.
+Its block ``empty_lines`` has A-lines of 252, 1 and 0 pixels, so its repeat 1 is 1,522 words long
+(30.4 us), while the passes of a pair take about 3,160 core cycles whatever the A-lines' lengths
+(39.2 us at 12.4 ns). The chip raises ``overrun`` when repeat 2 arrives before the passes end, as
+the specification asks, and the run, written for the 117.6 MHz period, expects 0. In scratch runs
+of the same sources the link run passed at 8.8, 9.0, 9.2, 9.4 and 9.6 ns (9.6 ns with seed 3 as
+well) and failed the same way at 9.8, 10.0, 11.0, 11.5, 12.0 and 12.2 ns. The workload run, whose
+blocks have full A-lines, passes at 12.4 ns, so the interface's bound holds for full blocks.
+
+Bench change
+~~~~~~~~~~~~
+
+``git diff --stat 9e1e2e2 -- tb/``::
+
+    tb/octa_tb.sv       | 11 +++++++++++
+    tb/octa_tb_runs.svh | 36 ++++++++++++++++++++++++++++++++++--
+    2 files changed, 45 insertions(+), 2 deletions(-)
+
+- tb/octa_tb.sv, the FPGA model's variables: a flag for the overflow window, and its counts of
+  pixels sent and the last block word's index.
+- tb/octa_tb.sv, ``word_moved``: in the window, a block word of odd index whose predecessor also
+  moved in it counts as one pixel sent.
+- tb/octa_tb_runs.svh, before ``run_link``: the window's length (150 link cycles, as before), the
+  FIFO's 16 entries and the window's core period, 160 ns, with their derivation.
+- tb/octa_tb_runs.svh, ``run_link``: two locals for the window's core cycles.
+- tb/octa_tb_runs.svh, the overflow part: the check that the block covers the window, the window
+  with the core at 160 ns in place of eightfold, and the check and note on pixels against core
+  cycles.
+
+No other check, bound or run changed. eco/3-map-byte-bench.patch applies to the new bench unchanged
+(patch reports offsets of 11 and 32 lines for some hunks, and no fuzz).
+
+Releases 1.0 and 1.1 with the new bench
+---------------------------------------
+
+The bench change touches every release's bench: release 1.0 runs tb/ as it stands, release 1.1 and
+the grade run it with eco/3-map-byte-bench.patch applied. Before the change, the figures of the
+release 2.0 record; after it, sign-off's ``--only lock,design,bench,coverage,mutants`` runs of this
+work's development checkout (``build/ci/r10_func`` and ``build/ci/r11_func``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - bench, before / after
+     - lines, before / after
+     - branches, before / after
+     - mutants (all, control), before / after
+   * - 1.0
+     - 12 of 12 runs / 12 of 12
+     - 98.8% / 98.83% (1,013 of 1,025)
+     - 98.4% / 98.44% (379 of 385)
+     - 90%, 90% / 90% (27 of 30), 90% (18 of 20)
+   * - 1.1
+     - 12 of 12 runs / 12 of 12
+     - 98.8% / 98.83% (1,014 of 1,026)
+     - 98.4% / 98.45% (381 of 387)
+     - 90%, 90% / 90% (27 of 30), 90% (18 of 20)
+   * - 2.1 (the grade)
+     - 10 of 12 in release 2.0 / 12 of 12
+     - not measured / 98.83% (1,014 of 1,026)
+     - not measured / 98.45% (381 of 387)
+     - not measured / 90% (27 of 30), 90% (18 of 20)
+
+The survivors are the same five in every release (README, Status); the grade has no new one. The
+figures of the release checkout's runs follow below.

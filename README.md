@@ -10,18 +10,21 @@ grades with a 117.6 MHz or a 133.3 MHz core clock.
 
 ![layout](runs/octa_chip_133_final.png)
 
-The picture shows the routed layout of release 2.0, the 133 MHz grade (commit 23dfa66 and later):
-the three buffer pairs in the west column, the map pair at the east edge and the pad ring.
+The picture shows the routed layout of release 2.1, the 133 MHz grade: the three buffer pairs in
+the west column, the map pair at the east edge and the pad ring.
 Release 1.0's layout (runs/octa_chip_final.png) has the same floorplan, and release 1.1 is release
 1.0 but for the wires of one metal-only change (runs/eco1.rst).
 
-There are three releases, and each has its own GDS:
+There are four releases, and each has its own GDS. Release 2.0 is superseded by release 2.1 and was
+never signed off; its commit (9e1e2e2) still builds it, and this commit builds releases 1.0, 1.1 and
+2.1.
 
 | release | what it is | core clock | GDS | sign-off configuration |
 |---|---|---|---|---|
 | 1.0 | the frozen design (commit 2011e8e) | 117.6 MHz (8.503 ns) | `build/flow/octa_chip.gds`, `build/views/octa_chip.gds` | signoff/octa_chip.toml |
 | 1.1 | release 1.0 with ECO 1: a kept pixel never reads map byte 0 (commit 58392ba) | 117.6 MHz | `build/eco1/flow/octa_chip.gds`, `build/eco1/views/octa_chip.gds` | signoff/octa_chip_eco1.toml (`octa_chip-eco1`) |
-| 2.0 | the 133 MHz speed grade: release 1.1's function, synthesized and laid out anew | 133.3 MHz (7.5 ns) | `build/g133/flow/octa_chip.gds`, `build/g133/views/octa_chip.gds` | signoff/octa_chip_133.toml (`octa_chip_133`) |
+| 2.0 | the first 133 MHz layout, superseded (commit 9e1e2e2) | 133.3 MHz (7.5 ns) | built only at its own commit | |
+| 2.1 | the 133 MHz speed grade: release 1.1's function, synthesized and laid out anew with transition limits, and the testbench's link run fixed | 133.3 MHz (7.5 ns) | `build/g133/flow/octa_chip.gds`, `build/g133/views/octa_chip.gds` | signoff/octa_chip_133.toml (`octa_chip_133`) |
 
 ECO 1 is a metal-only change on release 1.0's routed database. Its RTL, model, bench and plan changes
 are the patches in eco/, which make applies to a copy in `build/eco1/src`, and its layout is
@@ -29,11 +32,15 @@ flow/eco1.tcl, a stage after `final` that maps the new bit 0 of the map byte ont
 of group 44 and routes the touched nets on Metal1 to Metal5. The interface specification gives the
 releases' map byte rules (section Map port) and core clocks (section Core clock).
 
-Release 2.0 takes ECO 1's patched sources (`make g133-src`), so its map byte rule is in the netlist,
-and runs the whole flow with the core clock at 7.5 ns. It keeps the pinout, pad ring, outline,
-floorplan and every port budget. Its constraints take the core period from constraints/core_clock_133.sdc,
-its design description is ECO 1's with only the core clock changed (scripts/grade_design.py), and
-its layout settings over the common ones are in flow/grade_133.tcl (runs/grade-133.rst).
+The 133 MHz grade takes ECO 1's patched sources (`make g133-src`), so its map byte rule is in the
+netlist, and runs the whole flow with the core clock at 7.5 ns. It keeps the pinout, pad ring,
+outline, floorplan and every port budget. Its constraints take the core period from
+constraints/core_clock_133.sdc and add transition limits on the core clock's paths (0.75 ns data,
+0.375 ns clock; Timing constraints, section Transition limits of the 133 MHz grade), its design
+description is ECO 1's with only the core clock changed (scripts/grade_design.py), and its layout
+settings over the common ones are in flow/grade_133.tcl (runs/grade-133.rst). Release 2.1 differs
+from 2.0 in those limits, the layout that they gave, and the testbench's link run, whose overflow
+window now runs the core at a fixed 160 ns whatever its own period (runs/release-2.1.rst).
 
 ## What is signed off
 
@@ -42,56 +49,54 @@ its layout settings over the common ones are in flow/grade_133.tcl (runs/grade-1
 - Release 1.1 (`octa_chip-eco1`) is signed off by sign-off: its release run at commit 58392ba ended in
   SIGNOFF PASS (31 items) (runs/release-1.1.rst). One project check is open on it: the spare distance
   after the ECO (Status).
-- Release 2.0 (`octa_chip_133`) is **not signed off**. From a clean checkout of the release 2.0
-  commit (9e1e2e2), `make signoff` ended in SIGNOFF OPEN: 26 items passed, among them every timing,
-  electrical, power, IR drop, routing, equivalence, DRC, LVS and record check at 7.5 ns, and every
-  project check passed. Open are the locked testbench's link run, which fails at the grade's clock,
-  and with it the coverage, mutant and gate-level simulation checks that need every run to pass
-  (Status, signoff/pending). Its release run, which allows nothing open, cannot pass and was not run.
-
-In the same clean checkout, `make signoff-1.1` ended in SIGNOFF PASS (31 items) with the spare
-distance open as before, `make signoff-1.0` ended in SIGNOFF PASS (30 items) with every project
-check passing, and both 117.6 MHz final DEFs were byte for byte the ones built before the
-grade's changes. The runs are recorded in runs/release-2.0.rst.
+- Release 2.0 (commit 9e1e2e2) was never signed off: its `make signoff` ended in SIGNOFF OPEN on the
+  testbench's link run (runs/release-2.0.rst). It is superseded by release 2.1.
+- Release 2.1 (`octa_chip_133`): in development, at this commit's layout, every sign-off check but
+  DRC and LVS passed in runs of their own (25 items with gatesim, and bench, coverage and mutants on
+  the same RTL and bench), and every project check passed (runs/grade-133.rst, section Transition
+  limit). Its release runs from a clean checkout (`make signoff SIGNOFF_ARGS=--release`, then
+  `make signoff-1.1` and `make signoff-1.0`) are recorded in runs/release-2.1.rst; until that record
+  says so, release 2.1 is not signed off.
 
 ## Targets and results
 
 Figures of release 1.0 come from the sign-off run of `make signoff` in its release checkout (commit
 2011e8e, runs/release-1.0.rst), those of release 1.1 from the ECO's sign-off run in the release
-1.1 checkout (runs/release-1.1.rst), and those of release 2.0 from `make signoff` in the release 2.0
-checkout (commit 9e1e2e2, runs/release-2.0.rst), whose figures equal the development run's
-(runs/grade-133.rst), unless a row names another run. The slow corner is 1.08 V and 125 C, the typical 1.20 V and 25 C, the fast 1.32 V
+1.1 checkout (runs/release-1.1.rst), and those of release 2.1 from the development sign-off runs
+and project checks on this commit's layout (runs/grade-133.rst, section Transition limit), unless a
+row names another run. The slow corner is 1.08 V and 125 C, the typical 1.20 V and 25 C, the fast 1.32 V
 and -40 C, each with 5% on-chip variation.
 
-| target | required | release 1.0 | release 1.1 | release 2.0 | status |
+| target | required | release 1.0 | release 1.1 | release 2.1 | status |
 |---|---|---|---|---|---|
-| core clock, setup at the slow corner | 8.503 ns (1.0, 1.1), 7.5 ns (2.0), slack at least 0 | +1.025 ns (func, bist); +26.68 ns (shift, capture) | +1.000 ns (func, bist), on the ECO's new bit 0; +26.68 ns (shift, capture) | +0.516 ns (func, bist); +27.89 ns (shift, capture) | met |
-| hold at every corner, every mode | slack at least 0 | +0.131 ns fast (estimate, see below); +0.240 ns typical; +0.408 ns slow | the same | +0.119 ns fast (estimate); +0.212 ns typical; +0.368 ns slow | met |
+| core clock, setup at the slow corner | 8.503 ns (1.0, 1.1), 7.5 ns (2.1), slack at least 0 | +1.025 ns (func, bist); +26.68 ns (shift, capture) | +1.000 ns (func, bist), on the ECO's new bit 0; +26.68 ns (shift, capture) | +0.981 ns (func, bist); +24.05 ns (shift, capture) | met |
+| transition limits of the 133 MHz grade, on the core clock's paths | data 0.75 ns, clock 0.375 ns (constraints of 2.1) | no limit but the library's (2.51 ns) | the same | worst timed data pin 0.739 ns, clock pin 0.296 ns, none over (make transitions, sign-off's slow parasitics); sign-off's electrical check passes | closed |
+| hold at every corner, every mode | slack at least 0 | +0.131 ns fast (estimate, see below); +0.240 ns typical; +0.408 ns slow | the same | +0.113 ns fast (estimate); +0.241 ns typical; +0.395 ns slow | met |
 | port budgets of the link, map, stall, ring and scan ports | the locked limits | met (sign-off sdc, slack, clocks) | met | met | closed |
 | throughput, one repeat pair | at most 3,300 core cycles | 3,166 (bench workload, measured at the ports) | 3,166 | 3,168 | closed |
 | full-rate link, stalls after the first A-line | 0 link cycles | 0 (bench workload) | 0 | 0 | closed |
 | die area | at most 7,452,900 um2 | 7,452,900 um2 (2730 x 2730 um) | the same | the same | closed |
-| cells | about 31,000 planned | 46,448 logic cells at synthesis with LAGS 13 (runs/lags.rst) | 46,631 in the resynthesized reference; the layout keeps release 1.0's cells | 47,312 logic cells at synthesis, 59,439 placed | over the plan, within the locked size limit |
-| square core at 52% utilization | 52% | 52.08% (scripts/utilization.tcl, final design) | 52.08% | 51.98% | closed |
+| cells | about 31,000 planned | 46,448 logic cells at synthesis with LAGS 13 (runs/lags.rst) | 46,631 in the resynthesized reference; the layout keeps release 1.0's cells | 47,312 logic cells at synthesis, 62,153 placed | over the plan, within the locked size limit |
+| square core at 52% utilization | 52% | 52.08% (scripts/utilization.tcl, final design) | 52.08% | 52.57% (check's band 51 to 53%) | closed |
 | pads | 45 signal, 6 VDD, 6 VSS, 4 I/O supply pairs, sides per the architecture | as required (scripts/pad_check.tcl) | as required | as required | closed |
 | signals on Metal2 to Metal5, grid on TopMetal1 and TopMetal2 with Metal5 over the SRAMs | as required | as built; sign-off routing passes | ECO wires on Metal1 to Metal5, top metals unchanged (frozen check) | as release 1.0; sign-off routing passes | closed |
 | ECO: no cell added, moved, resized or removed | 0 each | | 0, 0, 0, 0; 21 nets rerouted | | closed |
-| static IR drop at the workload's power | 1.6% of 1.2 V per rail | VDD 0.38% (4.55 mV), VSS 0.34% (4.07 mV) at 35.1 mW | VDD 0.38% (4.55 mV), VSS 0.34% (4.07 mV) at 35.0 mW | VDD 0.44% (5.23 mV), VSS 0.39% (4.71 mV) at 38.8 mW | closed |
-| grid current density | under 70% of the DC limit | 40.2%, a Metal1 rail of VDD at (485.1, 785.6) um, 0.402 of 1 mA (scripts/current_density.tcl) | 40.2%, the same rail | 37.3%, a Metal1 rail of VSS at (2346.3, 1394.5) um | closed |
+| static IR drop at the workload's power | 1.6% of 1.2 V per rail | VDD 0.38% (4.55 mV), VSS 0.34% (4.07 mV) at 35.1 mW | VDD 0.38% (4.55 mV), VSS 0.34% (4.07 mV) at 35.0 mW | VDD 0.38% (4.59 mV), VSS 0.36% (4.38 mV) at 35.9 mW | closed |
+| grid current density | under 70% of the DC limit | 40.2%, a Metal1 rail of VDD at (485.1, 785.6) um, 0.402 of 1 mA (scripts/current_density.tcl) | 40.2%, the same rail | 53.4%, a Metal1 rail of VDD at (527.5, 785.9) um | closed |
 | decap in the free row space | at least 60% | 69.99% (scripts/decap_share.tcl) | 69.99% | 70.00% | closed |
-| spare groups, distance from any cell | about 1% of cell area, 250 um; for 2.0 also with any one group out of service | 52 groups, 1.0% of cell area, farthest cell 203.3 um | 51 unused groups, farthest cell 311.2 um | 98 groups, 1.02%, farthest cell 165.7 um, and 229.6 um with the worst group out of service | **open in release 1.1** (signoff/pending) |
+| spare groups, distance from any cell | about 1% of cell area, 250 um; for 2.1 also with any one group out of service | 52 groups, 1.0% of cell area, farthest cell 203.3 um | 51 unused groups, farthest cell 311.2 um | 98 groups, 1.0%, farthest cell 164.2 um, and 231.9 um with the worst group out of service | **open in release 1.1** (signoff/pending) |
 | antennas | clean | no violation | no violation | no violation | closed |
-| DRC and LVS without waivers, with fill and seal ring | clean | both pass, 863 rules and density | both pass, 863 rules and density | both pass, 863 rules and density (release checkout, runs/release-2.0.rst) | closed |
-| metal density, lowest 800 um window (scripts/density_windows.py) | at least 25% | Metal1 37.0%, Metal2 37.4%, Metal3 37.6%, Metal4 41.2%, Metal5 30.8% | Metal1 37.0%, Metal2 37.4%, Metal3 37.6%, Metal4 41.2%, Metal5 30.8% | Metal1 37.0%, Metal2 37.4%, Metal3 37.6%, Metal4 40.6%, Metal5 30.3% | closed |
-| bench, coverage, mutants | every run passes; 90% lines and branches; 85% and 70% of mutants | 12 of 12 runs; lines 98.8%, branches 98.4%; mutants 90% and 90% | 12 of 12 runs of the patched bench; lines 98.8%, branches 98.4%; mutants 90% and 90% | 10 of 12 runs (15 of 17 items): the link run fails with seeds 1 and 3; coverage and mutants not measured, as they need every run to pass | **open in release 2.0** (signoff/pending) |
-| gate-level simulation of the final netlist | every bench run | passes (sign-off gatesim) | passes | 20 of 24 items: the link run fails on both netlists, every other run passes | **open in release 2.0** |
+| DRC and LVS without waivers, with fill and seal ring | clean | both pass, 863 rules and density | both pass, 863 rules and density | not yet run on release 2.1's layout (release checkout, runs/release-2.1.rst) | open until the release run |
+| metal density, lowest 800 um window (scripts/density_windows.py) | at least 25% | Metal1 37.0%, Metal2 37.4%, Metal3 37.6%, Metal4 41.2%, Metal5 30.8% | Metal1 37.0%, Metal2 37.4%, Metal3 37.6%, Metal4 41.2%, Metal5 30.8% | Metal1 37.0%, Metal2 37.3%, Metal3 37.4%, Metal4 40.6%, Metal5 31.0% | closed |
+| bench, coverage, mutants | every run passes; 90% lines and branches; 85% and 70% of mutants | 12 of 12 runs; lines 98.8%, branches 98.4%; mutants 90% and 90% | 12 of 12 runs of the patched bench; lines 98.8%, branches 98.4%; mutants 90% and 90% | 12 of 12 runs; lines 98.8%, branches 98.5%; mutants 90% and 90% | closed |
+| gate-level simulation of the final netlist | every bench run | passes (sign-off gatesim) | passes | 24 of 24 items on both netlists | closed |
 | scan, BIST and reset simulations on the final netlist | pass | 4 chains of 1,800, 1,801, 1,800 and 1,801 flushed; all 8 signatures equal the model's, and a planted stuck bit is reported as a fail; no control output unknown after rst_n | the same on the ECO's netlist | 4 chains of 1,800, 1,801, 1,800 and 1,801 flushed; all 8 signatures equal the model's; no control output unknown after rst_n | closed |
 
 Each corner times the SRAMs with their own views: `slow_1p08V_125C` at the slow corner,
 `typ_1p20V_25C` at the typical one and `fast_1p32V_m55C` at the fast one, since the kit has no
 SRAM view at -40 C. Figures of the fast corner rest on that -55 C view and are estimates: the fast
-hold slack above, and the fast setup slack (+4.881 ns in releases 1.0 and 1.1, +4.522 ns in
-release 2.0).
+hold slack above, and the fast setup slack (+4.881 ns in releases 1.0 and 1.1, +4.669 ns in
+release 2.1).
 
 ## Status
 
@@ -99,7 +104,8 @@ The RTL is frozen at commit a9ecefb, after the last changes that the first full 
 A later RTL change needs a reason from a report, a review or a failing test, and is listed here
 with that reason. The only one since is ECO 1 (eco/1-map-byte-rtl.patch), asked for by the host's
 display software, which reads map byte 0 as masked. It is a patch on a copy, so rtl/ is release
-1.0's. Release 2.0 needed no RTL change: it met 7.5 ns on its first layout.
+1.0's. The 133 MHz grade needed no RTL change: release 2.0 met 7.5 ns on its first layout, and
+release 2.1 changed the grade's constraints, layout and the testbench's link run, not the RTL.
 
 Closed:
 
@@ -116,24 +122,33 @@ Closed:
 - The hand-off views (`make views`) of both releases, each read back by the tool that takes it.
 - ECO 1 (runs/eco1.rst): nine spare gates and the touched nets rerouted on Metal1 to Metal5, with no
   cell added, moved, resized or removed; its release run ends in SIGNOFF PASS (runs/release-1.1.rst).
-- Release 2.0's layout at 7.5 ns (runs/grade-133.rst): setup, hold, port budgets, electrical limits,
-  power, IR drop, current density, decap, spares with one group out of service, antennas, the
-  equivalence and RTL checks, and the project's checks all pass on it. Releases 1.0 and 1.1 still
-  build byte for byte as before (their final DEFs' hashes are in runs/grade-133.rst).
+- Release 2.1's layout at 7.5 ns with the transition limits (runs/grade-133.rst, section Transition
+  limit): setup, hold, port budgets, electrical limits with the new data limit, power, IR drop,
+  current density, decap, spares with one group out of service, antennas, the equivalence and RTL
+  checks, gate-level simulation and the project's checks all pass on it in development runs.
+- The testbench's link run: its overflow window fills the pixel FIFO at any core period, and a
+  stimulus check fails a window that need not (runs/release-2.1.rst). The grade passes all 12 runs,
+  coverage (lines 98.8%, branches 98.5%) and mutants (90% and 90%, the five survivors below and no
+  other), and signoff/pending holds no row of the grade.
 
-Open in release 2.0:
+Open in release 2.1 until its release runs are recorded (runs/release-2.1.rst):
 
-- The locked testbench's link run (seeds 1 and 3) fails at 7.5 ns. It slows the core clock eightfold
-  for 150 link cycles while the FPGA model ignores `link_stall`, and expects the pixel FIFO to
-  overflow. At 7.5 ns (60 ns slowed, against 68 ns at 8.503 ns) no entry is dropped in that time,
-  and `pixel_fifo_overflow` reads 0. The same RTL passes the run at 8.503 ns (release 1.1), so the
-  run's stimulus, which the lock keeps unchanged, is tied to the 117.6 MHz period. The 10 other
-  runs pass. Sign-off's coverage and mutant checks need every run to pass and were therefore not
-  measured for the grade, and its gate-level simulation fails the same run on both netlists. These
-  four items stand in signoff/pending (`octa_chip_133:bench`, `:coverage`, `:mutants`, `:gatesim`).
-  The grade's RTL is byte for byte release 1.1's, whose coverage and mutant checks pass.
-- Because of these open items the grade's sign-off ends in SIGNOFF OPEN rather than PASS, and its
-  release run, which allows nothing open, cannot pass.
+- DRC and LVS of the new layout, which only the release run's whole sign-off runs; and the release
+  run itself (`make signoff SIGNOFF_ARGS=--release`), with `make signoff-1.0` and `make signoff-1.1`
+  from the same checkout.
+
+Open in release 2.1, found by this work and not counted by sign-off:
+
+- The testbench's link run fails at 12.4 ns, the interface's upper bound of the core clock, outside
+  the overflow part that this release changed: its block of short A-lines (a repeat of 1,522 words)
+  arrives before the passes end, and the chip raises `overrun`, as specified, where the run expects
+  0. The run passes up to 9.6 ns and fails from 9.8 ns; the workload run, of full A-lines, passes at
+  12.4 ns (`make bench-periods`, which fails on this run and is outside CI).
+- Sign-off's electrical check does not judge the clock transition limit (a trial at 0.15 ns passed
+  it); `make transitions` stands in for it.
+- 38 pins of the `scan_en` distribution, on nets that every mode holds constant and that no
+  constraint times, are over 0.75 ns at the slow corner (worst 1.074 ns at an `SCE` pin); the slew
+  repair lifted the case analysis on `test_mode` and `scan_en`, but these nets were left.
 
 Open in release 1.1:
 
@@ -167,13 +182,14 @@ Open, none of which sign-off counts against any release:
 - The outputs use the 16 mA pad, whose Liberty limit is 2.1 pF at the slow corner against the 5 pF
   board load; no pad of the kit is rated for 5 pF there (OCTA chip integration, Output drive).
 - The same five mutants survive ECO 1's patched bench; none lies in the ECO's logic.
-- In release 2.0 each link input carries seven delay cells (eight on `link_data[3:1]`), one more
-  than in release 1.0, for hold in the scan modes; the link registers' test-mode clock is balanced
-  with the core registers', and shortening the chains would move the hold fix onto the link-to-core
-  paths in capture. Worst func setup on a link input is +1.960 ns (slow), worst hold +2.930 ns
-  (fast) (runs/grade-133.rst).
-- Release 2.0's worst path (+0.516 ns) is driven by an `inv_1` pair and a `nand4_1` with slews of
-  1.1 to 1.9 ns across the buffer column; sizing them is the first step toward a faster clock.
+- In release 2.1, 22 link inputs carry six delay cells and four (`link_data[10]`, `[18]`, `[22]`,
+  `[23]`) seven, for hold in the scan modes, as many as or one more than in release 1.0; the link
+  registers' test-mode clock is balanced with the core registers', and shortening the chains would
+  move the hold fix onto the link-to-core paths in capture. Worst func setup on a link input is
+  +2.137 ns (slow, `link_data[10]`), worst hold +2.714 ns (fast, `link_data[6]`) (`make
+  link-window GRADE=133`, OCTA chip integration, Link input window of release 2.1).
+- Release 2.1's worst path (+0.981 ns, `u_lane0.r1[3]` to `u_lane0.term[7]`) lies in the decorrelation
+  lane's arithmetic; the buffer column's slow nets that limited release 2.0 (+0.516 ns) are gone.
 
 ## Building and testing
 
@@ -183,16 +199,18 @@ command `signoff`, which is the project's sign-off: only its SIGNOFF PASS signs 
 
 | command | what it does |
 |---|---|
-| `make ci` | the tests that CI runs (`.ci/run` calls it): sign-off's lock, design, bench, coverage and mutant checks of release 1.0, the lock, design and bench of releases 1.1 and 2.0, the model check, the bench on the kit's SRAM models, the flow through global placement with its gate and equivalence, the early sign-off and the floorplan check |
+| `make ci` | the tests that CI runs (`.ci/run` calls it): sign-off's lock, design, bench, coverage and mutant checks of release 1.0, the lock, design and bench of releases 1.1 and 2.1, the model check, the bench on the kit's SRAM models, the flow through global placement with its gate and equivalence, the early sign-off and the floorplan check |
 | `make gds` | release 1.0: RTL to the final GDS with pad ring, seal ring and fill (`build/flow/octa_chip.gds`) |
 | `make eco1`, `make eco1-gds` | release 1.1: ECO 1 on release 1.0's final database, and its GDS (`build/eco1/flow/octa_chip.gds`) |
-| `make g133-gds` | release 2.0: ECO 1's sources to the grade's final GDS (`build/g133/flow/octa_chip.gds`); any stage target runs on the grade with `GRADE=133` |
-| `make signoff` | release 2.0: its GDS, the whole sign-off run of `octa_chip_133`, then every project check on its final design |
+| `make g133-gds` | release 2.1: ECO 1's sources to the grade's final GDS (`build/g133/flow/octa_chip.gds`); any stage target runs on the grade with `GRADE=133` |
+| `make signoff` | release 2.1: its GDS, the whole sign-off run of `octa_chip_133`, then every project check on its final design; `SIGNOFF_ARGS=--release` runs the sign-off with the release bars |
 | `make signoff-1.0`, `make signoff-1.1` | the same for release 1.0 and release 1.1 |
-| `make checks-2.0`, `make checks-1.0`, `make checks-1.1` | the project checks alone on a release's final design |
+| `make checks-2.1`, `make checks-1.0`, `make checks-1.1` | the project checks alone on a release's final design |
 | `make checks` | the project's own checks: utilization, decap share, spare distance, pads, current density, metal density, the reset, BIST and scan simulations on netlists |
 | `make eco1-bit0-slack` | slack of ECO 1's new bit in func and capture at each corner, after `make signoff-1.1` |
-| `make timing-digest`, `make link-window` | the worst endpoints by unit and the SRAM paths of a stage, and the link inputs' chains and slack at each corner (`GRADE=133` for release 2.0) |
+| `make timing-digest`, `make link-window` | the worst endpoints by unit and the SRAM paths of a stage, and the link inputs' chains and slack at each corner (`GRADE=133` for release 2.1) |
+| `make transitions GRADE=133` | the transitions of the grade's layout stages against its limits, with the board side and the untimed pins apart; fails if a pin inside the pad ring is over a limit at the final stage (needs a sign-off run's parasitics) |
+| `make bench-periods` | outside CI: the grade's link run at 7.5, 8.503 and 12.4 ns and its workload run at 12.4 ns; fails while the link run fails at 12.4 ns (Status) |
 | `make views` | the hand-off views of the three final databases, in `build/views/`, `build/eco1/views/` and `build/g133/views/` (below) |
 | `make views-check` | each view read back by the tool that takes it, and a damaged copy of each refused |
 | `make clock-report` | insertion delay and skew of each clock tree |
@@ -204,7 +222,7 @@ files.
 
 `make views` writes them from each final database after `make gds`, `make eco1-gds` and
 `make g133-gds`; none is committed. Release 1.0's are in `build/views/` as below, release 1.1's have
-the same names in `build/eco1/views/` and release 2.0's in `build/g133/views/`, where the functional
+the same names in `build/eco1/views/` and release 2.1's in `build/g133/views/`, where the functional
 and BIST constraints are `func_133.sdc` and `bist_133.sdc`.
 
 | view | path |
@@ -227,7 +245,7 @@ and BIST constraints are `func_133.sdc` and `bist_133.sdc`.
 | tb/ | the self-checking testbench and its SRAM models |
 | tests/ | the model check, netlist benches, and in tests/cases the project's own bad inputs of its checks |
 | eco/ | ECO 1's patches to the RTL, model, bench and plan, applied by make to a copy |
-| constraints/ | one SDC per timing mode and release (func and bist for releases 1.x, func_133 and bist_133 for 2.0, shift, capture), the core clock setting of each, and the shared func and bist body in modes/ |
+| constraints/ | one SDC per timing mode and release (func and bist for releases 1.x, func_133 and bist_133 for the 133 MHz grade, shift, capture), the core clock setting of each, and the shared func and bist body in modes/ |
 | flow/ | the layout stages, their settings and the views |
 | scripts/ | the project's own checks, the pinout and path excerpt generators and the CI driver |
 | signoff/ | the sign-off configurations of the three releases, the locked limits and the list of open items |
