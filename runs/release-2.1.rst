@@ -183,3 +183,60 @@ work's development checkout (``build/ci/r10_func`` and ``build/ci/r11_func``):
 
 The survivors are the same five in every release (README, Status); the grade has no new one. The
 figures of the release checkout's runs follow below.
+
+Release runs
+------------
+
+All three release targets ran from one clean clone of the "Release 2.1" commit (2132232), placed
+beside the project's own checkout so that sign-off compared the locked limits, with ``build`` a link to
+an empty folder. They ran one after the other, with nothing between them, in the order below. The
+grade's target ran with ``SIGNOFF_ARGS=--release``, so its one whole sign-off run is both
+``make signoff`` and ``signoff run signoff/octa_chip_133.toml --release``: the release bars, under
+which nothing may be open.
+
+.. list-table::
+   :header-rows: 1
+
+   * - command
+     - result
+     - time (UTC)
+   * - ``make signoff SIGNOFF_ARGS=--release``
+     - the grade's synthesis, layout and GDS built from nothing (final DEF byte for byte the
+       development one, sha256 ``2bf3ed957fe2...``), then SIGNOFF PASS with the release bars (30
+       items, ``record`` 17 of 17, DRC and LVS), and every project check passed (exit 0)
+     - 04:48 to 05:40
+
+``make signoff SIGNOFF_ARGS=--release``, its sign-off run::
+
+   PASS  lock         3 of 3 items passed
+   PASS  design       14 of 14 items passed
+   PASS  bench        17 of 17 items passed
+   PASS  coverage     3 of 3 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  electrical   37 of 37 items passed
+   PASS  slack        72 of 72 items passed
+   PASS  lvs          25 of 25 items passed, 1415 s
+   PASS  drc          3 of 3 items passed, 1980 s
+   PASS  record       17 of 17 items passed
+   SIGNOFF PASS octa_chip_133: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   drc deck pass ran 591 KLayout rules, density
+   figures: setup_slack_ns=0.98136 hold_slack_ns=0.113056 power_mw=35.861 utilisation_pct=52.567
+            lines_percent=98.83 branches_percent=98.45 mutants_percent=90.0 control_mutants_percent=90.0
+
+and its project checks on the grade's final design::
+
+   utilization_pct 52.57 (final, limit 51 to 53) pass
+   decap_share_pct 70.00 (limit at least 60) pass
+   spare_distance_um 164.2 (limit at most 250, rebuffer12211 at (1115.5, 1729.3)) pass
+   spare_distance_one_out_um 231.9 (limit at most 250, ..., group 13 out of service) pass
+   current_density_Metal1_pct 53.4 (0.534 of 1 mA, limit at most 70%, at VDD (527.50, 785.90) width 0.26 um) pass
+   density: 36 windows of 800 x 800 um a layer, pass
+   reset: pass, control outputs known from rst_n on (RTL and final netlist, seeds 1 and 2)
+   bist: pass, done after 3 polls and 149.7 us, fail 0, all signatures equal the model's
+   scan: pass, 4 chains flushed in 3702 shifts at 50 ns
+   make signoff: release 2.1: no step failed that signoff/pending does not list
+
+The DRC deck reported 591 KLayout rules and density, where release 2.0's run reported 863; the
+count is sign-off's own, and the reason for the difference was not looked into.
+

@@ -51,20 +51,18 @@ window now runs the core at a fixed 160 ns whatever its own period (runs/release
   after the ECO (Status).
 - Release 2.0 (commit 9e1e2e2) was never signed off: its `make signoff` ended in SIGNOFF OPEN on the
   testbench's link run (runs/release-2.0.rst). It is superseded by release 2.1.
-- Release 2.1 (`octa_chip_133`): in development, at this commit's layout, every sign-off check but
-  DRC and LVS passed in runs of their own (25 items with gatesim, and bench, coverage and mutants on
-  the same RTL and bench), and every project check passed (runs/grade-133.rst, section Transition
-  limit). Its release runs from a clean checkout (`make signoff SIGNOFF_ARGS=--release`, then
-  `make signoff-1.1` and `make signoff-1.0`) are recorded in runs/release-2.1.rst; until that record
-  says so, release 2.1 is not signed off.
+- Release 2.1 (`octa_chip_133`) is signed off: from a clean checkout of the "Release 2.1" commit
+  (2132232), `make signoff SIGNOFF_ARGS=--release` ended in SIGNOFF PASS (30 items, with DRC, LVS and
+  record) under the release bars, and every project check passed (runs/release-2.1.rst). Its final
+  DEF is byte for byte the development one whose figures this README gives.
 
 ## Targets and results
 
 Figures of release 1.0 come from the sign-off run of `make signoff` in its release checkout (commit
 2011e8e, runs/release-1.0.rst), those of release 1.1 from the ECO's sign-off run in the release
-1.1 checkout (runs/release-1.1.rst), and those of release 2.1 from the development sign-off runs
-and project checks on this commit's layout (runs/grade-133.rst, section Transition limit), unless a
-row names another run. The slow corner is 1.08 V and 125 C, the typical 1.20 V and 25 C, the fast 1.32 V
+1.1 checkout (runs/release-1.1.rst), and those of release 2.1 from its release run in the clean
+checkout of commit 2132232 (runs/release-2.1.rst), whose figures equal the development runs' on the
+same layout (runs/grade-133.rst, section Transition limit), unless a row names another run. The slow corner is 1.08 V and 125 C, the typical 1.20 V and 25 C, the fast 1.32 V
 and -40 C, each with 5% on-chip variation.
 
 | target | required | release 1.0 | release 1.1 | release 2.1 | status |
@@ -86,7 +84,7 @@ and -40 C, each with 5% on-chip variation.
 | decap in the free row space | at least 60% | 69.99% (scripts/decap_share.tcl) | 69.99% | 70.00% | closed |
 | spare groups, distance from any cell | about 1% of cell area, 250 um; for 2.1 also with any one group out of service | 52 groups, 1.0% of cell area, farthest cell 203.3 um | 51 unused groups, farthest cell 311.2 um | 98 groups, 1.0%, farthest cell 164.2 um, and 231.9 um with the worst group out of service | **open in release 1.1** (signoff/pending) |
 | antennas | clean | no violation | no violation | no violation | closed |
-| DRC and LVS without waivers, with fill and seal ring | clean | both pass, 863 rules and density | both pass, 863 rules and density | not yet run on release 2.1's layout (release checkout, runs/release-2.1.rst) | open until the release run |
+| DRC and LVS without waivers, with fill and seal ring | clean | both pass, 863 rules and density | both pass, 863 rules and density | both pass, 591 rules (as the run reports them) and density (release checkout, runs/release-2.1.rst) | closed |
 | metal density, lowest 800 um window (scripts/density_windows.py) | at least 25% | Metal1 37.0%, Metal2 37.4%, Metal3 37.6%, Metal4 41.2%, Metal5 30.8% | Metal1 37.0%, Metal2 37.4%, Metal3 37.6%, Metal4 41.2%, Metal5 30.8% | Metal1 37.0%, Metal2 37.3%, Metal3 37.4%, Metal4 40.6%, Metal5 31.0% | closed |
 | bench, coverage, mutants | every run passes; 90% lines and branches; 85% and 70% of mutants | 12 of 12 runs; lines 98.8%, branches 98.4%; mutants 90% and 90% | 12 of 12 runs of the patched bench; lines 98.8%, branches 98.4%; mutants 90% and 90% | 12 of 12 runs; lines 98.8%, branches 98.5%; mutants 90% and 90% | closed |
 | gate-level simulation of the final netlist | every bench run | passes (sign-off gatesim) | passes | 24 of 24 items on both netlists | closed |
@@ -125,17 +123,12 @@ Closed:
 - Release 2.1's layout at 7.5 ns with the transition limits (runs/grade-133.rst, section Transition
   limit): setup, hold, port budgets, electrical limits with the new data limit, power, IR drop,
   current density, decap, spares with one group out of service, antennas, the equivalence and RTL
-  checks, gate-level simulation and the project's checks all pass on it in development runs.
+  checks, gate-level simulation, DRC, LVS and the project's checks all pass on it, and its release
+  run ended in SIGNOFF PASS (runs/release-2.1.rst).
 - The testbench's link run: its overflow window fills the pixel FIFO at any core period, and a
   stimulus check fails a window that need not (runs/release-2.1.rst). The grade passes all 12 runs,
   coverage (lines 98.8%, branches 98.5%) and mutants (90% and 90%, the five survivors below and no
   other), and signoff/pending holds no row of the grade.
-
-Open in release 2.1 until its release runs are recorded (runs/release-2.1.rst):
-
-- DRC and LVS of the new layout, which only the release run's whole sign-off runs; and the release
-  run itself (`make signoff SIGNOFF_ARGS=--release`), with `make signoff-1.0` and `make signoff-1.1`
-  from the same checkout.
 
 Open in release 2.1, found by this work and not counted by sign-off:
 
