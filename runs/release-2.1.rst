@@ -205,6 +205,12 @@ which nothing may be open.
        development one, sha256 ``2bf3ed957fe2...``), then SIGNOFF PASS with the release bars (30
        items, ``record`` 17 of 17, DRC and LVS), and every project check passed (exit 0)
      - 04:48 to 05:40
+   * - ``make signoff-1.1``
+     - release 1.0's and ECO 1's layouts and GDS built from nothing, then SIGNOFF PASS (31 items,
+       ``frozen`` 8 of 8, ``record`` 17 of 17, DRC with 863 rules and density, LVS); every project
+       check passed but the spare distance (311.2 um), which signoff/pending lists as open, as
+       before (exit 0)
+     - 05:40 to 06:55
 
 ``make signoff SIGNOFF_ARGS=--release``, its sign-off run::
 
@@ -237,6 +243,40 @@ and its project checks on the grade's final design::
    scan: pass, 4 chains flushed in 3702 shifts at 50 ns
    make signoff: release 2.1: no step failed that signoff/pending does not list
 
-The DRC deck reported 591 KLayout rules and density, where release 2.0's run reported 863; the
-count is sign-off's own, and the reason for the difference was not looked into.
+The DRC deck reported 591 KLayout rules and density, where the other releases' runs report 863:
+with ``--release``, sign-off leaves out the kit's extra rules on a design of over 10,000 cells (its
+help, topic decks). Those rules were therefore run on the same GDS in a run of their own
+(``signoff run signoff/octa_chip_133.toml --only drc``, without ``--release``), below.
+
+Release 1.1
+~~~~~~~~~~~
+
+``make signoff-1.1``, its sign-off run::
+
+   PASS  frozen       8 of 8 items passed
+   PASS  bench        17 of 17 items passed
+   PASS  slack        72 of 72 items passed
+   PASS  coverage     3 of 3 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  lvs          25 of 25 items passed, 1688 s
+   PASS  drc          3 of 3 items passed, 3384 s
+   PASS  record       17 of 17 items passed
+   SIGNOFF PASS octa_chip-eco1: 31 passed; not applicable: rebuilt, levels, faults
+   drc deck pass ran 863 KLayout rules, density
+   coverage lines 98.83% (1,014 of 1,026), branches 98.45% (381 of 387); mutants 90% (27 of 30), control 90% (18 of 20)
+
+and its project checks on the ECO's final design::
+
+   utilization_pct 52.08 (final, limit 51 to 53) pass
+   decap_share_pct 69.99 (limit at least 60) pass
+   spare_distance_um 311.2 (limit at most 250, u_core.u_map.u_map_fifo.storage_q\[10\]\[2\]$_DFFE_PP__4087 at (2342.9, 803.2)) FAIL
+   current_density_Metal1_pct 40.2 (0.402 of 1 mA, limit at most 70%, at VDD (485.10, 785.57) width 0.26 um) pass
+   density: 36 windows of 800 x 800 um a layer, pass
+   bist: pass, done after 3 polls and 149.7 us, fail 0, all signatures equal the model's
+   scan: pass, 4 chains flushed in 3702 shifts at 50 ns
+   make signoff: release 1.1: no step failed that signoff/pending does not list
+
+Final DEFs after it: release 1.0's sha256 ``631504e67a20...`` and release 1.1's ``bb742bfe91ce...``,
+byte for byte those of releases 1.0 and 1.1 since commit cdf4fef.
 
