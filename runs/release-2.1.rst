@@ -211,6 +211,11 @@ which nothing may be open.
        check passed but the spare distance (311.2 um), which signoff/pending lists as open, as
        before (exit 0)
      - 05:40 to 06:55
+   * - ``make signoff-1.0``
+     - release 1.0's layout and GDS, which ``make signoff-1.1`` had built in the same folder and
+       which make found up to date, then SIGNOFF PASS (30 items, DRC and LVS, ``record`` 17 of 17),
+       and every project check passed (spares 203.3 um) (exit 0)
+     - 06:55 to 07:57
 
 ``make signoff SIGNOFF_ARGS=--release``, its sign-off run::
 
@@ -279,4 +284,13 @@ and its project checks on the ECO's final design::
 
 Final DEFs after it: release 1.0's sha256 ``631504e67a20...`` and release 1.1's ``bb742bfe91ce...``,
 byte for byte those of releases 1.0 and 1.1 since commit cdf4fef.
+
+The kit's extra DRC rules on the grade's GDS, in the same clone after the release targets
+(``signoff run signoff/octa_chip_133.toml --only drc``)::
+
+   PASS  drc          3 of 3 items passed, 2954 s
+   note: not counted: 803 markers inside black boxes, where a bond pad meets its I/O cell (Pad.fR_*)
+
+Release 1.0's and 1.1's bench, coverage and mutant figures in these runs equal the development runs'
+above (12 of 12 runs; lines 98.83%, branches 98.44% and 98.45%; mutants 90% and 90%).
 

@@ -55,6 +55,9 @@ window now runs the core at a fixed 160 ns whatever its own period (runs/release
   (2132232), `make signoff SIGNOFF_ARGS=--release` ended in SIGNOFF PASS (30 items, with DRC, LVS and
   record) under the release bars, and every project check passed (runs/release-2.1.rst). Its final
   DEF is byte for byte the development one whose figures this README gives.
+- In the same clean checkout, `make signoff-1.1` ended in SIGNOFF PASS (31 items, 05:40 to 06:55)
+  with the spare distance open as before, and `make signoff-1.0` in SIGNOFF PASS (30 items, 06:55 to
+  07:57) with every project check passing; both 117.6 MHz final DEFs are byte for byte as before.
 
 ## Targets and results
 
@@ -84,7 +87,7 @@ and -40 C, each with 5% on-chip variation.
 | decap in the free row space | at least 60% | 69.99% (scripts/decap_share.tcl) | 69.99% | 70.00% | closed |
 | spare groups, distance from any cell | about 1% of cell area, 250 um; for 2.1 also with any one group out of service | 52 groups, 1.0% of cell area, farthest cell 203.3 um | 51 unused groups, farthest cell 311.2 um | 98 groups, 1.0%, farthest cell 164.2 um, and 231.9 um with the worst group out of service | **open in release 1.1** (signoff/pending) |
 | antennas | clean | no violation | no violation | no violation | closed |
-| DRC and LVS without waivers, with fill and seal ring | clean | both pass, 863 rules and density | both pass, 863 rules and density | both pass, 591 rules (as the run reports them) and density (release checkout, runs/release-2.1.rst) | closed |
+| DRC and LVS without waivers, with fill and seal ring | clean | both pass, 863 rules and density | both pass, 863 rules and density | both pass: the release run's main rules and density, and the kit's extra rules in a run of their own, which a release run over 10,000 cells leaves out (runs/release-2.1.rst) | closed |
 | metal density, lowest 800 um window (scripts/density_windows.py) | at least 25% | Metal1 37.0%, Metal2 37.4%, Metal3 37.6%, Metal4 41.2%, Metal5 30.8% | Metal1 37.0%, Metal2 37.4%, Metal3 37.6%, Metal4 41.2%, Metal5 30.8% | Metal1 37.0%, Metal2 37.3%, Metal3 37.4%, Metal4 40.6%, Metal5 31.0% | closed |
 | bench, coverage, mutants | every run passes; 90% lines and branches; 85% and 70% of mutants | 12 of 12 runs; lines 98.8%, branches 98.4%; mutants 90% and 90% | 12 of 12 runs of the patched bench; lines 98.8%, branches 98.4%; mutants 90% and 90% | 12 of 12 runs; lines 98.8%, branches 98.5%; mutants 90% and 90% | closed |
 | gate-level simulation of the final netlist | every bench run | passes (sign-off gatesim) | passes | 24 of 24 items on both netlists | closed |
