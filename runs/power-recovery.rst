@@ -1,0 +1,481 @@
+Power recovery of the 133 MHz grade
+===================================
+
+The 133 MHz grade (configuration ``octa_chip_133``, release 2.1) draws 35.86 mW at the typical
+corner (1.20 V, 25 C) over the testbench's full-rate workload, which lasts 586,910 ns and takes
+21,047 nJ. The core clock runs at 7.5 ns, ``link_clk`` at 20 ns and ``ring_clk`` at 100 ns.
+
+Where the power goes (release 2.1)
+----------------------------------
+
+Sign-off 1.6d ran its power and IR checks alone, with an output folder of their own, on release
+2.1's final design (built from commit 2132232). Both checks passed, and the verdict is PARTIAL
+because no other check ran::
+
+   PASS  power        5 of 5 items passed, 341 s
+           note: activity comes from a run without cell delays, so glitch power is left out
+   PASS  ir           2 of 2 items passed, 717 s
+           note: the pads' own current is left out
+   figures: power_mw=35.861
+
+The IR check found a static drop of 0.382 % (4.59 mV) on VDD and 0.365 % (4.38 mV) on VSS. The
+power check annotated all 213,330 of its pins with the workload's activity.
+
+The figures below were made from that output folder (``OUT``) and the grade's final netlist by
+scripts/power_breakdown.py, in 8 s::
+
+   python3 scripts/power_breakdown.py OUT build/g133/flow/final.v
+
+A unit is the second level of hierarchy under ``u_core``. Cells that carry no hierarchy in the
+layout (synthesized logic, repair, hold and slew buffers, tie cells, antenna diodes) are given the
+unit that most of the cells they drive belong to, and failing that the unit of their driver. The
+clock network is traced from each clock pad's ``p2c`` through buffers, inverters, the clock muxes and
+the clock gates to every register ``CLK`` and SRAM ``A_CLK`` and ``A_BIST_CLK`` pin. At each mux only
+the input that the workload selects is followed (``A0``, the mux's own clock, for both). A buffer
+that reaches no clock pin counts as logic. A clock cell belongs to the unit whose sinks it drives,
+or to the clock trunk when they lie in several units. Every one of the 239,147 instances was placed,
+and no register or clock buffer lies off the traced network. The kinds of cell add up to sign-off's
+groups exactly: clock network 8.794 mW, registers 19.313 mW (sequential), logic with fill and decap
+4.925 mW (combinational), SRAMs 2.764 mW (macro) and pad cells 0.066 mW. The script stops with an
+error on an input that is missing or not read whole, and it did so on an ``instances.tsv`` cut short
+in the middle of a line and on one cut at a line's end.
+
+.. list-table:: Sign-off's groups
+   :header-rows: 1
+
+   * - group
+     - mW
+     - share (%)
+   * - total
+     - 35.861
+     - 100.0
+   * - internal
+     - 26.705
+     - 74.5
+   * - switching
+     - 9.065
+     - 25.3
+   * - leakage
+     - 0.091
+     - 0.3
+   * - clock
+     - 8.794
+     - 24.5
+   * - sequential
+     - 19.313
+     - 53.9
+   * - combinational
+     - 4.925
+     - 13.7
+   * - macro
+     - 2.764
+     - 7.7
+   * - pad
+     - 0.066
+     - 0.2
+
+The units' shares are in the next table. The reset sequencer and the six reset and stream
+synchronizers share one row, and the spare cells draw less than 1 uW.
+
+.. list-table:: Power by unit (mW)
+   :header-rows: 1
+
+   * - unit
+     - clock network
+     - registers
+     - logic
+     - SRAMs
+     - pads, fill
+     - total
+     - share (%)
+   * - ``u_buffers``
+     - 1.373
+     - 5.212
+     - 1.067
+     - 2.391
+     -
+     - 10.043
+     - 28.0
+   * - ``u_pass``
+     - 1.183
+     - 5.485
+     - 0.420
+     -
+     -
+     - 7.088
+     - 19.8
+   * - ``u_corr``
+     - 0.716
+     - 1.902
+     - 1.323
+     -
+     -
+     - 3.941
+     - 11.0
+   * - ``u_map``
+     - 0.704
+     - 1.981
+     - 0.115
+     - 0.372
+     -
+     - 3.173
+     - 8.8
+   * - clock trunk
+     - 3.022
+     -
+     -
+     -
+     -
+     - 3.022
+     - 8.4
+   * - ``u_link_rx``
+     - 0.992
+     - 1.688
+     - 0.303
+     -
+     -
+     - 2.983
+     - 8.3
+   * - ``u_lane0``
+     - 0.275
+     - 0.882
+     - 0.745
+     -
+     -
+     - 1.901
+     - 5.3
+   * - ``u_lane1``
+     - 0.118
+     - 0.568
+     - 0.727
+     -
+     -
+     - 1.413
+     - 3.9
+   * - ``u_fit``
+     - 0.262
+     - 1.089
+     - 0.008
+     -
+     -
+     - 1.360
+     - 3.8
+   * - ``u_ring``
+     - 0.145
+     - 0.401
+     - 0.005
+     -
+     -
+     - 0.552
+     - 1.5
+   * - ``u_bist``
+     - 0.002
+     - 0.027
+     - 0.122
+     -
+     -
+     - 0.151
+     - 0.4
+   * - reset sequencer and synchronizers
+     - 0.001
+     - 0.078
+     - 0.012
+     -
+     -
+     - 0.091
+     - 0.3
+   * - fill and decap
+     -
+     -
+     -
+     -
+     - 0.076
+     - 0.076
+     - 0.2
+   * - pads
+     -
+     -
+     - 0.002
+     -
+     - 0.066
+     - 0.068
+     - 0.2
+   * - all
+     - 8.794
+     - 19.313
+     - 4.849
+     - 2.764
+     - 0.142
+     - 35.861
+     - 100.0
+
+Four clock gates (``sg13g2_slgcp_1``) sit on the core clock. The part of each tree ahead of the
+gates is counted from the clock pad, and a gate's own power falls in that part. Levels are the most
+buffers, inverters and muxes between the part's start and a sink. Wire capacitance is the sum of the
+clock nets' totals in the typical SPEF.
+
+.. list-table:: Clock network
+   :header-rows: 1
+
+   * - part
+     - buffers
+     - levels
+     - wire (pF)
+     - registers
+     - SRAMs
+     - tree (mW)
+     - sinks (mW)
+   * - ``core_clk`` ahead of the gates
+     - 453
+     - 10
+     - 9.99
+     - 2,626
+     - 8
+     - 6.111
+     - 16.428
+   * - ``link_clk``
+     - 172
+     - 8
+     - 3.19
+     - 933
+     - 0
+     - 1.145
+     - 1.712
+   * - ``ring_clk``
+     - 97
+     - 7
+     - 2.15
+     - 543
+     - 0
+     - 0.146
+     - 0.235
+   * - behind ``u_cg_bist``
+     - 86
+     - 5
+     - 2.15
+     - 500
+     - 0
+     - 0.000
+     - 0.014
+   * - behind ``u_cg_corr``
+     - 266
+     - 4
+     - 4.58
+     - 1,800
+     - 0
+     - 0.675
+     - 1.902
+   * - behind ``u_cg_lane``
+     - 117
+     - 5
+     - 1.82
+     - 674
+     - 0
+     - 0.531
+     - 1.450
+   * - behind ``u_cg_map``
+     - 27
+     - 3
+     - 0.38
+     - 166
+     - 0
+     - 0.186
+     - 0.336
+
+A gate is open for the share of core cycles given by its ``GCLK`` toggle rate over its ``CLK``
+toggle rate. The branch is the buffers and sinks behind the gate. No SRAM sits behind a gate.
+
+.. list-table:: Clock gates
+   :header-rows: 1
+
+   * - gate
+     - sinks in
+     - registers
+     - open (%)
+     - branch (mW)
+   * - ``u_cg_corr``
+     - ``u_corr``
+     - 1,800
+     - 12.46
+     - 2.577
+   * - ``u_cg_lane``
+     - ``u_lane0``, ``u_lane1``
+     - 674
+     - 23.80
+     - 1.981
+   * - ``u_cg_map``
+     - ``u_map``
+     - 166
+     - 34.19
+     - 0.522
+   * - ``u_cg_bist``
+     - ``u_bist``
+     - 500
+     - 0.00
+     - 0.014
+
+4,102 of the 7,242 registers are behind no gate, and they draw 15.611 mW of the registers' 19.313
+mW. Their change is the mean share of their own clock's cycles in which ``Q`` changes (``Q``
+toggles per second over the clock frequency).
+
+.. list-table:: Registers behind no clock gate
+   :header-rows: 1
+
+   * - unit
+     - registers
+     - change (%)
+     - mW
+   * - ``u_pass``
+     - 1,070
+     - 4.223
+     - 5.485
+   * - ``u_buffers``
+     - 982
+     - 8.635
+     - 5.212
+   * - ``u_link_rx``
+     - 895
+     - 3.172
+     - 1.688
+   * - ``u_map``
+     - 329
+     - 2.478
+     - 1.645
+   * - ``u_fit``
+     - 223
+     - 0.134
+     - 1.089
+   * - ``u_ring``
+     - 574
+     - 0.030
+     - 0.401
+   * - reset sequencer, synchronizers and ``u_bist``
+     - 29
+     - under 0.02 in each
+     - 0.090
+
+.. list-table:: Ungated register banks with the most power
+   :header-rows: 1
+
+   * - bank
+     - bits
+     - clock (MHz)
+     - change (%)
+     - mW
+   * - ``u_link_rx.u_pixel_fifo.storage_q``
+     - 800
+     - 50.0
+     - 1.160
+     - 1.382
+   * - ``u_pass.line_mean``
+     - 168
+     - 133.3
+     - 0.431
+     - 0.778
+   * - ``u_map.u_map_fifo.storage_q``
+     - 128
+     - 133.3
+     - 0.005
+     - 0.702
+   * - ``u_pass.line_length``
+     - 108
+     - 133.3
+     - 0.291
+     - 0.583
+   * - ``u_pass.write_word``
+     - 64
+     - 133.3
+     - 14.070
+     - 0.381
+   * - ``u_buffers.u_buf*_lo/hi.wdata_q`` (six banks)
+     - 384
+     - 133.3
+     - 14.070
+     - 2.205
+   * - ``u_buffers.u_buf*_lo/hi.rdata`` (six banks)
+     - 384
+     - 133.3
+     - 3.24 to 3.29
+     - 1.857
+   * - ``u_buffers.current_data``
+     - 62
+     - 133.3
+     - 10.103
+     - 0.328
+   * - ``u_buffers.previous_data``
+     - 62
+     - 133.3
+     - 10.202
+     - 0.326
+   * - ``u_pass.current_hold``
+     - 62
+     - 133.3
+     - 5.013
+     - 0.303
+
+Each SRAM receives all core clock edges. The enables are given as the share of the workload in
+which they are high.
+
+.. list-table:: SRAM enables
+   :header-rows: 1
+
+   * - SRAM
+     - ``A_MEN`` high (%)
+     - ``A_BIST_MEN`` high (%)
+     - mW
+   * - ``u_buffers.u_buf0_lo``, ``u_buf0_hi``
+     - 12.431
+     - 0.000
+     - 0.399 each
+   * - ``u_buffers.u_buf1_lo``, ``u_buf1_hi``
+     - 12.431
+     - 0.000
+     - 0.399 each
+   * - ``u_buffers.u_buf2_lo``, ``u_buf2_hi``
+     - 12.431
+     - 0.000
+     - 0.399 each
+   * - ``u_map.u_map_lo``, ``u_map_hi``
+     - 11.777
+     - 0.000
+     - 0.186 each
+
+.. list-table:: The ten largest instances
+   :header-rows: 1
+
+   * - instance
+     - cell
+     - unit
+     - mW
+   * - ``u_core.u_buffers.u_buf{0,1,2}_{lo,hi}.u_macro`` (six)
+     - ``RM_IHPSG13_1P_512x64_c2_bm_bist``
+     - ``u_buffers``
+     - 0.399 each
+   * - ``u_core.u_map.u_map_{lo,hi}.u_macro`` (two)
+     - ``RM_IHPSG13_1P_512x32_c2_bm_bist``
+     - ``u_map``
+     - 0.186 each
+   * - ``clkbuf_0_sram_clock``
+     - ``sg13g2_buf_16``
+     - clock trunk
+     - 0.075
+   * - ``clkbuf_6_3_0__000458_``
+     - ``sg13g2_buf_16``
+     - clock trunk
+     - 0.066
+
+Registers and the clock network together take 28.1 mW, nearly four fifths of the total, and most
+of the registers' share is the power of their clock pins. A register that its clock reaches in each
+cycle draws about 5 uW at 133 MHz however little its data changes (``u_fit``'s registers change in
+0.13 % of their cycles and draw 4.9 uW each), so the 4,102 ungated registers carry 15.6 mW although
+they change in 4 % of their cycles on average. Among the largest are banks that hold state which
+changes rarely and that synthesis built with an enable (``$_DFFE_`` in their names): the link FIFO's
+800 storage bits (1.16 % of link cycles, 1.38 mW), ``line_mean`` and ``line_length`` in ``u_pass``
+(0.43 % and 0.29 %, 1.36 mW together), the map FIFO's 128 storage bits (0.005 %, 0.70 mW), most of
+``u_fit``'s 223 registers (0.13 %, 1.09 mW) and the ring's 496-bit chain (0.03 % of ring cycles,
+0.21 mW). These point to clock gates on those enables. The trees ahead of the gates (6.11 mW on the
+core clock, with 453 buffers, 10 levels and 9.99 pF, and 1.15 mW on the link clock) drive these
+registers and the SRAMs. The four gates in place hold their branches to 12 to 34 % of the cycles,
+and the BIST branch to none. The SRAMs receive all core clock edges while ``A_MEN`` is high in 12 %
+of the workload. The breakdown does not split their 2.76 mW between clock and enable, and glitch
+power is left out of the figures above.
