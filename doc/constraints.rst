@@ -47,6 +47,10 @@ at 7.5 ns and 0.225 ns of setup uncertainty from core_clock_133.sdc, and add the
 of section Transition limits of the 133 MHz grade. ``shift`` and ``capture`` are the same in every
 release.
 
+The grade's low-power revision (``octa_chip_133lp``) has the grade's clocks and modes. Its four
+modes read files of their own, which source the grade's and add the limits of section Transition
+limits of the low-power revision.
+
 Clocks
 ------
 
@@ -357,3 +361,60 @@ limits, the ``test_mode`` net to the clock multiplexers and the scan output mult
 0.779 ns. The grade's slew repair after the tree and at global route therefore lifts the case
 analysis on those two ports while it runs, with the clock tree's nets held untouched, and reads the
 constraints again after it.
+
+Transition limits of the low-power revision
+-------------------------------------------
+
+``octa_chip_133lp`` reads func_133lp.sdc and bist_133lp.sdc, which source the same files as
+func_133.sdc and bist_133.sdc, and shift_133lp.sdc and capture_133lp.sdc, which source shift.sdc
+and capture.sdc. Each sets the grade's two limits on the paths of every clock of its mode:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - clocks limited
+     - data transition (ns)
+     - clock transition (ns)
+   * - ``func``, ``bist``
+     - ``core_clk`` (7.5 ns), ``link_clk`` (20 ns), ``ring_clk`` (100 ns)
+     - 0.75
+     - 0.375
+   * - ``shift``, ``capture``
+     - ``core_clk`` (50 ns), which clocks every register
+     - 0.75
+     - 0.375
+
+The values are those of the grade, a tenth and a twentieth of the core clock's 7.5 ns period. The
+slower clocks keep the same absolute values rather than a share of their own periods, because what
+the limits protect does not scale with the period. Cell delays, internal power and the flops' setup,
+hold and clock-to-output are read from tables indexed by input slew, and the two limits keep those
+reads between characterized points (a tenth of the link clock's period, 2 ns, would already be near
+the last point of 2.5074 ns). A slow edge also stays longer near the switching threshold, where
+crosstalk and supply noise can shift it or make its receiver glitch, and that margin is the same at
+any period. In the low-power revision a slow edge costs power as well, since the receiving cell's
+short-circuit current grows with its input slew. The test modes shift every register at once, when
+the supply is noisiest, so they are held to the functional values too.
+
+Sign-off's electrical check reads the data limit but not the clock limit (section Transition limits
+of the 133 MHz grade), and no limit in the constraints reaches a pin that lies on no clock's path.
+The pins on the nets behind ``test_mode`` and ``scan_en`` are such pins, because every mode holds
+both ports constant. ``make transitions GRADE=133lp`` (scripts/transitions.sh with scripts/transitions.tcl)
+stands in for both:
+
+- It takes the limits of each mode from that mode's file as the timer reads it, and fails if a clock
+  of the mode has no data or no clock limit.
+- In each mode, at placement, after the tree, at global route and on the final design with
+  sign-off's slow parasitics, it counts the pins inside the pad ring over the mode's limits, with
+  clock-network pins against the clock limit and all others against the data limit.
+- Pins that no arrival reaches are read again with the mode's case analysis lifted, keep the worse of
+  their two readings and count like any other data pin.
+- Board-side pins (ports, the pads' ``pad`` pins and the bond pads) are listed apart, as in the
+  grade's check.
+- It fails if a pin inside the ring is over a limit on the final design in any mode, or if a stage or
+  mode could not be read.
+
+On release 2.1's final design with the revision's constraints it fails in every mode with 38 pins on
+7 nets over 0.75 ns, all on the ``scan_en`` distribution (worst 1.074 ns, ``u_link_rx.data_q[5]``
+``SCE``). No timed pin of any clock is over a limit there (worst 0.739 ns on data, 0.296 ns on
+clocks).
