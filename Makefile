@@ -2,8 +2,9 @@ TOP := octa_chip
 BUILD := build
 RUNS_DIR := runs
 
-# the design that the synthesis and layout rules build: releases 1.0 and 1.1 with GRADE empty, and the 133 MHz
-# speed grade with GRADE=133, from ECO 1's patched sources, its own core clock setting and its own build folder
+# the design that the synthesis and layout rules build: releases 1.0 and 1.1 with GRADE empty, the 133 MHz
+# speed grade with GRADE=133, from ECO 1's patched sources, its own core clock setting and its own build folder,
+# and the grade's low-power revision with GRADE=133lp, from those sources with the patches in lowpower/
 GRADE ?=
 BASE_FLOW_DIR := $(BUILD)/flow
 ECO1_DIR := $(BUILD)/eco1
@@ -14,6 +15,10 @@ BASE_RTL := $(wildcard rtl/*.sv)
 endif
 G133_DIR := $(BUILD)/g133
 G133_NAME := $(TOP)_133
+G133LP_DIR := $(BUILD)/g133lp
+G133LP_SRC := $(G133LP_DIR)/src
+G133LP_NAME := $(TOP)_133lp
+TEST_SDCS := constraints/shift.sdc constraints/capture.sdc
 ifeq ($(GRADE),)
 SYNTH_DIR := $(BUILD)/synth
 FLOW_DIR := $(BASE_FLOW_DIR)
@@ -21,6 +26,7 @@ RTL := $(BASE_RTL)
 CORE_CLOCK_SDC := constraints/core_clock.sdc
 SDC := constraints/func.sdc
 FLOW_CONFIG := flow/config.tcl
+GRADE_NAME := $(TOP)
 DESIGN_JSON := design.json
 else ifeq ($(GRADE),133)
 SYNTH_DIR := $(G133_DIR)/synth
@@ -30,8 +36,19 @@ CORE_CLOCK_SDC := constraints/core_clock_133.sdc
 SDC := constraints/func_133.sdc
 FLOW_CONFIG := flow/config.tcl flow/grade_133.tcl
 DESIGN_JSON := $(G133_DIR)/design.json
+GRADE_NAME := $(G133_NAME)
+else ifeq ($(GRADE),133lp)
+SYNTH_DIR := $(G133LP_DIR)/synth
+FLOW_DIR := $(G133LP_DIR)/flow
+RTL := $(addprefix $(G133LP_SRC)/,$(BASE_RTL))
+CORE_CLOCK_SDC := constraints/core_clock_133.sdc
+SDC := constraints/func_133lp.sdc
+FLOW_CONFIG := flow/config.tcl flow/grade_133.tcl flow/grade_133lp.tcl
+DESIGN_JSON := $(G133LP_DIR)/design.json
+GRADE_NAME := $(G133LP_NAME)
+TEST_SDCS := constraints/shift_133lp.sdc constraints/capture_133lp.sdc constraints/shift.sdc constraints/capture.sdc
 else
-$(error GRADE is empty or 133, not $(GRADE))
+$(error GRADE is empty, 133 or 133lp, not $(GRADE))
 endif
 # the functional constraints with the files that they source, for the steps' input sums
 SDC_FILES := $(SDC) $(CORE_CLOCK_SDC) constraints/modes/func.sdc
@@ -60,7 +77,6 @@ FAST_LIBS := $(PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
   $(KIT)/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
   $(PLATFORM)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib \
   $(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_fast_1p32V_m55C.lib
-TEST_SDCS := constraints/shift.sdc constraints/capture.sdc
 
 # layouts of the cells, pads and macros for the merge
 CELL_GDS := $(PLATFORM)/gds/sg13g2_stdcell.gds \
@@ -76,7 +92,7 @@ export FLOW_NETLIST := $(NETLIST)
 export FLOW_LEFS := $(LEFS)
 export FLOW_LIBS := $(SLOW_LIBS)
 export FLOW_FAST_LIBS := $(FAST_LIBS)
-export FLOW_TEST_SDCS := $(TEST_SDCS)
+export FLOW_TEST_SDCS := $(filter-out $(if $(filter 133lp,$(GRADE)),constraints/shift.sdc constraints/capture.sdc),$(TEST_SDCS))
 export FLOW_SDC := $(SDC)
 export FLOW_PLATFORM := $(PLATFORM)
 export FLOW_GRADE := $(GRADE)
@@ -179,7 +195,7 @@ clock-report: $(FLOW_DIR)/final.odb
 	done
 
 # drawn large so that the cells show, then scaled down; the grade's pictures carry its name
-IMAGE_NAME := $(if $(GRADE),$(G133_NAME),$(TOP))
+IMAGE_NAME := $(GRADE_NAME)
 image: $(FLOW_DIR)/place.odb
 	mkdir -p $(RUNS_DIR)
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(FLOW_DIR)/place.def IMAGE_FILE=$(FLOW_DIR)/place.png \
@@ -301,7 +317,7 @@ timing-digest:
 
 # the link inputs' delay chains and their setup and hold slack in func at each corner (scripts/link_window.tcl), on
 # the parasitics of the design's last whole sign-off run, which this target does not start
-WINDOW_NAME := $(if $(GRADE),$(G133_NAME),$(TOP))
+WINDOW_NAME := $(GRADE_NAME)
 .PHONY: link-window
 link-window:
 	@mkdir -p $(FLOW_DIR)/window
@@ -320,10 +336,20 @@ link-window:
 # read wires estimated from the placement, the final stage the slow parasitics of the design's last whole
 # sign-off run. The target fails if a pin inside the pad ring is over a limit at the final stage.
 # TRANS_DIR and TRANS_SPEF read another build's stages: make transitions GRADE=133 TRANS_DIR=... TRANS_SPEF=...
+# With GRADE=133lp every mode's constraints give their own limits on every clock, and the untimed pins count too.
 TRANS_DIR ?= $(FLOW_DIR)
 TRANS_SPEF ?= $(BUILD)/signoff/$(WINDOW_NAME)/parasitics/slow_1p08V_125C.spef
 TRANS_STAGES := place cts groute final
 .PHONY: transitions
+ifeq ($(GRADE),133lp)
+# the low-power revision: every mode against the limits that its own constraints set, untimed pins included
+# (scripts/transitions.sh, one log a stage and mode in TRANS_DIR/transitions)
+TRANS_SDCS := constraints/func_133lp.sdc constraints/bist_133lp.sdc constraints/shift_133lp.sdc \
+  constraints/capture_133lp.sdc
+transitions:
+	@TRANS_LEFS="$(LEFS)" TRANS_LIBS="$(SLOW_LIBS)" TRANS_PLATFORM=$(PLATFORM) TRANS_DIR=$(TRANS_DIR) \
+	  TRANS_SPEF=$(TRANS_SPEF) TRANS_STAGES="$(TRANS_STAGES)" TRANS_SDCS="$(TRANS_SDCS)" scripts/transitions.sh
+else
 transitions:
 	@data=$$(sed -n 's/^set_max_transition -data_path \([0-9.]*\) \[get_clocks core_clk\]$$/\1/p' $(SDC)); \
 	clock=$$(sed -n 's/^set_max_transition -clock_path \([0-9.]*\) \[get_clocks core_clk\]$$/\1/p' $(SDC)); \
@@ -342,6 +368,7 @@ transitions:
 	done; \
 	python3 scripts/limits_summary.py $(addprefix $(TRANS_DIR)/,$(addsuffix _limits.rpt,$(TRANS_STAGES))) || failed=1; \
 	if [ $$failed = 1 ]; then echo "transitions: pins inside the ring over a limit at the final stage"; exit 1; fi
+endif
 
 # the 133 MHz speed grade: ECO 1's patched sources, with the design description at the grade's core clock; the
 # synthesis and layout rules above build it with GRADE=133 in build/g133
@@ -359,6 +386,33 @@ g133: g133-src
 	$(G133) final
 g133-gds: g133-src
 	$(G133) gds
+
+# the grade's low-power revision: ECO 1's patched sources with the patches in lowpower/ applied to a copy of their
+# RTL, and the grade's design description with the RTL taken from that copy; built with GRADE=133lp in build/g133lp
+LOWPOWER_PATCHES := $(sort $(wildcard lowpower/*.patch))
+G133LP := $(MAKE) --no-print-directory GRADE=133lp
+G133LP_RTL := $(addprefix $(G133LP_SRC)/,$(BASE_RTL))
+.PHONY: g133lp-src g133lp-synth g133lp-place g133lp g133lp-gds
+g133lp-src: $(G133LP_DIR)/design.json
+$(G133LP_DIR)/src.sum: $(ECO1_RTL) $(LOWPOWER_PATCHES) $(ECO1_DIR)/design.json scripts/grade_design.py \
+  constraints/core_clock_133.sdc
+$(G133LP_DIR)/design.json: $(G133LP_DIR)/src.sum
+	rm -rf $(G133LP_SRC)
+	mkdir -p $(G133LP_SRC)
+	cp -r $(ECO1_SRC)/rtl $(G133LP_SRC)/
+	@for patch in $(LOWPOWER_PATCHES); do \
+	  echo "patch $$patch"; patch -d $(G133LP_SRC) -p1 -s --no-backup-if-mismatch < $$patch || exit 1; \
+	done
+	python3 scripts/grade_design.py $(ECO1_DIR)/design.json constraints/core_clock_133.sdc $(G133LP_SRC)/rtl > $@
+$(G133LP_RTL): $(G133LP_DIR)/design.json
+g133lp-synth: g133lp-src
+	$(G133LP) synth
+g133lp-place: g133lp-src
+	$(G133LP) place
+g133lp: g133lp-src
+	$(G133LP) final
+g133lp-gds: g133lp-src
+	$(G133LP) gds
 
 # project checks of the layout, and simulations of the netlists
 
@@ -474,10 +528,10 @@ bench-periods: $(BENCH_PERIOD_LOGS)
 $(BENCH_PERIOD_LOGS): $(ECO1_DIR)/design.json
 
 # the whole sign-off of each release on its final GDS, followed by the project's own checks on its final design:
-# make signoff for release 2.1 (the 133 MHz grade, octa_chip_133), make signoff-1.0 and make signoff-1.1 for the
-# 117.6 MHz releases. Every step runs even when another fails, and the target fails at its end if one did; a check
+# make signoff for release 2.2 (the grade's low-power revision, octa_chip_133lp), make signoff-2.1 for the 133 MHz
+# grade (octa_chip_133), make signoff-1.0 and make signoff-1.1 for the 117.6 MHz releases. Every step runs even when another fails, and the target fails at its end if one did; a check
 # that fails and stands in signoff/pending as CONFIGURATION/TARGET is reported as open. SIGNOFF_ARGS=--release
-# runs the grade's sign-off with the release bars, under which nothing may be open.
+# runs release 2.2's sign-off with the release bars, under which nothing may be open.
 SIGNOFF_ARGS ?=
 ECO1_NAME := $(TOP)-eco1
 BASE_CHECK_SETTINGS := CHECK_DEF=$(BASE_FLOW_DIR)/final.def CHECK_STAGE=final SIM_NETLIST=$(BASE_FLOW_DIR)/final.v \
@@ -491,6 +545,12 @@ G133_CHECK_SETTINGS := CHECK_DEF=$(G133_FLOW_DIR)/final.def CHECK_STAGE=final SI
   SCAN_NETLIST=$(G133_FLOW_DIR)/final.v STITCH_LOG=$(G133_FLOW_DIR)/global.log CHECK_GDS=$(G133_FLOW_DIR)/$(TOP).gds \
   RESET_RTL="$(ECO1_RTL)" CHECK_SPARES_ONE_OUT=1 CHECKS_DIR=$(BUILD)/checks_133 \
   CURRENT_DEF=$(BUILD)/signoff/$(G133_NAME)/layout/final.def CURRENT_DIR=$(BUILD)/signoff/$(G133_NAME)/ir
+G133LP_FLOW_DIR := $(G133LP_DIR)/flow
+G133LP_CHECK_SETTINGS := CHECK_DEF=$(G133LP_FLOW_DIR)/final.def CHECK_STAGE=final \
+  SIM_NETLIST=$(G133LP_FLOW_DIR)/final.v SCAN_NETLIST=$(G133LP_FLOW_DIR)/final.v STITCH_LOG=$(G133LP_FLOW_DIR)/global.log \
+  CHECK_GDS=$(G133LP_FLOW_DIR)/$(TOP).gds RESET_RTL="$(G133LP_RTL)" CHECK_SPARES_ONE_OUT=1 \
+  CHECKS_DIR=$(BUILD)/checks_133lp CURRENT_DEF=$(BUILD)/signoff/$(G133LP_NAME)/layout/final.def \
+  CURRENT_DIR=$(BUILD)/signoff/$(G133LP_NAME)/ir
 
 # $(1) the configuration's name, $(2) the checks' settings, $(3) the file that marks a failure
 define run_checks
@@ -504,6 +564,14 @@ define run_checks
 	done
 endef
 
+# release 2.2's transitions in every mode, untimed pins included; $(1) the file that marks a failure
+define lowpower_transitions
+	@if $(G133LP) transitions; then :; \
+	elif grep -q "^$(G133LP_NAME)/transitions[[:space:]]" signoff/pending 2>/dev/null; then \
+	  echo "$(G133LP_NAME)/transitions: failed, listed as open in signoff/pending"; \
+	else echo "$(G133LP_NAME)/transitions: FAILED"; touch $(1); fi
+endef
+
 # $(1) the release, $(2) the file that marks a failure
 define signoff_verdict
 	@if [ -e $(2) ]; then echo "make signoff: release $(1) FAILED"; exit 1; fi
@@ -511,7 +579,12 @@ define signoff_verdict
 endef
 
 # the project's checks alone on each release's final design, after its sign-off run
-.PHONY: checks-2.1 checks-1.0 checks-1.1
+.PHONY: checks-2.2 checks-2.1 checks-1.0 checks-1.1
+checks-2.2:
+	@rm -f $(BUILD)/checks-2.2.failed
+	$(call run_checks,$(G133LP_NAME),$(G133LP_CHECK_SETTINGS),$(BUILD)/checks-2.2.failed)
+	$(call lowpower_transitions,$(BUILD)/checks-2.2.failed)
+	$(call signoff_verdict,2.2 (project checks),$(BUILD)/checks-2.2.failed)
 checks-2.1:
 	@rm -f $(BUILD)/checks-2.1.failed
 	$(call run_checks,$(G133_NAME),$(G133_CHECK_SETTINGS),$(BUILD)/checks-2.1.failed)
@@ -525,11 +598,19 @@ checks-1.1:
 	$(call run_checks,$(ECO1_NAME),$(ECO1_CHECK_SETTINGS),$(BUILD)/checks-1.1.failed)
 	$(call signoff_verdict,1.1 (project checks),$(BUILD)/checks-1.1.failed)
 
-.PHONY: signoff signoff-1.0 signoff-1.1
-signoff: g133-src
+.PHONY: signoff signoff-2.1 signoff-1.0 signoff-1.1
+signoff: g133lp-src
+	@rm -f $(BUILD)/signoff-2.2.failed
+	$(G133LP) gds synth
+	signoff run signoff/$(G133LP_NAME).toml $(SIGNOFF_ARGS) || touch $(BUILD)/signoff-2.2.failed
+	$(call run_checks,$(G133LP_NAME),$(G133LP_CHECK_SETTINGS),$(BUILD)/signoff-2.2.failed)
+	$(call lowpower_transitions,$(BUILD)/signoff-2.2.failed)
+	$(call signoff_verdict,2.2,$(BUILD)/signoff-2.2.failed)
+
+signoff-2.1: g133-src
 	@rm -f $(BUILD)/signoff-2.1.failed
 	$(G133) gds synth
-	signoff run signoff/$(G133_NAME).toml $(SIGNOFF_ARGS) || touch $(BUILD)/signoff-2.1.failed
+	signoff run signoff/$(G133_NAME).toml || touch $(BUILD)/signoff-2.1.failed
 	$(call run_checks,$(G133_NAME),$(G133_CHECK_SETTINGS),$(BUILD)/signoff-2.1.failed)
 	$(call signoff_verdict,2.1,$(BUILD)/signoff-2.1.failed)
 

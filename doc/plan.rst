@@ -492,6 +492,50 @@ The three clocks are mutually asynchronous. Clock gates (``sg13g2_slgcp_1`` behi
 pass), the lanes (open during the lane pass), ``map_accum``'s core side (open during the lane
 pass and the readout) and the BIST (open while pending or busy).
 
+The grade's low-power revision (``octa_chip_133lp``, release 2.2) adds clock gates at register
+level, because in release 2.1 the registers that no gate stopped took 15.6 of the 35.9 mW while
+changing in about 4% of their cycles. Each gate is an ``sg13g2_slgcp_1`` behind ``clock_gate``
+with its test enable on ``scan_en``, and replaces the hold multiplexer of the registers behind it.
+Every enable is open in reset as well, so that an asynchronous reset also acts at a clock edge in
+simulation. The function is unchanged cycle for cycle at the chip's ports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate
+     - registers
+     - open when
+   * - ``async_fifo`` ``g_entry[n].u_cg_entry``
+     - entry n of the pixel FIFO (50 bits) and of the map FIFO (8 bits)
+     - that entry is written
+   * - SRAM wrappers ``u_cg_request``, ``u_cg_write``
+     - the address and data registers ahead of each SRAM
+     - an access, and a write, is requested
+   * - SRAM wrappers ``u_cg_capture``
+     - the read capture register at the macro pins
+     - the cycle after a read on either port, since ``A_DOUT`` changes only then
+   * - ``repeat_buffer`` ``u_cg_current``, ``u_cg_previous``
+     - the current and previous stream registers
+     - the read issued three cycles earlier returns
+   * - ``pass_ctrl`` ``u_cg_pixel``, ``u_cg_store``
+     - the captured pixel word and the buffer write word
+     - a pixel is taken, and stored
+   * - ``pass_ctrl`` ``u_cg_length``, ``u_cg_mean``
+     - the A-line lengths and sum, and the A-line means
+     - a write or line clear, and the mean update a cycle later
+   * - ``pass_ctrl`` ``u_cg_shift``
+     - the shifts, cumulative sums and offsets
+     - a shift arrives, and the cycle after it
+   * - ``pass_ctrl`` ``u_cg_mean_select``
+     - the current and previous means
+     - the correlation pass's data are a cycle away
+   * - ``pass_ctrl`` ``u_cg_hold``, ``u_cg_lane_word``
+     - the held first word, and the lanes' input words, tag and fraction
+     - the first cycle of a lane pixel, and either cycle of its output
+   * - ``subpixel_fit`` ``u_cg_fit``
+     - the whole fit
+     - from the start of a fit until the cycle after its result
+
 Floorplan
 ---------
 

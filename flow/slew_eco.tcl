@@ -63,8 +63,19 @@ proc slow_drivers {target} {
 }
 
 proc slew_eco {limit margin rules drc_report} {
+  global route_slew_lift repair_lifted_ports
   set block [ord::get_db_block]
   set target [expr {$limit * (1.0 - $margin / 100.0)}]
+
+  # nets that the modes hold constant have no transition until their case analysis is lifted
+  if {$route_slew_lift && [llength $repair_lifted_ports] > 0} {
+    foreach mode [get_modes] {
+      set_mode [get_name $mode]
+      unset_case_analysis [get_ports $repair_lifted_ports]
+    }
+    set_mode [get_name [lindex [get_modes] 0]]
+    puts "slew eco: case analysis on [join $repair_lifted_ports {, }] lifted"
+  }
   read_extracted $rules
   set drivers [slow_drivers $target]
   puts "slew eco: [dict size $drivers] nets over [format %.3f $target] ns on the extracted wires"

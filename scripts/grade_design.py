@@ -2,9 +2,12 @@
 """Write a speed grade's design description: ECO 1's, with only the core clock's period and target taken from
 the grade's core clock setting (the 'set core_period' line of its constraints).
 
-usage: grade_design.py ECO1_DESIGN_JSON GRADE_CORE_CLOCK_SDC > DESIGN_JSON
+With RTL_DIR, the RTL files are taken from that folder instead (the low-power revision's patched copy).
+
+usage: grade_design.py ECO1_DESIGN_JSON GRADE_CORE_CLOCK_SDC [RTL_DIR] > DESIGN_JSON
 """
 import json
+import os
 import re
 import sys
 
@@ -21,5 +24,13 @@ if len(cores) != 1:
     sys.exit(f"grade_design: {design_path} has {len(cores)} core_clk entries, not one")
 cores[0]["period_ns"] = period
 cores[0]["target_ns"] = period
+if len(sys.argv) > 3:
+    rtl_dir = sys.argv[3]
+    files = [os.path.join(rtl_dir, os.path.basename(path)) for path in design["files"]]
+    missing = [path for path in files if not os.path.isfile(path)]
+    if missing:
+        sys.exit(f"grade_design: {', '.join(missing)} missing")
+    design["files"] = files
+
 json.dump(design, sys.stdout, indent=2)
 print()
