@@ -675,19 +675,25 @@ define check_views
 	  klayout -zz -r scripts/views_check.py
 endef
 
-# release 1.0's views in build/views, release 1.1's (ECO 1) in build/eco1/views and release 2.1's (the 133 MHz
-# grade) in build/g133/views, each with the constraints of its modes
+# release 1.0's views in build/views, release 1.1's (ECO 1) in build/eco1/views, release 2.1's (the 133 MHz
+# grade) in build/g133/views and release 2.2's (its low-power revision) in build/g133lp/views, each with the
+# constraints of its modes
 RELEASE1_SDCS := func.sdc bist.sdc core_clock.sdc shift.sdc capture.sdc modes/func.sdc modes/bist.sdc
 G133_SDCS := func_133.sdc bist_133.sdc core_clock_133.sdc shift.sdc capture.sdc modes/func.sdc modes/bist.sdc
 G133_VIEWS_DIR := $(G133_DIR)/views
+G133LP_SDCS := func_133lp.sdc bist_133lp.sdc shift_133lp.sdc capture_133lp.sdc core_clock_133.sdc shift.sdc capture.sdc \
+  modes/func.sdc modes/bist.sdc
+G133LP_VIEWS_DIR := $(G133LP_DIR)/views
 .PHONY: views views-check
 views: TOOL_THREADS = 2
 views:
 	$(call make_views,$(BASE_FLOW_DIR),$(VIEWS_DIR),$(VIEWS_WORK),$(RELEASE1_SDCS),$(BASE_SDC))
 	$(call make_views,$(ECO1_FLOW_DIR),$(ECO1_VIEWS_DIR),$(ECO1_VIEWS_WORK),$(RELEASE1_SDCS),$(BASE_SDC))
 	$(call make_views,$(G133_DIR)/flow,$(G133_VIEWS_DIR),$(G133_DIR)/views_work,$(G133_SDCS),constraints/func_133.sdc)
+	$(call make_views,$(G133LP_DIR)/flow,$(G133LP_VIEWS_DIR),$(G133LP_DIR)/views_work,$(G133LP_SDCS),constraints/func_133lp.sdc)
 
 views-check:
 	$(call check_views,$(BASE_FLOW_DIR),$(VIEWS_DIR),$(VIEWS_WORK))
 	$(call check_views,$(ECO1_FLOW_DIR),$(ECO1_VIEWS_DIR),$(ECO1_VIEWS_WORK))
 	$(call check_views,$(G133_DIR)/flow,$(G133_VIEWS_DIR),$(G133_DIR)/views_work)
+	$(call check_views,$(G133LP_DIR)/flow,$(G133LP_VIEWS_DIR),$(G133LP_DIR)/views_work)

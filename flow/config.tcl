@@ -134,6 +134,8 @@ set route_slew_limit 0.0
 set route_slew_margin 0
 # whether the ECO also lifts the case analysis on repair_lifted_ports, to reach the nets that the modes hold
 set route_slew_lift 0
+# rounds of the ECO while a net is left over the limit
+set route_slew_rounds 1
 # ports whose case analysis the slew repair lifts: a net that every mode holds constant gets no estimated wire, so
 # repair_design never sees its slew; the grade lists test_mode and scan_en
 set repair_lifted_ports {}

@@ -20,9 +20,14 @@ puts "route: [drt::detailed_route_num_drvs] violations left by the first route"
 # rows, so decap comes after it
 repair_routed $hold_margin $extraction_rules $build/route_drc.rpt
 
-# with route_slew_margin, drivers of nets that the extracted wires read near the transition limit are made stronger
+# with route_slew_margin, drivers of nets that the extracted wires read near the transition limit are made stronger,
+# in up to route_slew_rounds rounds while a net is left over the limit
 if {$route_slew_margin > 0} {
-  slew_eco $route_slew_limit $route_slew_margin $extraction_rules $build/route_drc.rpt
+  for {set round 1} {$round <= $route_slew_rounds} {incr round} {
+    if {[slew_eco $route_slew_limit $route_slew_margin $extraction_rules $build/route_drc.rpt] == 0} {
+      break
+    }
+  }
 }
 
 set violations [route_violations $build/route_drc.rpt]

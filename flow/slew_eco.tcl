@@ -3,7 +3,7 @@
 # library has, or, where the driver has none (a delay cell of the hold repair, a complex gate of one size), a
 # buffer of eco_buffer after it. The cells are legalized, the nets of every new, resized or moved cell lose their
 # wires, and the router routes them again. Sourced by the route stage, which calls slew_eco after its timing
-# repair.
+# repair; slew_eco returns the number of nets left over the limit.
 
 set eco_buffer sg13g2_buf_4
 
@@ -68,7 +68,8 @@ proc slew_eco {limit margin rules drc_report} {
   set target [expr {$limit * (1.0 - $margin / 100.0)}]
 
   # nets that the modes hold constant have no transition until their case analysis is lifted
-  if {$route_slew_lift && [llength $repair_lifted_ports] > 0} {
+  if {$route_slew_lift && [llength $repair_lifted_ports] > 0 && ![info exists ::slew_eco_lifted]} {
+    set ::slew_eco_lifted 1
     foreach mode [get_modes] {
       set_mode [get_name $mode]
       unset_case_analysis [get_ports $repair_lifted_ports]
@@ -80,7 +81,7 @@ proc slew_eco {limit margin rules drc_report} {
   set drivers [slow_drivers $target]
   puts "slew eco: [dict size $drivers] nets over [format %.3f $target] ns on the extracted wires"
   if {[dict size $drivers] == 0} {
-    return
+    return 0
   }
   foreach inst [$block getInsts] {
     set box [$inst getBBox]
@@ -135,4 +136,5 @@ proc slew_eco {limit margin rules drc_report} {
   dict for {name entry} $left {
     puts "slew eco:   $name drives [lindex $entry 2] at [format %.3f [lindex $entry 1]] ns"
   }
+  return [dict size $left]
 }
