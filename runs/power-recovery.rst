@@ -479,3 +479,177 @@ registers and the SRAMs. The four gates in place hold their branches to 12 to 34
 and the BIST branch to none. The SRAMs receive all core clock edges while ``A_MEN`` is high in 12 %
 of the workload. The breakdown does not split their 2.76 mW between clock and enable, and glitch
 power is left out of the figures above.
+
+The recovery (release 2.2)
+--------------------------
+
+One layout carries every fix that the breakdown justified: clock gates on the register banks that
+are clocked in each cycle but load in few of them, each gate in place of the bank's hold
+multiplexer (lowpower/1-register-clock-gates.patch, the gates are listed in the plan's section
+Clocks and clock gates). Every gate is an ``sg13g2_slgcp_1`` with its test enable on ``scan_en``,
+its enable is open in reset too, and the tree builder builds the branch behind each gate, so a closed
+gate stops its branch as well as its registers. The candidates were judged as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - candidate
+     - decision
+     - reason (line of the breakdown above)
+   * - register banks with a low-duty enable behind a clock gate
+     - kept
+     - the ungated registers: 4,102 registers, 15.6 mW, changing in 4 % of their cycles
+   * - gates placed and the tree built so that a closed gate stops its branch
+     - kept, as the flow's tree builder already builds a branch behind each gate
+     - the clock network ahead of the gates: 6.11 mW on the core clock
+   * - fewer and better-sized tree buffers
+     - not tried
+     - the gated branches removed 3.1 mW of clock power with the goal met, and the trunk's buffers
+       are sized for the 0.375 ns clock limit
+   * - multiplier and accumulator operands held outside valid cycles
+     - covered by the lanes' input words, whose gate now holds them between pixels; the correlator
+       and lanes keep their unit gates
+     - ``u_pass`` lane words 0.679 mW; the lanes' arithmetic is gated at unit level (``u_cg_lane``
+       open 23.8 %)
+   * - SRAM enables low whenever no access is due
+     - already so; the address and data registers ahead of each SRAM now hold between accesses
+     - ``A_MEN`` high in 12.4 % (buffers) and 11.8 % (map) of the workload; the macros' clock power is
+       zero with ``A_MEN`` low in their views, and their pin power falls once the pins stop moving
+
+Each fix's expected saving was taken before the run from release 2.1's breakdown: the bank's power
+times the share of cycles in which its gate would be closed, from the activity of the enable's
+source in the same workload, times 0.9, the share of an idle register's power taken at its clock
+pin. The measured saving is the bank's power in release 2.1 less its power in the revision's first
+routed layout (commit a53ebfe with the same RTL but for the FIFO's storage declaration), on
+sign-off's power check alone with its own output folder.
+
+.. list-table:: Register banks, expected and measured saving (mW)
+   :header-rows: 1
+
+   * - bank
+     - gate open (%)
+     - 2.1
+     - revision
+     - expected
+     - measured
+   * - pixel FIFO entries (800 bits, link clock)
+     - 2.6
+     - 1.382
+     - 0.554
+     - 1.211
+     - 0.828
+   * - map FIFO entries (128 bits)
+     - 0.2
+     - 0.702
+     - 0.004
+     - 0.630
+     - 0.698
+   * - buffer SRAMs' address registers
+     - 12.4
+     - 0.303
+     - 0.060
+     - 0.239
+     - 0.243
+   * - buffer SRAMs' write data registers
+     - 2.6
+     - 2.204
+     - 0.216
+     - 1.932
+     - 1.988
+   * - buffer SRAMs' read capture registers
+     - 9.8
+     - 1.857
+     - 0.328
+     - 1.507
+     - 1.528
+   * - map SRAMs' address, data and capture registers
+     - 11.8
+     - 0.724
+     - 0.103
+     - 0.575
+     - 0.622
+   * - current and previous stream registers
+     - 29.4
+     - 0.654
+     - 0.330
+     - 0.416
+     - 0.324
+   * - pixel word
+     - 15.7
+     - 0.284
+     - 0.106
+     - 0.215
+     - 0.178
+   * - buffer write word
+     - 15.7
+     - 0.381
+     - 0.121
+     - 0.289
+     - 0.259
+   * - A-line lengths and sum
+     - 15.7
+     - 0.711
+     - 0.191
+     - 0.539
+     - 0.520
+   * - A-line means
+     - 15.7
+     - 0.778
+     - 0.200
+     - 0.590
+     - 0.578
+   * - shifts, cumulative sums and offsets
+     - 0.1
+     - 0.557
+     - 0.052
+     - 0.501
+     - 0.505
+   * - means for the correlation pass
+     - 12.5
+     - 0.127
+     - 0.028
+     - 0.100
+     - 0.099
+   * - held first word
+     - 11.8
+     - 0.537
+     - 0.186
+     - 0.427
+     - 0.351
+   * - lanes' input words, tag and fraction
+     - 23.6
+     - 0.679
+     - 0.294
+     - 0.467
+     - 0.385
+   * - sub-pixel fit (223 registers)
+     - 0.9
+     - 1.089
+     - 0.113
+     - 0.972
+     - 0.976
+   * - total
+     -
+     - 12.969
+     - 2.886
+     - 10.61
+     - 10.08
+
+The 67 new gates draw 0.158 mW themselves. The pixel FIFO saved less than expected because its
+entries' data pins still toggle with the link words, which the estimate left out. Beyond the banks,
+the clock network fell from 8.79 to 5.73 mW as the branches behind the closed gates stopped, and the
+SRAMs from 2.76 to 1.63 mW once their address and data pins stopped moving between accesses.
+
+.. list-table:: Attempts at the power goal (sign-off's power_mw, at most 30.5 mW)
+   :header-rows: 1
+
+   * - attempt
+     - layout
+     - power_mw
+     - result
+   * - 1, register clock gates
+     - first routed layout of the revision (commit a53ebfe)
+     - 21.278
+     - met, 9.2 mW under the goal
+
+One attempt met the goal, so no other was made.

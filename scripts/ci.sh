@@ -30,6 +30,8 @@ step eco1-sources make eco1-src
 step eco1-bench signoff run signoff/octa_chip_eco1.toml -j 6 --only lock,design,bench --out build/ci/eco1
 step g133-sources make g133-src
 step g133-bench signoff run signoff/octa_chip_133.toml -j 6 --only lock,design,bench --out build/ci/g133
+step g133lp-sources make g133lp-src
+step g133lp-bench signoff run signoff/octa_chip_133lp.toml -j 6 --only lock,design,bench --out build/ci/g133lp
 step model make model-check
 step bench-kit-srams make bench-kit-srams
 step flow make flow-ci
