@@ -396,6 +396,16 @@ any period. In the low-power revision a slow edge costs power as well, since the
 short-circuit current grows with its input slew. The test modes shift every register at once, when
 the supply is noisiest, so they are held to the functional values too.
 
+A limit on a clock's data paths also binds the pins that face the board where those paths leave
+the chip. The outputs (``map_data``, ``map_valid``, ``link_stall`` on the link clock, ``ring_out``
+on the ring clock, and the scan outputs on the core clock in the test modes) drive the 5 pF board
+load through the 16 mA pad, whose ``pad`` pin and bond pad reach 1.563 ns at the slow corner. No pad
+of the kit meets 0.75 ns there, and the constraints cannot take the board net out of a clock's
+paths. Sign-off's electrical check exempts the pads' ``pad`` pins, which its configuration lists as
+board-side pins, but judges the bond pads on the same net, and its configuration refuses a bond pad.
+That item stands in signoff/pending as a fault of the check, and the project's check below, which
+lists every board-side pin apart, stands in for the pins inside the pad ring.
+
 Sign-off's electrical check reads the data limit but not the clock limit (section Transition limits
 of the 133 MHz grade), and no limit in the constraints reaches a pin that lies on no clock's path.
 The pins on the nets behind ``test_mode`` and ``scan_en`` are such pins, because every mode holds

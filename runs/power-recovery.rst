@@ -653,3 +653,26 @@ SRAMs from 2.76 to 1.63 mW once their address and data pins stopped moving betwe
      - met, 9.2 mW under the goal
 
 One attempt met the goal, so no other was made.
+
+Layout of the revision
+----------------------
+
+The revision keeps the grade's floorplan, pads, grid, scan and tree settings (flow/grade_133lp.tcl
+over flow/grade_133.tcl). Synthesis gave 45,211 logic cells and 7,256 registers, against 47,312 and
+7,242 in release 2.1, as 67 gates and 14 enable registers replace the hold multiplexers of about 3,000
+registers. Three changes to the layout settings followed from its runs.
+
+- Global routing. The first two layouts each left one vertical gcell edge one track over the adjusted
+  capacity, with free tracks left (GRT-9010), east of a buffer pair's channel mouth: at
+  (1318, 1318) um and then (1332, 979) um, where the grade's own trials had met the same edge. The
+  gated branches of the SRAMs' address, data and capture registers add clock nets along the
+  column's east side there. A fixed count of the router's overflow rounds left the same edge, and a
+  region adjustment of Metal2 over the two mouths cut capacity further instead of returning it
+  (13 edges over). Metal2 keeping back 0.3 instead of 0.35 left no edge over.
+- Transitions on held nets. The revision's check counts the ``scan_en`` and ``test_mode`` nets, which
+  every mode holds constant, so the routed ECO reads them with the case analysis lifted, as the
+  repair before it does. After one round one ``scan_en`` net (a ``buf_2`` of the repair's chain) was
+  still at 0.862 ns, and a second round took it under the limit.
+- The FIFO storage is declared packed. Written from sixteen gated clocks, the unpacked array was read
+  by sign-off's mutant prover as a memory that it cannot model, which left every survivor untried;
+  the packed form reads as plain registers.

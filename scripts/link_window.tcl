@@ -24,7 +24,7 @@ if {[llength $inputs] != 26} {
   exit 1
 }
 
-# every way from the pad's core-side output through buffers and delay cells (antenna diodes aside) to a register
+# every way from the pad's core-side output through buffers, inverters and delay cells (antenna diodes aside) to a register
 # or logic input, as {cells endpoint}; link_data[3:0] also feed the scan chains
 proc ways_from {net cells} {
   set ways {}
@@ -38,7 +38,8 @@ proc ways_from {net cells} {
       lappend ways [list $cells "[$inst getName]/[[$iterm getMTerm] getName]"]
       continue
     }
-    if {![string match sg13g2_dlygate* $master] && ![string match sg13g2_buf* $master]} {
+    if {![string match sg13g2_dlygate* $master] && ![string match sg13g2_buf* $master] &&
+        ![string match sg13g2_inv* $master]} {
       # logic, such as the scan chains' hop gates: the way ends there
       lappend ways [list $cells "[$inst getName]/[[$iterm getMTerm] getName]"]
       continue

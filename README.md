@@ -6,7 +6,7 @@ to the one before it with a 13-lag correlator and a parabolic subpixel fit, comp
 split-spectrum amplitude decorrelation over four sub-bands, accumulates three repeat pairs per
 pixel and returns an 8-bit map on the same link clock. It is a full chip in IHP SG13G2: eight
 single-port SRAMs, about 60,000 standard cells after layout and a 65-pad ring, in two speed
-grades with a 117.6 MHz or a 133.3 MHz core clock.
+grades with a 117.6 MHz or a 133.3 MHz core clock, and a low-power revision of the faster grade.
 
 ![layout](runs/octa_chip_133_final.png)
 
@@ -15,9 +15,9 @@ the west column, the map pair at the east edge and the pad ring.
 Release 1.0's layout (runs/octa_chip_final.png) has the same floorplan, and release 1.1 is release
 1.0 but for the wires of one metal-only change (runs/eco1.rst).
 
-There are four releases, and each has its own GDS. Release 2.0 is superseded by release 2.1 and was
-never signed off; its commit (9e1e2e2) still builds it, and this commit builds releases 1.0, 1.1 and
-2.1.
+There are five releases, and each has its own GDS. Release 2.0 is superseded by release 2.1 and was
+never signed off; its commit (9e1e2e2) still builds it, and this commit builds releases 1.0, 1.1,
+2.1 and 2.2.
 
 | release | what it is | core clock | GDS | sign-off configuration |
 |---|---|---|---|---|
@@ -25,6 +25,7 @@ never signed off; its commit (9e1e2e2) still builds it, and this commit builds r
 | 1.1 | release 1.0 with ECO 1: a kept pixel never reads map byte 0 (commit 58392ba) | 117.6 MHz | `build/eco1/flow/octa_chip.gds`, `build/eco1/views/octa_chip.gds` | signoff/octa_chip_eco1.toml (`octa_chip-eco1`) |
 | 2.0 | the first 133 MHz layout, superseded (commit 9e1e2e2) | 133.3 MHz (7.5 ns) | built only at its own commit | |
 | 2.1 | the 133 MHz speed grade: release 1.1's function, synthesized and laid out anew with transition limits, and the testbench's link run fixed | 133.3 MHz (7.5 ns) | `build/g133/flow/octa_chip.gds`, `build/g133/views/octa_chip.gds` | signoff/octa_chip_133.toml (`octa_chip_133`) |
+| 2.2 | the grade's low-power revision: register clock gates on release 2.1's sources, laid out anew, with transition limits on every clock in every mode | 133.3 MHz (7.5 ns) | `build/g133lp/flow/octa_chip.gds`, `build/g133lp/views/octa_chip.gds` | signoff/octa_chip_133lp.toml (`octa_chip_133lp`) |
 
 ECO 1 is a metal-only change on release 1.0's routed database. Its RTL, model, bench and plan changes
 are the patches in eco/, which make applies to a copy in `build/eco1/src`, and its layout is
@@ -41,6 +42,15 @@ description is ECO 1's with only the core clock changed (scripts/grade_design.py
 settings over the common ones are in flow/grade_133.tcl (runs/grade-133.rst). Release 2.1 differs
 from 2.0 in those limits, the layout that they gave, and the testbench's link run, whose overflow
 window now runs the core at a fixed 160 ns whatever its own period (runs/release-2.1.rst).
+
+Release 2.2, the grade's low-power revision (`make g133lp-src`, `GRADE=133lp`), applies the patch in
+lowpower/ to a copy of the grade's sources. It puts 67 clock gates on register banks that are
+clocked in every cycle but load in few (the plan's section Clocks and clock gates), each gate with
+its test enable on `scan_en`, and is laid out with the grade's floorplan and settings and those of
+flow/grade_133lp.tcl. Its constraints (func_133lp.sdc, bist_133lp.sdc, shift_133lp.sdc,
+capture_133lp.sdc) carry the 0.75 ns data and 0.375 ns clock limits on every clock in every mode
+(Timing constraints, section Transition limits of the low-power revision). The full-rate workload's
+power fell from 35.86 mW to 20.16 mW, against a goal of 30.5 mW (runs/power-recovery.rst).
 
 ## What is signed off
 
