@@ -189,3 +189,44 @@ decap; utilization counts cells and macros over the core.
      - in the release checkout (runs/release-2.1.rst)
      - 978,292
      - 52.57%
+   * - low-power revision, first layout (runs/power-recovery.rst)
+     - a53ebfe
+     - global route: one gcell edge over at (1318, 1318) um, and at (1332, 979) um after the RTL's reset
+       terms
+     - +0.363 (flow, tree)
+     - 0
+     - +0.100 (flow, tree)
+     - 1 edge
+     -
+     -
+     -
+   * - low-power revision, Metal2 region adjustment at the two mouths (runs/power-recovery.rst)
+     - a53ebfe
+     - global route: 13 edges over
+     -
+     -
+     -
+     - 13 edges
+     -
+     -
+     -
+   * - low-power revision, Metal2 at 0.3 (runs/power-recovery.rst)
+     - a53ebfe
+     - GDS; sign-off's power alone: 21.278 mW
+     - +0.325 (flow)
+     - 0
+     - +0.122 (flow)
+     - 0
+     - 0 (router)
+     -
+     -
+   * - low-power revision, release layout (runs/power-recovery.rst)
+     - e86ec9e
+     - GDS, whole sign-off with --record: SIGNOFF OPEN, mutants and electrical open
+     - +0.991 (sign-off)
+     - 0
+     - +0.119 (sign-off)
+     - 0
+     - 0 (863 rules and density)
+     - 970,049
+     - 52.35%

@@ -44,3 +44,18 @@ octa_chip_133,setup_slack_ns,0.98136
 octa_chip_133,synth_cells,49462
 octa_chip_133,timed_endpoints,69777
 octa_chip_133,wire_length_um,3.60211e+06
+octa_chip_133lp,bench_repeat_cycles,3168
+octa_chip_133lp,bench_stall_cycles,0
+octa_chip_133lp,cell_area_um2,970049
+octa_chip_133lp,core_area_um2,3.87763e+06
+octa_chip_133lp,die_area_um2,7.4529e+06
+octa_chip_133lp,excepted_endpoints,2284
+octa_chip_133lp,exceptions,39
+octa_chip_133lp,hold_slack_ns,0.118655
+octa_chip_133lp,max_delays_ns,127.5
+octa_chip_133lp,period_ns,7.5
+octa_chip_133lp,power_mw,20.1558
+octa_chip_133lp,setup_slack_ns,0.99084
+octa_chip_133lp,synth_cells,46888
+octa_chip_133lp,timed_endpoints,70185
+octa_chip_133lp,wire_length_um,3.53656e+06
