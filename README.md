@@ -68,6 +68,13 @@ power fell from 35.86 mW to 20.16 mW, against a goal of 30.5 mW (runs/power-reco
 - In the same clean checkout, `make signoff-1.1` ended in SIGNOFF PASS (31 items, 05:40 to 06:55)
   with the spare distance open as before, and `make signoff-1.0` in SIGNOFF PASS (30 items, 06:55 to
   07:57) with every project check passing; both 117.6 MHz final DEFs are byte for byte as before.
+- Release 2.2 (`octa_chip_133lp`) is not signed off. Its development sign-off on the final layout
+  (commit e86ec9e's sources, runs/power-recovery.rst) ended in SIGNOFF OPEN: 27 items passed, the
+  power goal among them (20.156 mW against 30.5 mW), and two items stand open in signoff/pending.
+  Mutants reach 25 of 30 against 26, with two survivors of the new clock gates that change no port,
+  and the electrical check judges the output bond pads on the 5 pF board net once the link and ring
+  clocks carry the 0.75 ns limit, while its configuration refuses to list them (a fault of the
+  check; `make transitions GRADE=133lp` stands in and passes). Every project check passed.
 
 ## Targets and results
 
@@ -205,19 +212,21 @@ command `signoff`, which is the project's sign-off: only its SIGNOFF PASS signs 
 
 | command | what it does |
 |---|---|
-| `make ci` | the tests that CI runs (`.ci/run` calls it): sign-off's lock, design, bench, coverage and mutant checks of release 1.0, the lock, design and bench of releases 1.1 and 2.1, the model check, the bench on the kit's SRAM models, the flow through global placement with its gate and equivalence, the early sign-off and the floorplan check |
+| `make ci` | the tests that CI runs (`.ci/run` calls it): sign-off's lock, design, bench, coverage and mutant checks of release 1.0, the lock, design and bench of releases 1.1, 2.1 and 2.2, the model check, the bench on the kit's SRAM models, the flow through global placement with its gate and equivalence, the early sign-off and the floorplan check |
 | `make gds` | release 1.0: RTL to the final GDS with pad ring, seal ring and fill (`build/flow/octa_chip.gds`) |
 | `make eco1`, `make eco1-gds` | release 1.1: ECO 1 on release 1.0's final database, and its GDS (`build/eco1/flow/octa_chip.gds`) |
 | `make g133-gds` | release 2.1: ECO 1's sources to the grade's final GDS (`build/g133/flow/octa_chip.gds`); any stage target runs on the grade with `GRADE=133` |
-| `make signoff` | release 2.1: its GDS, the whole sign-off run of `octa_chip_133`, then every project check on its final design; `SIGNOFF_ARGS=--release` runs the sign-off with the release bars |
-| `make signoff-1.0`, `make signoff-1.1` | the same for release 1.0 and release 1.1 |
-| `make checks-2.1`, `make checks-1.0`, `make checks-1.1` | the project checks alone on a release's final design |
+| `make g133lp-gds` | release 2.2: the low-power patch on a copy of the grade's sources, to its final GDS (`build/g133lp/flow/octa_chip.gds`); any stage target runs on it with `GRADE=133lp` |
+| `make signoff` | release 2.2: its GDS, the whole sign-off run of `octa_chip_133lp`, then every project check and `make transitions GRADE=133lp` on its final design; `SIGNOFF_ARGS=--release` runs the sign-off with the release bars |
+| `make signoff-2.1`, `make signoff-1.0`, `make signoff-1.1` | the same for releases 2.1, 1.0 and 1.1 |
+| `make checks-2.2`, `make checks-2.1`, `make checks-1.0`, `make checks-1.1` | the project checks alone on a release's final design |
 | `make checks` | the project's own checks: utilization, decap share, spare distance, pads, current density, metal density, the reset, BIST and scan simulations on netlists |
 | `make eco1-bit0-slack` | slack of ECO 1's new bit in func and capture at each corner, after `make signoff-1.1` |
 | `make timing-digest`, `make link-window` | the worst endpoints by unit and the SRAM paths of a stage, and the link inputs' chains and slack at each corner (`GRADE=133` for release 2.1) |
 | `make transitions GRADE=133` | the transitions of the grade's layout stages against its limits, with the board side and the untimed pins apart; fails if a pin inside the pad ring is over a limit at the final stage (needs a sign-off run's parasitics) |
+| `make transitions GRADE=133lp` | release 2.2's stages in every mode against that mode's limits, the untimed pins counted with the case analysis lifted; fails if any pin inside the pad ring is over a limit at the final stage |
 | `make bench-periods` | outside CI: the grade's link run at 7.5, 8.503 and 12.4 ns and its workload run at 12.4 ns; fails while the link run fails at 12.4 ns (Status) |
-| `make views` | the hand-off views of the three final databases, in `build/views/`, `build/eco1/views/` and `build/g133/views/` (below) |
+| `make views` | the hand-off views of the four final databases, in `build/views/`, `build/eco1/views/`, `build/g133/views/` and `build/g133lp/views/` (below) |
 | `make views-check` | each view read back by the tool that takes it, and a damaged copy of each refused |
 | `make clock-report` | insertion delay and skew of each clock tree |
 
