@@ -519,9 +519,9 @@ gate stops its branch as well as its registers. The candidates were judged as fo
 Each fix's expected saving was taken before the run from release 2.1's breakdown: the bank's power
 times the share of cycles in which its gate would be closed, from the activity of the enable's
 source in the same workload, times 0.9, the share of an idle register's power taken at its clock
-pin. The measured saving is the bank's power in release 2.1 less its power in the revision's first
-routed layout (commit a53ebfe with the same RTL but for the FIFO's storage declaration), on
-sign-off's power check alone with its own output folder.
+pin. The measured saving is the bank's power in release 2.1 less its power in the revision's final
+layout, from the development sign-off run of the release layout (runs/runs.rst). The revision's first
+routed layout, with the same gates, gave the same bank figures within 0.005 mW.
 
 .. list-table:: Register banks, expected and measured saving (mW)
    :header-rows: 1
@@ -541,69 +541,69 @@ sign-off's power check alone with its own output folder.
    * - map FIFO entries (128 bits)
      - 0.2
      - 0.702
-     - 0.004
+     - 0.003
      - 0.630
-     - 0.698
+     - 0.699
    * - buffer SRAMs' address registers
      - 12.4
      - 0.303
-     - 0.060
+     - 0.062
      - 0.239
-     - 0.243
+     - 0.241
    * - buffer SRAMs' write data registers
      - 2.6
      - 2.204
-     - 0.216
+     - 0.214
      - 1.932
-     - 1.988
+     - 1.991
    * - buffer SRAMs' read capture registers
      - 9.8
      - 1.857
-     - 0.328
+     - 0.333
      - 1.507
-     - 1.528
+     - 1.524
    * - map SRAMs' address, data and capture registers
      - 11.8
      - 0.724
-     - 0.103
+     - 0.099
      - 0.575
-     - 0.622
+     - 0.625
    * - current and previous stream registers
      - 29.4
      - 0.654
-     - 0.330
+     - 0.334
      - 0.416
-     - 0.324
+     - 0.320
    * - pixel word
      - 15.7
      - 0.284
-     - 0.106
+     - 0.107
      - 0.215
-     - 0.178
+     - 0.177
    * - buffer write word
      - 15.7
      - 0.381
-     - 0.121
+     - 0.123
      - 0.289
-     - 0.259
+     - 0.258
    * - A-line lengths and sum
      - 15.7
      - 0.711
-     - 0.191
+     - 0.190
      - 0.539
-     - 0.520
+     - 0.521
    * - A-line means
      - 15.7
      - 0.778
-     - 0.200
+     - 0.201
      - 0.590
-     - 0.578
+     - 0.577
    * - shifts, cumulative sums and offsets
      - 0.1
      - 0.557
-     - 0.052
+     - 0.051
      - 0.501
-     - 0.505
+     - 0.506
    * - means for the correlation pass
      - 12.5
      - 0.127
@@ -619,25 +619,25 @@ sign-off's power check alone with its own output folder.
    * - lanes' input words, tag and fraction
      - 23.6
      - 0.679
-     - 0.294
+     - 0.292
      - 0.467
-     - 0.385
+     - 0.387
    * - sub-pixel fit (223 registers)
      - 0.9
      - 1.089
-     - 0.113
+     - 0.111
      - 0.972
-     - 0.976
+     - 0.979
    * - total
      -
      - 12.969
-     - 2.886
+     - 2.888
      - 10.61
      - 10.08
 
-The 67 new gates draw 0.158 mW themselves. The pixel FIFO saved less than expected because its
+The 67 new gates draw 0.157 mW themselves. The pixel FIFO saved less than expected because its
 entries' data pins still toggle with the link words, which the estimate left out. Beyond the banks,
-the clock network fell from 8.79 to 5.73 mW as the branches behind the closed gates stopped, and the
+the clock network fell from 8.79 to 4.69 mW as the branches behind the closed gates stopped, and the
 SRAMs from 2.76 to 1.63 mW once their address and data pins stopped moving between accesses.
 
 .. list-table:: Attempts at the power goal (sign-off's power_mw, at most 30.5 mW)
@@ -651,8 +651,150 @@ SRAMs from 2.76 to 1.63 mW once their address and data pins stopped moving betwe
      - first routed layout of the revision (commit a53ebfe)
      - 21.278
      - met, 9.2 mW under the goal
+   * - 1, the same gates, FIFO storage packed
+     - release layout (commit e86ec9e's sources, whole development sign-off)
+     - 20.156
+     - met, 10.3 mW under the goal
 
-One attempt met the goal, so no other was made.
+One attempt met the goal, so no other was made. The two layouts differ by 1.0 mW, nearly all in
+the clock network (5.73 and 4.69 mW): the trees behind the SRAM wrappers' and the stream registers'
+gates came out smaller in the release layout (``u_buffers`` 1.02 and 0.60 mW of clock power).
+
+Power after the recovery
+------------------------
+
+Sign-off's power check on release 2.2's layout, from the development sign-off run, with
+scripts/power_breakdown.py on its output folder and the revision's final netlist.
+
+.. list-table:: Groups (mW)
+   :header-rows: 1
+
+   * - group
+     - release 2.1
+     - release 2.2
+     - change
+   * - total
+     - 35.861
+     - 20.156
+     - -43.8 %
+   * - internal
+     - 26.705
+     - 13.816
+     -
+   * - switching
+     - 9.065
+     - 6.248
+     -
+   * - leakage
+     - 0.091
+     - 0.091
+     -
+   * - clock
+     - 8.794 (24.5 %)
+     - 4.687 (23.3 %)
+     - -46.7 %
+   * - sequential
+     - 19.313
+     - 9.262
+     - -52.0 %
+   * - combinational
+     - 4.925
+     - 4.510
+     - -8.4 %
+   * - macro
+     - 2.764
+     - 1.632
+     - -41.0 %
+   * - pad
+     - 0.066
+     - 0.065
+     -
+   * - workload energy (nJ, 586,910 ns)
+     - 21,047
+     - 11,830
+     - -43.8 %
+
+.. list-table:: Units (mW, release 2.1 and release 2.2)
+   :header-rows: 1
+
+   * - unit
+     - clock network
+     - registers
+     - logic
+     - SRAMs
+     - total
+   * - ``u_buffers``
+     - 1.373 / 0.595
+     - 5.212 / 1.201
+     - 1.067 / 0.787
+     - 2.391 / 1.294
+     - 10.043 / 3.876
+   * - ``u_pass``
+     - 1.183 / 0.930
+     - 5.485 / 2.614
+     - 0.420 / 0.379
+     -
+     - 7.088 / 3.922
+   * - ``u_corr``
+     - 0.716 / 0.434
+     - 1.902 / 1.891
+     - 1.323 / 1.328
+     -
+     - 3.941 / 3.653
+   * - ``u_map``
+     - 0.704 / 0.394
+     - 1.981 / 0.667
+     - 0.115 / 0.121
+     - 0.372 / 0.338
+     - 3.173 / 1.520
+   * - clock trunk
+     - 3.022 / 1.762
+     -
+     -
+     -
+     - 3.022 / 1.762
+   * - ``u_link_rx``
+     - 0.992 / 0.190
+     - 1.688 / 0.861
+     - 0.303 / 0.237
+     -
+     - 2.983 / 1.289
+   * - ``u_lane0``
+     - 0.275 / 0.167
+     - 0.882 / 0.866
+     - 0.745 / 0.724
+     -
+     - 1.901 / 1.757
+   * - ``u_lane1``
+     - 0.118 / 0.076
+     - 0.568 / 0.562
+     - 0.727 / 0.762
+     -
+     - 1.413 / 1.400
+   * - ``u_fit``
+     - 0.262 / 0.048
+     - 1.089 / 0.111
+     - 0.008 / 0.008
+     -
+     - 1.360 / 0.167
+   * - ``u_ring``
+     - 0.145 / 0.090
+     - 0.401 / 0.396
+     - 0.005 / 0.001
+     -
+     - 0.552 / 0.487
+   * - the rest (BIST, reset sequencer, synchronizers, fill, pads)
+     -
+     -
+     -
+     -
+     - 0.386 / 0.321
+
+The clock network's share stays near a quarter (23.3 %), but of a smaller total: the trunk ahead of
+the gates fell from 3.02 to 1.76 mW, since fewer registers hang on it, and the branches behind the
+new gates run in 0.2 to 30 % of the cycles. The largest remaining parts are the correlator's 1,800
+registers behind its unit gate (1.89 mW, open in 12.5 % of the cycles) and the lanes' arithmetic,
+which the revision did not change.
 
 Layout of the revision
 ----------------------
@@ -676,3 +818,52 @@ registers. Three changes to the layout settings followed from its runs.
 - The FIFO storage is declared packed. Written from sixteen gated clocks, the unpacked array was read
   by sign-off's mutant prover as a memory that it cannot model, which left every survivor untried;
   the packed form reads as plain registers.
+
+Transition limits in every mode
+-------------------------------
+
+The revision's constraints put the 0.75 ns data and 0.375 ns clock limits on every clock in every
+mode (Timing constraints, section Transition limits of the low-power revision), and ``make
+transitions GRADE=133lp`` reads each mode's limits and counts every pin inside the pad ring, the
+pins that every mode holds constant included. On release 2.1's final design, with sign-off's slow
+parasitics, it failed in every mode: 38 pins on 7 nets of the ``scan_en`` distribution over 0.75 ns
+(worst 1.074 ns at ``u_link_rx.data_q[5]`` ``SCE``), while no timed pin of any clock was over
+(worst 0.739 ns on data, 0.296 ns on clocks). On release 2.2's final design it passes in every mode,
+with the development sign-off run's slow parasitics:
+
+.. list-table:: Worst transitions inside the pad ring, final design, slow corner (ns)
+   :header-rows: 1
+
+   * - mode
+     - clock (limit 0.375)
+     - timed data (limit 0.75)
+     - untimed (limit 0.75)
+   * - ``func``, ``bist``, ``shift``, ``capture`` (each the same)
+     - 0.318, ``clkbuf_leaf_2__000461_`` ``A``
+     - 0.588, ``rebuffer9546`` ``A``
+     - 0.707, ``u_pixel_fifo.g_entry[15].u_cg_entry`` ``SCE``
+
+The estimates before routing read higher: after the tree, 6 clock pins on 5 nets up to 0.568 ns
+and 125 untimed pins up to 1.984 ns (the ``test_mode`` net to the ring clock's multiplexer), which
+the repair at global route and the routed ECO's two rounds brought under the limits. The board-side
+pins are not counted (worst 2.084 ns at ``u_pad_map_data_2`` ``pad``). Sign-off's electrical check
+judges the output bond pads on those board nets against the link and ring clocks' new limit and
+fails on them (1.563 ns slow), which stands in signoff/pending.
+
+Current density
+---------------
+
+Release 2.1's peak of 53.4 % (``make check-current``) was a Metal1 segment from (527.505, 785.905)
+to (527.590, 786.240) um carrying 0.139 mA. Both ends lie in the 0.26 um VDD finger of
+``fanout13878``, a ``buf_1`` of the ``scan_en`` repair that draws almost nothing, and the first end is
+0.115 um below the rail's lower edge, so the check divides the current by the finger's width rather
+than the rail's 0.44 um. The same 0.139 mA continues along the rail at 31.5 %. The rail is fed by the
+Metal1 to TopMetal1 via stacks at x 507.6 and 583.2 um (75.6 um pitch), 18.9 um west of the spot, and
+the cells between those stacks draw 35.6 uW (0.030 mA), less than in release 2.0 (51.3 uW). The grid
+is the same as release 2.0's. The solver's current file does not balance at cell pins (at least
+0.138 mA enters the segment's node through a connection that the file does not list), which points
+to every pin shape of a cell being tied to one node, so that the rail's current crowds into short
+bare pieces and fingers. Release 2.0's worst finger segment carried 0.097 mA, and release 2.1's
+largest crossing happened to fall inside a finger. The layout gives no cell to spread out and no
+feed to add. On release 2.2's layout the peak is 24.9 %, again on a 0.26 um Metal1 finger of VDD, at
+(1326.20, 1277.64) um, and every other layer stays under 10 %.

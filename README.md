@@ -85,30 +85,31 @@ checkout of commit 2132232 (runs/release-2.1.rst), whose figures equal the devel
 same layout (runs/grade-133.rst, section Transition limit), unless a row names another run. The slow corner is 1.08 V and 125 C, the typical 1.20 V and 25 C, the fast 1.32 V
 and -40 C, each with 5% on-chip variation.
 
-| target | required | release 1.0 | release 1.1 | release 2.1 | status |
-|---|---|---|---|---|---|
-| core clock, setup at the slow corner | 8.503 ns (1.0, 1.1), 7.5 ns (2.1), slack at least 0 | +1.025 ns (func, bist); +26.68 ns (shift, capture) | +1.000 ns (func, bist), on the ECO's new bit 0; +26.68 ns (shift, capture) | +0.981 ns (func, bist); +24.05 ns (shift, capture) | met |
-| transition limits of the 133 MHz grade, on the core clock's paths | data 0.75 ns, clock 0.375 ns (constraints of 2.1) | no limit but the library's (2.51 ns) | the same | worst timed data pin 0.739 ns, clock pin 0.296 ns, none over (make transitions, sign-off's slow parasitics); sign-off's electrical check passes | closed |
-| hold at every corner, every mode | slack at least 0 | +0.131 ns fast (estimate, see below); +0.240 ns typical; +0.408 ns slow | the same | +0.113 ns fast (estimate); +0.241 ns typical; +0.395 ns slow | met |
-| port budgets of the link, map, stall, ring and scan ports | the locked limits | met (sign-off sdc, slack, clocks) | met | met | closed |
-| throughput, one repeat pair | at most 3,300 core cycles | 3,166 (bench workload, measured at the ports) | 3,166 | 3,168 | closed |
-| full-rate link, stalls after the first A-line | 0 link cycles | 0 (bench workload) | 0 | 0 | closed |
-| die area | at most 7,452,900 um2 | 7,452,900 um2 (2730 x 2730 um) | the same | the same | closed |
-| cells | about 31,000 planned | 46,448 logic cells at synthesis with LAGS 13 (runs/lags.rst) | 46,631 in the resynthesized reference; the layout keeps release 1.0's cells | 47,312 logic cells at synthesis, 62,153 placed | over the plan, within the locked size limit |
-| square core at 52% utilization | 52% | 52.08% (scripts/utilization.tcl, final design) | 52.08% | 52.57% (check's band 51 to 53%) | closed |
-| pads | 45 signal, 6 VDD, 6 VSS, 4 I/O supply pairs, sides per the architecture | as required (scripts/pad_check.tcl) | as required | as required | closed |
-| signals on Metal2 to Metal5, grid on TopMetal1 and TopMetal2 with Metal5 over the SRAMs | as required | as built; sign-off routing passes | ECO wires on Metal1 to Metal5, top metals unchanged (frozen check) | as release 1.0; sign-off routing passes | closed |
-| ECO: no cell added, moved, resized or removed | 0 each | | 0, 0, 0, 0; 21 nets rerouted | | closed |
-| static IR drop at the workload's power | 1.6% of 1.2 V per rail | VDD 0.38% (4.55 mV), VSS 0.34% (4.07 mV) at 35.1 mW | VDD 0.38% (4.55 mV), VSS 0.34% (4.07 mV) at 35.0 mW | VDD 0.38% (4.59 mV), VSS 0.36% (4.38 mV) at 35.9 mW | closed |
-| grid current density | under 70% of the DC limit | 40.2%, a Metal1 rail of VDD at (485.1, 785.6) um, 0.402 of 1 mA (scripts/current_density.tcl) | 40.2%, the same rail | 53.4%, a Metal1 rail of VDD at (527.5, 785.9) um | closed |
-| decap in the free row space | at least 60% | 69.99% (scripts/decap_share.tcl) | 69.99% | 70.00% | closed |
-| spare groups, distance from any cell | about 1% of cell area, 250 um; for 2.1 also with any one group out of service | 52 groups, 1.0% of cell area, farthest cell 203.3 um | 51 unused groups, farthest cell 311.2 um | 98 groups, 1.0%, farthest cell 164.2 um, and 231.9 um with the worst group out of service | **open in release 1.1** (signoff/pending) |
-| antennas | clean | no violation | no violation | no violation | closed |
-| DRC and LVS without waivers, with fill and seal ring | clean | both pass, 863 rules and density | both pass, 863 rules and density | both pass: the release run's main rules and density, and the kit's extra rules in a run of their own, which a release run over 10,000 cells leaves out (runs/release-2.1.rst) | closed |
-| metal density, lowest 800 um window (scripts/density_windows.py) | at least 25% | Metal1 37.0%, Metal2 37.4%, Metal3 37.6%, Metal4 41.2%, Metal5 30.8% | Metal1 37.0%, Metal2 37.4%, Metal3 37.6%, Metal4 41.2%, Metal5 30.8% | Metal1 37.0%, Metal2 37.3%, Metal3 37.4%, Metal4 40.6%, Metal5 31.0% | closed |
-| bench, coverage, mutants | every run passes; 90% lines and branches; 85% and 70% of mutants | 12 of 12 runs; lines 98.8%, branches 98.4%; mutants 90% and 90% | 12 of 12 runs of the patched bench; lines 98.8%, branches 98.4%; mutants 90% and 90% | 12 of 12 runs; lines 98.8%, branches 98.5%; mutants 90% and 90% | closed |
-| gate-level simulation of the final netlist | every bench run | passes (sign-off gatesim) | passes | 24 of 24 items on both netlists | closed |
-| scan, BIST and reset simulations on the final netlist | pass | 4 chains of 1,800, 1,801, 1,800 and 1,801 flushed; all 8 signatures equal the model's, and a planted stuck bit is reported as a fail; no control output unknown after rst_n | the same on the ECO's netlist | 4 chains of 1,800, 1,801, 1,800 and 1,801 flushed; all 8 signatures equal the model's; no control output unknown after rst_n | closed |
+| target | required | release 1.0 | release 1.1 | release 2.1 | release 2.2 | status |
+|---|---|---|---|---|---|---|
+| core clock, setup at the slow corner | 8.503 ns (1.0, 1.1), 7.5 ns (2.1, 2.2), slack at least 0 | +1.025 ns (func, bist); +26.68 ns (shift, capture) | +1.000 ns (func, bist), on the ECO's new bit 0; +26.68 ns (shift, capture) | +0.981 ns (func, bist); +24.05 ns (shift, capture) | +0.991 ns (func, bist); +28.95 ns (shift, capture) | met |
+| transition limits: 2.1 on the core clock's paths, 2.2 on every clock in every mode | data 0.75 ns, clock 0.375 ns | no limit but the library's (2.51 ns) | the same | worst timed data pin 0.739 ns, clock pin 0.296 ns, none over (make transitions, sign-off's slow parasitics); sign-off's electrical check passes | on every clock in every mode (constraints of 2.2): worst clock pin 0.318 ns, timed data 0.588 ns, untimed 0.707 ns in every mode (make transitions GRADE=133lp); sign-off's electrical check fails on the 11 output bond pads on the board net (1.563 ns), **open** (signoff/pending) | closed in 2.1; **open in 2.2** (sign-off electrical, signoff/pending) |
+| hold at every corner, every mode | slack at least 0 | +0.131 ns fast (estimate, see below); +0.240 ns typical; +0.408 ns slow | the same | +0.113 ns fast (estimate); +0.241 ns typical; +0.395 ns slow | +0.119 ns fast (estimate); +0.226 ns typical; +0.380 ns slow | met |
+| port budgets of the link, map, stall, ring and scan ports | the locked limits | met (sign-off sdc, slack, clocks) | met | met | met | closed |
+| throughput, one repeat pair | at most 3,300 core cycles | 3,166 (bench workload, measured at the ports) | 3,166 | 3,168 | 3,168 | closed |
+| full-rate link, stalls after the first A-line | 0 link cycles | 0 (bench workload) | 0 | 0 | 0 | closed |
+| die area | at most 7,452,900 um2 | 7,452,900 um2 (2730 x 2730 um) | the same | the same | the same | closed |
+| cells | about 31,000 planned | 46,448 logic cells at synthesis with LAGS 13 (runs/lags.rst) | 46,631 in the resynthesized reference; the layout keeps release 1.0's cells | 47,312 logic cells at synthesis, 62,153 placed | 45,211 logic cells at synthesis, 60,207 placed | over the plan, within the locked size limit |
+| square core at 52% utilization | 52% | 52.08% (scripts/utilization.tcl, final design) | 52.08% | 52.57% (check's band 51 to 53%) | 52.35% | closed |
+| pads | 45 signal, 6 VDD, 6 VSS, 4 I/O supply pairs, sides per the architecture | as required (scripts/pad_check.tcl) | as required | as required | as required | closed |
+| signals on Metal2 to Metal5, grid on TopMetal1 and TopMetal2 with Metal5 over the SRAMs | as required | as built; sign-off routing passes | ECO wires on Metal1 to Metal5, top metals unchanged (frozen check) | as release 1.0; sign-off routing passes | as release 1.0; sign-off routing passes | closed |
+| ECO: no cell added, moved, resized or removed | 0 each | | 0, 0, 0, 0; 21 nets rerouted | | | closed |
+| static IR drop at the workload's power | 1.6% of 1.2 V per rail | VDD 0.38% (4.55 mV), VSS 0.34% (4.07 mV) at 35.1 mW | VDD 0.38% (4.55 mV), VSS 0.34% (4.07 mV) at 35.0 mW | VDD 0.38% (4.59 mV), VSS 0.36% (4.38 mV) at 35.9 mW | VDD 0.30% (3.57 mV), VSS 0.24% (2.89 mV) at 20.2 mW | closed |
+| power of the full-rate workload, typical corner | at most 30.5 mW (2.2) | 35.1 mW | 35.0 mW | 35.86 mW | 20.16 mW (runs/power-recovery.rst) | closed |
+| grid current density | under 70% of the DC limit | 40.2%, a Metal1 rail of VDD at (485.1, 785.6) um, 0.402 of 1 mA (scripts/current_density.tcl) | 40.2%, the same rail | 53.4%, a Metal1 rail of VDD at (527.5, 785.9) um | 24.9%, a Metal1 finger of VDD at (1326.2, 1277.6) um | closed |
+| decap in the free row space | at least 60% | 69.99% (scripts/decap_share.tcl) | 69.99% | 70.00% | 70.00% | closed |
+| spare groups, distance from any cell | about 1% of cell area, 250 um; for 2.1 also with any one group out of service | 52 groups, 1.0% of cell area, farthest cell 203.3 um | 51 unused groups, farthest cell 311.2 um | 98 groups, 1.0%, farthest cell 164.2 um, and 231.9 um with the worst group out of service | 98 groups, 1.0%, farthest cell 167.3 um, and 230.0 um with the worst group out of service | **open in release 1.1** (signoff/pending) |
+| antennas | clean | no violation | no violation | no violation | no violation | closed |
+| DRC and LVS without waivers, with fill and seal ring | clean | both pass, 863 rules and density | both pass, 863 rules and density | both pass: the release run's main rules and density, and the kit's extra rules in a run of their own, which a release run over 10,000 cells leaves out (runs/release-2.1.rst) | both pass, 863 rules and density (development run) | closed |
+| metal density, lowest 800 um window (scripts/density_windows.py) | at least 25% | Metal1 37.0%, Metal2 37.4%, Metal3 37.6%, Metal4 41.2%, Metal5 30.8% | Metal1 37.0%, Metal2 37.4%, Metal3 37.6%, Metal4 41.2%, Metal5 30.8% | Metal1 37.0%, Metal2 37.3%, Metal3 37.4%, Metal4 40.6%, Metal5 31.0% | Metal1 37.0%, Metal2 37.5%, Metal3 38.0%, Metal4 41.1%, Metal5 31.3% | closed |
+| bench, coverage, mutants | every run passes; 90% lines and branches; 85% and 70% of mutants | 12 of 12 runs; lines 98.8%, branches 98.4%; mutants 90% and 90% | 12 of 12 runs of the patched bench; lines 98.8%, branches 98.4%; mutants 90% and 90% | 12 of 12 runs; lines 98.8%, branches 98.5%; mutants 90% and 90% | 12 of 12 runs; lines 98.9%, branches 98.1%; mutants 83.3% (25 of 30, **open**) and 90% (18 of 20) | closed in 1.0 to 2.1; **open in 2.2** (mutants, signoff/pending) |
+| gate-level simulation of the final netlist | every bench run | passes (sign-off gatesim) | passes | 24 of 24 items on both netlists | 24 of 24 items on both netlists | closed |
+| scan, BIST and reset simulations on the final netlist | pass | 4 chains of 1,800, 1,801, 1,800 and 1,801 flushed; all 8 signatures equal the model's, and a planted stuck bit is reported as a fail; no control output unknown after rst_n | the same on the ECO's netlist | 4 chains of 1,800, 1,801, 1,800 and 1,801 flushed; all 8 signatures equal the model's; no control output unknown after rst_n | 4 chains of 1,804 flushed through every new gate; all 8 signatures equal the model's; no control output unknown after rst_n | closed |
 
 Each corner times the SRAMs with their own views: `slow_1p08V_125C` at the slow corner,
 `typ_1p20V_25C` at the typical one and `fast_1p32V_m55C` at the fast one, since the kit has no
@@ -124,6 +125,10 @@ with that reason. The only one since is ECO 1 (eco/1-map-byte-rtl.patch), asked 
 display software, which reads map byte 0 as masked. It is a patch on a copy, so rtl/ is release
 1.0's. The 133 MHz grade needed no RTL change: release 2.0 met 7.5 ns on its first layout, and
 release 2.1 changed the grade's constraints, layout and the testbench's link run, not the RTL.
+Release 2.2 changes the RTL for power, with the reason from release 2.1's power breakdown
+(runs/power-recovery.rst, the ungated registers: 15.6 mW in registers that change in 4% of their
+cycles). It is the patch in lowpower/ on a copy of the grade's sources, so rtl/ stays release 1.0's,
+and it passes the locked testbench unchanged at 7.5 ns and 8.503 ns.
 
 Closed:
 
@@ -149,6 +154,31 @@ Closed:
   stimulus check fails a window that need not (runs/release-2.1.rst). The grade passes all 12 runs,
   coverage (lines 98.8%, branches 98.5%) and mutants (90% and 90%, the five survivors below and no
   other), and signoff/pending holds no row of the grade.
+
+- Release 2.2's power recovery (runs/power-recovery.rst): release 2.1's power broken down by unit,
+  clock network, registers, logic and SRAMs, and the register clock gates that took the full-rate
+  workload from 35.86 mW to 20.16 mW (goal 30.5 mW), each with its expected and measured saving.
+  Setup, hold, port budgets, clocks, crossings, power, IR drop, equivalence, gate-level simulation,
+  DRC, LVS and every project check pass on its layout, and `make transitions GRADE=133lp` passes in
+  every mode, the `scan_en` and `test_mode` nets included (worst untimed pin 0.707 ns).
+
+Open in release 2.2:
+
+- Mutants: 25 of 30 caught against 26 (signoff/pending). Two survivors are mutants of the new clock
+  gates that change no port: the map SRAM's capture gate opened on BIST writes as well (`A_DOUT`
+  holds after a write), and the map SRAM's write data gate clocked on the falling edge (equal while
+  no two writes to one map SRAM come in consecutive cycles, as in every run). The prover cannot
+  decide either with the SRAMs cut out, and the testbench is locked for this release, so no better
+  test was added. The other three are release 2.1's.
+- Sign-off's electrical check fails on the 11 output bond pads (1.563 ns slow), a fault of the check
+  (signoff/pending, 'tool:'): with the 0.75 ns data limit on the link and ring clocks and in the test
+  modes, the board nets of the outputs are on limited paths, and the check exempts the output pads'
+  `pad` pins on those nets but not the bond pads, which its configuration refuses to list. No pad of
+  the kit drives the 5 pF board load in 0.75 ns. `make transitions GRADE=133lp` stands in for every
+  pin inside the pad ring and passes.
+- The testbench's link run at 12.4 ns fails on release 2.2's RTL as on release 2.1's, with `overrun`
+  after the block of short A-lines (one run with the simulator, outside `make bench-periods`, which
+  runs the grade's sources).
 
 Open in release 2.1, found by this work and not counted by sign-off:
 
@@ -260,9 +290,10 @@ and BIST constraints are `func_133.sdc` and `bist_133.sdc`.
 | tb/ | the self-checking testbench and its SRAM models |
 | tests/ | the model check, netlist benches, and in tests/cases the project's own bad inputs of its checks |
 | eco/ | ECO 1's patches to the RTL, model, bench and plan, applied by make to a copy |
-| constraints/ | one SDC per timing mode and release (func and bist for releases 1.x, func_133 and bist_133 for the 133 MHz grade, shift, capture), the core clock setting of each, and the shared func and bist body in modes/ |
+| lowpower/ | release 2.2's register clock gates, a patch applied by make to a copy of the grade's sources |
+| constraints/ | one SDC per timing mode and release (func and bist for releases 1.x, func_133 and bist_133 for the 133 MHz grade, func_133lp, bist_133lp, shift_133lp and capture_133lp for its low-power revision, shift, capture), the core clock setting of each, and the shared func and bist body in modes/ |
 | flow/ | the layout stages, their settings and the views |
 | scripts/ | the project's own checks, the pinout and path excerpt generators and the CI driver |
-| signoff/ | the sign-off configurations of the three releases, the locked limits and the list of open items |
+| signoff/ | the sign-off configurations of the four releases, the locked limits and the list of open items |
 | tools/ | everything that names the team's synthesis, layout, simulation and equivalence tools |
 | runs/ | the table of runs, records of the runs that decided something, sign-off excerpts and pictures |
