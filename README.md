@@ -8,10 +8,11 @@ pixel and returns an 8-bit map on the same link clock. It is a full chip in IHP 
 single-port SRAMs, about 60,000 standard cells after layout and a 65-pad ring, in two speed
 grades with a 117.6 MHz or a 133.3 MHz core clock, and a low-power revision of the faster grade.
 
-![layout](runs/octa_chip_133_final.png)
+![layout](runs/octa_chip_133lp_final.png)
 
-The picture shows the routed layout of release 2.1, the 133 MHz grade: the three buffer pairs in
-the west column, the map pair at the east edge and the pad ring.
+The picture shows the routed layout of release 2.2, the 133 MHz grade's low-power revision: the three
+buffer pairs in the west column, the map pair at the east edge and the pad ring. Release 2.1's
+layout (runs/octa_chip_133_final.png) has the same floorplan.
 Release 1.0's layout (runs/octa_chip_final.png) has the same floorplan, and release 1.1 is release
 1.0 but for the wires of one metal-only change (runs/eco1.rst).
 
