@@ -230,3 +230,13 @@ decap; utilization counts cells and macros over the core.
      - 0 (863 rules and density)
      - 970,049
      - 52.35%
+   * - release 2.2, clean checkout (runs/release-2.2.rst)
+     - 21970bc
+     - GDS, make signoff SIGNOFF_ARGS=--release: SIGNOFF FAIL, mutants and electrical
+     - +0.991 (sign-off)
+     - 0
+     - +0.119 (sign-off)
+     - 0
+     - 0 (main rules and density)
+     - 970,049
+     - 52.35%

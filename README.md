@@ -69,9 +69,12 @@ power fell from 35.86 mW to 20.16 mW, against a goal of 30.5 mW (runs/power-reco
 - In the same clean checkout, `make signoff-1.1` ended in SIGNOFF PASS (31 items, 05:40 to 06:55)
   with the spare distance open as before, and `make signoff-1.0` in SIGNOFF PASS (30 items, 06:55 to
   07:57) with every project check passing; both 117.6 MHz final DEFs are byte for byte as before.
-- Release 2.2 (`octa_chip_133lp`) is not signed off. Its development sign-off on the final layout
-  (commit e86ec9e's sources, runs/power-recovery.rst) ended in SIGNOFF OPEN: 27 items passed, the
-  power goal among them (20.156 mW against 30.5 mW), and two items stand open in signoff/pending.
+- Release 2.2 (`octa_chip_133lp`) is not signed off. From a clean checkout of the "Release 2.2"
+  commit (21970bc), `make signoff SIGNOFF_ARGS=--release` ended in SIGNOFF FAIL under the release
+  bars (28 items passed, DRC, LVS and record among them; mutants and electrical failed), and every
+  project check passed (runs/release-2.2.rst). Its development sign-off on the same layout ended in
+  SIGNOFF OPEN: 27 items passed, the power goal among them (20.156 mW against 30.5 mW), and the two
+  items stand open in signoff/pending.
   Mutants reach 25 of 30 against 26, with two survivors of the new clock gates that change no port,
   and the electrical check judges the output bond pads on the 5 pF board net once the link and ring
   clocks carry the 0.75 ns limit, while its configuration refuses to list them (a fault of the
