@@ -23,8 +23,11 @@ beside the first run (``make eco1``).
      - 17:23 to 18:25
      - SIGNOFF FAIL under the release bars: 28 items passed, mutants and electrical failed, as signoff/pending lists them; every project check passed, ``make transitions GRADE=133lp`` too
    * - ``make signoff-2.1``
-     - RELEASE21_TIME
-     - RELEASE21_VERDICT
+     - 18:25 to 19:47
+     - SIGNOFF PASS (30 items; DRC with 863 rules and density, LVS 25 of 25, record 17 of 17), and every project check passed
+   * - ``make signoff-1.0``
+     - from 19:46
+     - not ended when this record was written
    * - ``make eco1`` (final DEFs of 1.0 and 1.1)
      - 17:25 to 17:27
      - both DEFs equal release 2.1's record (below)
@@ -63,8 +66,8 @@ build's, whose figures the README and the integration notes give.
      - bb742bfe...
      - equal
    * - 2.1
-     - RELEASE21_DEF
-     - RELEASE21_DEF_CHECK
+     - 2bf3ed95...
+     - equal to release 2.1's record
    * - 2.2
      - de330bf0...
      - equal to the development build
@@ -78,7 +81,10 @@ The sign-off runs of release 1.0 (signoff/octa_chip.toml) and release 1.1
 bist.sdc, core_clock.sdc, shift.sdc, capture.sdc and modes/, signoff/pending, runs/signoff.csv, and
 the built netlists, DEFs and GDS. Against commit 2132232 only two of these changed: signoff/pending
 gained two rows and runs/signoff.csv fifteen, all under ``octa_chip_133lp``. The built DEFs are byte
-for byte the same (above). SIGNOFF10_TEXT
+for byte the same (above). The rows that those runs read as their own are
+unchanged, but since both files changed, ``make signoff-1.0`` was started in the same clone after
+``make signoff-2.1`` (19:46) and had not ended when this record was written; ``make signoff-1.1``
+was not run, for want of time in the session. Both stay to be run on this commit.
 
 Transition limits in every mode
 -------------------------------

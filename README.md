@@ -75,6 +75,11 @@ power fell from 35.86 mW to 20.16 mW, against a goal of 30.5 mW (runs/power-reco
   project check passed (runs/release-2.2.rst). Its development sign-off on the same layout ended in
   SIGNOFF OPEN: 27 items passed, the power goal among them (20.156 mW against 30.5 mW), and the two
   items stand open in signoff/pending.
+- In the same clean checkout of 21970bc, `make signoff-2.1` ended in SIGNOFF PASS (30 items, 18:25 to
+  19:47) with every project check passing, and the final DEFs of releases 1.0, 1.1 and 2.1 equal
+  their records. `make signoff-1.0` and `make signoff-1.1` have not been run on this commit; the two
+  files of theirs that changed since 2132232 (signoff/pending and runs/signoff.csv) changed only in
+  rows of `octa_chip_133lp` (runs/release-2.2.rst).
   Mutants reach 25 of 30 against 26, with two survivors of the new clock gates that change no port,
   and the electrical check judges the output bond pads on the 5 pF board net once the link and ring
   clocks carry the 0.75 ns limit, while its configuration refuses to list them (a fault of the
