@@ -91,7 +91,10 @@ Figures of release 1.0 come from the sign-off run of `make signoff` in its relea
 2011e8e, runs/release-1.0.rst), those of release 1.1 from the ECO's sign-off run in the release
 1.1 checkout (runs/release-1.1.rst), and those of release 2.1 from its release run in the clean
 checkout of commit 2132232 (runs/release-2.1.rst), whose figures equal the development runs' on the
-same layout (runs/grade-133.rst, section Transition limit), unless a row names another run. The slow corner is 1.08 V and 125 C, the typical 1.20 V and 25 C, the fast 1.32 V
+same layout (runs/grade-133.rst, section Transition limit), and those of release 2.2 from its
+development sign-off run on the layout that the "Release 2.2" commit (21970bc) builds, byte for byte
+the one of its release run (runs/power-recovery.rst, runs/release-2.2.rst), unless a row names
+another run. The slow corner is 1.08 V and 125 C, the typical 1.20 V and 25 C, the fast 1.32 V
 and -40 C, each with 5% on-chip variation.
 
 | target | required | release 1.0 | release 1.1 | release 2.1 | release 2.2 | status |
