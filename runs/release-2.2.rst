@@ -26,8 +26,8 @@ beside the first run (``make eco1``).
      - 18:25 to 19:47
      - SIGNOFF PASS (30 items; DRC with 863 rules and density, LVS 25 of 25, record 17 of 17), and every project check passed
    * - ``make signoff-1.0``
-     - from 19:46
-     - not ended when this record was written
+     - 19:46 to 21:03
+     - SIGNOFF PASS (30 items, record 17 of 17), every project check passed
    * - ``make eco1`` (final DEFs of 1.0 and 1.1)
      - 17:25 to 17:27
      - both DEFs equal release 2.1's record (below)
@@ -83,8 +83,8 @@ the built netlists, DEFs and GDS. Against commit 2132232 only two of these chang
 gained two rows and runs/signoff.csv fifteen, all under ``octa_chip_133lp``. The built DEFs are byte
 for byte the same (above). The rows that those runs read as their own are
 unchanged, but since both files changed, ``make signoff-1.0`` was started in the same clone after
-``make signoff-2.1`` (19:46) and had not ended when this record was written; ``make signoff-1.1``
-was not run, for want of time in the session. Both stay to be run on this commit.
+``make signoff-2.1`` and ended in SIGNOFF PASS with every project check passing; ``make
+signoff-1.1`` was not run, for want of time in the session, and stays to be run on this commit.
 
 Transition limits in every mode
 -------------------------------

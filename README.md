@@ -77,9 +77,10 @@ power fell from 35.86 mW to 20.16 mW, against a goal of 30.5 mW (runs/power-reco
   items stand open in signoff/pending.
 - In the same clean checkout of 21970bc, `make signoff-2.1` ended in SIGNOFF PASS (30 items, 18:25 to
   19:47) with every project check passing, and the final DEFs of releases 1.0, 1.1 and 2.1 equal
-  their records. `make signoff-1.0` and `make signoff-1.1` have not been run on this commit; the two
-  files of theirs that changed since 2132232 (signoff/pending and runs/signoff.csv) changed only in
-  rows of `octa_chip_133lp` (runs/release-2.2.rst).
+  their records. `make signoff-1.0` then ended in SIGNOFF PASS (30 items, 19:46 to 21:03) with every
+  project check passing. `make signoff-1.1` has not been run on this commit; the two files of its
+  run that changed since 2132232 (signoff/pending and runs/signoff.csv) changed only in rows of
+  `octa_chip_133lp` (runs/release-2.2.rst).
   Mutants reach 25 of 30 against 26, with two survivors of the new clock gates that change no port,
   and the electrical check judges the output bond pads on the 5 pF board net once the link and ring
   clocks carry the 0.75 ns limit, while its configuration refuses to list them (a fault of the
