@@ -667,12 +667,13 @@ define make_views
 	@ls -l $(2) $(2)/sdc
 endef
 
-# the GDS, abstract, timing models and parasitics read back by the tools that take them, and a damaged copy of
-# each refused; $(1) the folder of the final database, $(2) the views' folder, $(3) a work folder
+# the GDS, abstract, timing models, parasitics, both netlists with supplies (CDL and pg.v) and each mode's
+# constraints read back by the tools that take them, and a damaged copy of each refused; $(1) the folder of the
+# final database, $(2) the views' folder, $(3) a work folder, $(4) the release's mode constraints under constraints/
 define check_views
-	VIEWS_DIR=$(2) VIEWS_WORK=$(3) VIEWS_DEF=$(1)/final.def VIEWS_LEFS="$(LEFS)" \
+	VIEWS_DIR=$(2) VIEWS_WORK=$(3) VIEWS_DEF=$(1)/final.def VIEWS_LEFS="$(LEFS)" VIEWS_CDLS="$(CDLS)" \
 	  VIEWS_SLOW_LIBS="$(SLOW_LIBS)" VIEWS_TYP_LIBS="$(TYP_LIBS)" VIEWS_FAST_LIBS="$(FAST_LIBS)" VIEWS_THREADS=2 \
-	  klayout -zz -r scripts/views_check.py
+	  VIEWS_MODES="$(4)" klayout -zz -r scripts/views_check.py
 endef
 
 # release 1.0's views in build/views, release 1.1's (ECO 1) in build/eco1/views, release 2.1's (the 133 MHz
@@ -684,6 +685,10 @@ G133_VIEWS_DIR := $(G133_DIR)/views
 G133LP_SDCS := func_133lp.sdc bist_133lp.sdc shift_133lp.sdc capture_133lp.sdc core_clock_133.sdc shift.sdc capture.sdc \
   modes/func.sdc modes/bist.sdc
 G133LP_VIEWS_DIR := $(G133LP_DIR)/views
+# the mode constraints among them, in the order of each release's sign-off configuration
+RELEASE1_MODES := func.sdc shift.sdc bist.sdc capture.sdc
+G133_MODES := func_133.sdc shift.sdc bist_133.sdc capture.sdc
+G133LP_MODES := func_133lp.sdc shift_133lp.sdc bist_133lp.sdc capture_133lp.sdc
 .PHONY: views views-check
 views: TOOL_THREADS = 2
 views:
@@ -693,7 +698,7 @@ views:
 	$(call make_views,$(G133LP_DIR)/flow,$(G133LP_VIEWS_DIR),$(G133LP_DIR)/views_work,$(G133LP_SDCS),constraints/func_133lp.sdc)
 
 views-check:
-	$(call check_views,$(BASE_FLOW_DIR),$(VIEWS_DIR),$(VIEWS_WORK))
-	$(call check_views,$(ECO1_FLOW_DIR),$(ECO1_VIEWS_DIR),$(ECO1_VIEWS_WORK))
-	$(call check_views,$(G133_DIR)/flow,$(G133_VIEWS_DIR),$(G133_DIR)/views_work)
-	$(call check_views,$(G133LP_DIR)/flow,$(G133LP_VIEWS_DIR),$(G133LP_DIR)/views_work)
+	$(call check_views,$(BASE_FLOW_DIR),$(VIEWS_DIR),$(VIEWS_WORK),$(RELEASE1_MODES))
+	$(call check_views,$(ECO1_FLOW_DIR),$(ECO1_VIEWS_DIR),$(ECO1_VIEWS_WORK),$(RELEASE1_MODES))
+	$(call check_views,$(G133_DIR)/flow,$(G133_VIEWS_DIR),$(G133_DIR)/views_work,$(G133_MODES))
+	$(call check_views,$(G133LP_DIR)/flow,$(G133LP_VIEWS_DIR),$(G133LP_DIR)/views_work,$(G133LP_MODES))

@@ -8,7 +8,7 @@ proc fail {message} {
   exit 1
 }
 
-if {$check ni {lef liberty spef}} {
+if {$check ni {lef liberty spef sdc}} {
   fail "no check named $check"
 }
 
@@ -168,4 +168,26 @@ if {$check eq "spef"} {
     fail "[llength $missing] drivers of loaded nets without full parasitics: [join [lrange $missing 0 4] {, }]"
   }
   puts "views: spef pass, [llength [get_nets *]] nets, every loaded net annotated ($unloaded drivers without loads)"
+}
+
+# constraints of one mode, sourced on the final netlist as the timer of a top would read them, and written out
+# again, so that the copy can be compared with the constraints as signed off; each must define a clock
+if {$check eq "sdc"} {
+  foreach lef $::env(VIEWS_LEFS) {
+    read_lef $lef
+  }
+  foreach lib $::env(VIEWS_LIBS) {
+    read_liberty $lib
+  }
+  read_verilog $::env(VIEWS_NETLIST)
+  link_design octa_chip
+  if {[catch {source $file} message]} {
+    fail "sourcing stopped: $message"
+  }
+  set clocks [lsort [lmap clock [all_clocks] {get_name $clock}]]
+  if {![llength $clocks]} {
+    fail "no clock"
+  }
+  write_sdc -no_timestamp $::env(VIEWS_SDC_OUT)
+  puts "views: sdc read, clocks [join $clocks {, }]"
 }
