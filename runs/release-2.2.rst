@@ -31,6 +31,9 @@ beside the first run (``make eco1``).
    * - ``make eco1`` (final DEFs of 1.0 and 1.1)
      - 17:25 to 17:27
      - both DEFs equal release 2.1's record (below)
+   * - ``make signoff-1.1`` (the next session, same clone, nothing else changed in it)
+     - 21:33 to 22:58 (2026-12-24)
+     - SIGNOFF PASS (31 items; DRC 3 of 3 in 4002 s, LVS 25 of 25, mutants 2 of 2, record 17 of 17); every project check passed but the spare distance (311.2 um), which signoff/pending lists; make exited 0
 
 Under ``--release`` nothing may be open, so the two rows of signoff/pending count as failures: the
 run's verdict is the development run's SIGNOFF OPEN (runs/power-recovery.rst) under the stricter
@@ -82,9 +85,22 @@ bist.sdc, core_clock.sdc, shift.sdc, capture.sdc and modes/, signoff/pending, ru
 the built netlists, DEFs and GDS. Against commit 2132232 only two of these changed: signoff/pending
 gained two rows and runs/signoff.csv fifteen, all under ``octa_chip_133lp``. The built DEFs are byte
 for byte the same (above). The rows that those runs read as their own are
-unchanged, but since both files changed, ``make signoff-1.0`` was started in the same clone after
-``make signoff-2.1`` and ended in SIGNOFF PASS with every project check passing; ``make
-signoff-1.1`` was not run, for want of time in the session, and stays to be run on this commit.
+unchanged, but since both files changed, both targets ran in the same clone: ``make signoff-1.0``
+after ``make signoff-2.1``, which ended in SIGNOFF PASS with every project check passing, and
+``make signoff-1.1`` in the next session, which ended in SIGNOFF PASS (31 items) with every project
+check passing but the spare distance, open as in release 1.1's own record. Its excerpt:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 1127 s
+   PASS  lvs          25 of 25 items passed, 2079 s
+   PASS  drc          3 of 3 items passed, 4002 s
+   PASS  record       17 of 17 items passed, 0 s
+   figures: bench_repeat_cycles=3166 bench_stall_cycles=0 synth_cells=49382 ... power_mw=35.015 period_ns=8.503 ...
+   SIGNOFF PASS octa_chip-eco1: 31 passed; not applicable: rebuilt, levels, faults
+   spare_distance_um 311.2 (limit at most 250, ...storage_q[10][2]... at (2342.9, 803.2)) FAIL
+   octa_chip-eco1/check-spares: failed, listed as open in signoff/pending
+   make signoff: release 1.1: no step failed that signoff/pending does not list (the sign-off verdict is above)
 
 Transition limits in every mode
 -------------------------------
@@ -111,4 +127,54 @@ Continuous integration
 ----------------------
 
 ``.ci/run`` passed in a clean clone of 21970bc with an empty HOME: 12 of 12 steps, the revision's
-lock, design and bench among them, in 25.7 minutes while the release run shared the machine.
+lock, design and bench among them, in 25.7 minutes while the release run shared the machine. It
+passed again in a clean clone of f7a4a78 (the extended views check), 12 of 12 steps in 24.8
+minutes, while ``make signoff-1.1`` shared the machine.
+
+Views
+-----
+
+``make views-check`` at commit f7a4a78 read back the hand-off views of all four releases, each made by
+``make views`` from the development builds, whose final DEFs equal the release clones' (above). The
+check now also reads the CDL with KLayout's netlist reader, the netlist with supply pins with Yosys
+beside the one without, and each mode's constraints with the timer on the final netlist, written
+out again and compared with the same read of the constraints as signed off. Every release passed
+with 14 views and 0 failures, and each reader refused a copy cut to half its length. Release 2.2's
+lines:
+
+.. code-block:: text
+
+   views: gds pass, top cell octa_chip, bounding box (0,0;2730,2730) um, equal to the die
+   views: lef pass, 2730.0 x 2730.0 um, 49 pins on 65 bond pads, obstructions on Metal1, ..., TopMetal2
+   views: liberty pass, 45 pins, 93 arc sets, slowest output map_data[1] at 3.24 ns
+   views: spef pass, 60047 nets, every loaded net annotated (686 drivers without loads)
+   views: cdl pass, 49 pins, 237021 cells called, every supply pin on its supply (left out, with no CDL cell: bondpad_70x70)
+   views: pg.v pass, 163989 cells as in the netlist, 19 ports, 163651 VDD and 163651 VSS pins on their supplies
+   views: sdc pass, func_133lp.sdc reads as signed off (4945 lines written, clocks core_clk, link_clk, ring_clk)
+   views: sdc pass, shift_133lp.sdc reads as signed off (146 lines written, clocks core_clk)
+   views: sdc pass, bist_133lp.sdc reads as signed off (4946 lines written, clocks core_clk, link_clk, ring_clk)
+   views: sdc pass, capture_133lp.sdc reads as signed off (146 lines written, clocks core_clk)
+   views: corners pass, slowest clock to output 3.24, 1.88, 1.28 ns from slow to fast
+   views: damaged sdc refused: ... func_133lp.sdc reads otherwise than constraints/func_133lp.sdc
+   views: damaged pg.v refused: ... ERROR: syntax error, unexpected end of file
+   views: damaged cdl refused: views: FAIL 79365 cells called, 237021 components with a CDL cell; ...
+   views: pass, 14 views read, 0 failures
+
+The CDL holds every component of the final DEF but the 65 bond pads, which are metal alone and have
+no CDL cell. The comparison of constraints shows that the copies read as the signed-off files do on
+the final netlist; it does not time them.
+
+The electrical item tried again
+-------------------------------
+
+The sign-off command (signoff 1.6d) was run again with ``--only electrical`` on release 2.2's final
+layout, from a scratch copy of the configuration that was not committed: once with the 11 output
+bond pads (``IO_BOND_u_pad_*/pad``) listed under ``[[timing.macro_pin]]``, and once with the bond pad
+cell also declared as a ``[[macro]]``. Both runs stopped with the same refusal as before::
+
+   error run: [[timing.macro_pin]] IO_BOND_u_pad_map_data_*/pad matches no macro or pad pin (INSTANCE/PIN)
+
+and the second also failed the macro check for want of a Liberty view and a model of the bond pad,
+which the kit does not give. The item stays in signoff/pending with its 'tool:' reason, and ``make
+transitions GRADE=133lp`` stands in for every pin inside the pad ring.
+

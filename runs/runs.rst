@@ -240,3 +240,13 @@ decap; utilization counts cells and macros over the core.
      - 0 (main rules and density)
      - 970,049
      - 52.35%
+   * - release 2.2's clean checkout, release 1.1's target (runs/release-2.2.rst)
+     - 21970bc
+     - make signoff-1.1: SIGNOFF PASS, 31 items; spare distance open as listed
+     - +1.000 (sign-off)
+     - 0
+     - +0.131 (sign-off)
+     - 0
+     - 0 (sign-off's DRC, 3 of 3 items)
+     - 959,495
+     - 52.08%

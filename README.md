@@ -78,9 +78,10 @@ power fell from 35.86 mW to 20.16 mW, against a goal of 30.5 mW (runs/power-reco
 - In the same clean checkout of 21970bc, `make signoff-2.1` ended in SIGNOFF PASS (30 items, 18:25 to
   19:47) with every project check passing, and the final DEFs of releases 1.0, 1.1 and 2.1 equal
   their records. `make signoff-1.0` then ended in SIGNOFF PASS (30 items, 19:46 to 21:03) with every
-  project check passing. `make signoff-1.1` has not been run on this commit; the two files of its
-  run that changed since 2132232 (signoff/pending and runs/signoff.csv) changed only in rows of
-  `octa_chip_133lp` (runs/release-2.2.rst).
+  project check passing, and `make signoff-1.1` in SIGNOFF PASS (31 items, 21:33 to 22:58 the next
+  day) with every project check passing but the spare distance, open as before; the two files of
+  their runs that changed since 2132232 (signoff/pending and runs/signoff.csv) changed only in rows
+  of `octa_chip_133lp` (runs/release-2.2.rst).
   Mutants reach 25 of 30 against 26, with two survivors of the new clock gates that change no port,
   and the electrical check judges the output bond pads on the 5 pF board net once the link and ring
   clocks carry the 0.75 ns limit, while its configuration refuses to list them (a fault of the
@@ -155,7 +156,9 @@ Closed:
   router violation or antenna. Every sign-off class passes on it, and its figures are recorded in
   runs/signoff.csv.
 - The project's own checks and the netlist simulations, each seen to fail once on a bad input.
-- The hand-off views (`make views`) of both releases, each read back by the tool that takes it.
+- The hand-off views (`make views`) of releases 1.0, 1.1, 2.1 and 2.2, each read back by the tool that
+  takes it, the CDL, the netlist with supply pins and each mode's constraints included (`make views-check`,
+  runs/release-2.2.rst, section Views).
 - ECO 1 (runs/eco1.rst): nine spare gates and the touched nets rerouted on Metal1 to Metal5, with no
   cell added, moved, resized or removed; its release run ends in SIGNOFF PASS (runs/release-1.1.rst).
 - Release 2.1's layout at 7.5 ns with the transition limits (runs/grade-133.rst, section Transition
@@ -188,7 +191,9 @@ Open in release 2.2:
   modes, the board nets of the outputs are on limited paths, and the check exempts the output pads'
   `pad` pins on those nets but not the bond pads, which its configuration refuses to list. No pad of
   the kit drives the 5 pF board load in 0.75 ns. `make transitions GRADE=133lp` stands in for every
-  pin inside the pad ring and passes.
+  pin inside the pad ring and passes. Tried again with the same sign-off version, with the bond pads
+  listed and once more with the bond pad cell declared as a macro, the configuration was refused in
+  the same way (runs/release-2.2.rst, section The electrical item tried again).
 - The testbench's link run at 12.4 ns fails on release 2.2's RTL as on release 2.1's, with `overrun`
   after the block of short A-lines (one run with the simulator, outside `make bench-periods`, which
   runs the grade's sources).
@@ -270,7 +275,7 @@ command `signoff`, which is the project's sign-off: only its SIGNOFF PASS signs 
 | `make transitions GRADE=133lp` | release 2.2's stages in every mode against that mode's limits, the untimed pins counted with the case analysis lifted; fails if any pin inside the pad ring is over a limit at the final stage |
 | `make bench-periods` | outside CI: the grade's link run at 7.5, 8.503 and 12.4 ns and its workload run at 12.4 ns; fails while the link run fails at 12.4 ns (Status) |
 | `make views` | the hand-off views of the four final databases, in `build/views/`, `build/eco1/views/`, `build/g133/views/` and `build/g133lp/views/` (below) |
-| `make views-check` | each view read back by the tool that takes it, and a damaged copy of each refused |
+| `make views-check` | each view read back by the tool that takes it (KLayout: GDS and CDL; the timer: abstract, timing models, parasitics and each mode's constraints, compared with the signed-off ones; Yosys: the netlist with supply pins), and a damaged copy of each refused |
 | `make clock-report` | insertion delay and skew of each clock tree |
 
 Results go under `build/`, which starts empty. Every result can be rebuilt from the committed
@@ -278,10 +283,12 @@ files.
 
 ## Hand-off views
 
-`make views` writes them from each final database after `make gds`, `make eco1-gds` and
-`make g133-gds`; none is committed. Release 1.0's are in `build/views/` as below, release 1.1's have
-the same names in `build/eco1/views/` and release 2.1's in `build/g133/views/`, where the functional
-and BIST constraints are `func_133.sdc` and `bist_133.sdc`.
+`make views` writes them from each final database after `make gds`, `make eco1-gds`,
+`make g133-gds` and `make g133lp-gds`; none is committed. Release 1.0's are in `build/views/` as
+below, release 1.1's have the same names in `build/eco1/views/`, release 2.1's in `build/g133/views/`,
+where the functional and BIST constraints are `func_133.sdc` and `bist_133.sdc`, and release 2.2's in
+`build/g133lp/views/`, whose modes are `func_133lp.sdc`, `shift_133lp.sdc`, `bist_133lp.sdc` and
+`capture_133lp.sdc`.
 
 | view | path |
 |---|---|
