@@ -178,3 +178,14 @@ and the second also failed the macro check for want of a Liberty view and a mode
 which the kit does not give. The item stays in signoff/pending with its 'tool:' reason, and ``make
 transitions GRADE=133lp`` stands in for every pin inside the pad ring.
 
+The mutants item with more patience
+-----------------------------------
+
+Four of the five survivors (3, 4, 28 and 30) leave an empty proof log in the release run: their
+proofs end at the prover's CPU limit of 20 s (``prlimit --cpu=20`` in each proof's command line)
+undecided, which sign-off counts as surviving. Mutant 12's proof ends with a difference, since its
+clock gate runs on the falling edge once the SRAMs are cut out. A scratch copy of the configuration
+with ``patience = 5``, which multiplies sign-off's time-outs, was run with ``--only mutants`` on the
+development build (427 s): the proofs kept the same 20 s limit and the verdict was unchanged, 25 of
+30 with the same five survivors. The configuration was not changed.
+
