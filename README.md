@@ -185,7 +185,8 @@ Open in release 2.2:
   holds after a write), and the map SRAM's write data gate clocked on the falling edge (equal while
   no two writes to one map SRAM come in consecutive cycles, as in every run). The prover cannot
   decide either with the SRAMs cut out, and the testbench is locked for this release, so no better
-  test was added. The other three are release 2.1's.
+  test was added. The other three are release 2.1's. Four of the five proofs end undecided at the
+  prover's 20 s CPU limit, which a trial with `patience = 5` did not raise (runs/release-2.2.rst).
 - Sign-off's electrical check fails on the 11 output bond pads (1.563 ns slow), a fault of the check
   (signoff/pending, 'tool:'): with the 0.75 ns data limit on the link and ring clocks and in the test
   modes, the board nets of the outputs are on limited paths, and the check exempts the output pads'
