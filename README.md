@@ -78,8 +78,8 @@ power fell from 35.86 mW to 20.16 mW, against a goal of 30.5 mW (runs/power-reco
 - In the same clean checkout of 21970bc, `make signoff-2.1` ended in SIGNOFF PASS (30 items, 18:25 to
   19:47) with every project check passing, and the final DEFs of releases 1.0, 1.1 and 2.1 equal
   their records. `make signoff-1.0` then ended in SIGNOFF PASS (30 items, 19:46 to 21:03) with every
-  project check passing, and `make signoff-1.1` in SIGNOFF PASS (31 items, 21:33 to 22:58 the next
-  day) with every project check passing but the spare distance, open as before; the two files of
+  project check passing, and `make signoff-1.1` in SIGNOFF PASS (31 items, 21:33 to 22:58, in a later
+  session) with every project check passing but the spare distance, open as before; the two files of
   their runs that changed since 2132232 (signoff/pending and runs/signoff.csv) changed only in rows
   of `octa_chip_133lp` (runs/release-2.2.rst).
   Mutants reach 25 of 30 against 26, with two survivors of the new clock gates that change no port,
