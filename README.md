@@ -181,7 +181,7 @@ Closed:
 Open in release 2.2:
 
 - Mutants: 25 of 30 caught against 26 (signoff/pending). Two survivors are mutants of the new clock
-  gates that change no port: the map SRAM's capture gate opened on BIST writes as well (`A_DOUT`
+  gates that, by an argument from the RTL (not proved), change no port: the map SRAM's capture gate opened on BIST writes as well (`A_DOUT`
   holds after a write), and the map SRAM's write data gate clocked on the falling edge (equal while
   no two writes to one map SRAM come in consecutive cycles, as in every run). The prover cannot
   decide either with the SRAMs cut out, and the testbench is locked for this release, so no better
@@ -224,7 +224,8 @@ Open, none of which sign-off counts against any release:
 - The chip has about 46,400 logic cells against the 31,000 planned, at the smallest accepted lag
   count; the capture range is therefore plus or minus 6 pixels, and the review's 8-pixel drift case
   lies outside it (runs/lags.rst).
-- Mutants that survive the bench, each of whose changes no port shows in any cycle:
+- Mutants that survive the bench, each of whose changes no port shows in any cycle (an argument from
+  the RTL, given with each; sign-off's prover could not decide them, and no own proof was made):
   - `partial_sum` never reset: each pixel's first half loads it before the second half reads it,
     and every reset that clears it also clears the lanes, so the first result after it is a first half.
   - `u_buf0_lo` BIST read enable stuck at 1: BIST writes become write-throughs, which the SRAM
