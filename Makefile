@@ -18,6 +18,9 @@ G133_NAME := $(TOP)_133
 G133LP_DIR := $(BUILD)/g133lp
 G133LP_SRC := $(G133LP_DIR)/src
 G133LP_NAME := $(TOP)_133lp
+L17_DIR := $(BUILD)/l17
+L17_SRC := $(L17_DIR)/src
+L17_NAME := $(TOP)_l17
 TEST_SDCS := constraints/shift.sdc constraints/capture.sdc
 ifeq ($(GRADE),)
 SYNTH_DIR := $(BUILD)/synth
@@ -47,8 +50,18 @@ FLOW_CONFIG := flow/config.tcl flow/grade_133.tcl flow/grade_133lp.tcl
 DESIGN_JSON := $(G133LP_DIR)/design.json
 GRADE_NAME := $(G133LP_NAME)
 TEST_SDCS := constraints/shift_133lp.sdc constraints/capture_133lp.sdc constraints/shift.sdc constraints/capture.sdc
+else ifeq ($(GRADE),l17)
+SYNTH_DIR := $(L17_DIR)/synth
+FLOW_DIR := $(L17_DIR)/flow
+RTL := $(addprefix $(L17_SRC)/,$(BASE_RTL))
+CORE_CLOCK_SDC := constraints/core_clock_133.sdc
+SDC := constraints/func_133lp.sdc
+FLOW_CONFIG := flow/config.tcl flow/grade_133.tcl flow/grade_133lp.tcl flow/grade_l17.tcl flow/grid_l17.tcl flow/place_l17.tcl
+DESIGN_JSON := $(L17_DIR)/design.json
+GRADE_NAME := $(L17_NAME)
+TEST_SDCS := constraints/shift_133lp.sdc constraints/capture_133lp.sdc constraints/shift.sdc constraints/capture.sdc
 else
-$(error GRADE is empty, 133 or 133lp, not $(GRADE))
+$(error GRADE is empty, 133, 133lp or l17, not $(GRADE))
 endif
 # the functional constraints with the files that they source, for the steps' input sums
 SDC_FILES := $(SDC) $(CORE_CLOCK_SDC) constraints/modes/func.sdc
@@ -92,7 +105,7 @@ export FLOW_NETLIST := $(NETLIST)
 export FLOW_LEFS := $(LEFS)
 export FLOW_LIBS := $(SLOW_LIBS)
 export FLOW_FAST_LIBS := $(FAST_LIBS)
-export FLOW_TEST_SDCS := $(filter-out $(if $(filter 133lp,$(GRADE)),constraints/shift.sdc constraints/capture.sdc),$(TEST_SDCS))
+export FLOW_TEST_SDCS := $(filter-out $(if $(filter 133lp l17,$(GRADE)),constraints/shift.sdc constraints/capture.sdc),$(TEST_SDCS))
 export FLOW_SDC := $(SDC)
 export FLOW_PLATFORM := $(PLATFORM)
 export FLOW_GRADE := $(GRADE)
@@ -142,8 +155,10 @@ $(FLOW_DIR)/decap.sum: $(FLOW_DIR)/route.odb flow/decap.tcl $(FLOW_CONFIG) $(FLO
 $(FLOW_DIR)/final.sum: $(FLOW_DIR)/decap.odb flow/final.tcl flow/timing.tcl flow/spare_distance.tcl $(FLOW_CONFIG) \
   $(FLOW_HOOKS) $(SDC_FILES) $(TEST_SDCS)
 
+# a stage's script, or the grade's own where it has one (flow/STAGE_GRADE.tcl), which runs the common one first
+stage_script = $(firstword $(wildcard flow/$(1)_$(GRADE).tcl) flow/$(1).tcl)
 $(FLOW_DIR)/%.odb: $(FLOW_DIR)/%.sum
-	$(PNR) flow/$*.tcl > $(FLOW_DIR)/$*.log 2>&1 || { tail -30 $(FLOW_DIR)/$*.log; exit 1; }
+	$(PNR) $(call stage_script,$*) > $(FLOW_DIR)/$*.log 2>&1 || { tail -30 $(FLOW_DIR)/$*.log; exit 1; }
 	@grep -E "^(timing|spares|decap|route|antennas|final|global route)" $(FLOW_DIR)/$*.log || true
 
 # constraints, macros and supplies of the placed design
@@ -341,7 +356,7 @@ TRANS_DIR ?= $(FLOW_DIR)
 TRANS_SPEF ?= $(BUILD)/signoff/$(WINDOW_NAME)/parasitics/slow_1p08V_125C.spef
 TRANS_STAGES := place cts groute final
 .PHONY: transitions
-ifeq ($(GRADE),133lp)
+ifneq ($(filter 133lp l17,$(GRADE)),)
 # the low-power revision: every mode against the limits that its own constraints set, untimed pins included
 # (scripts/transitions.sh, one log a stage and mode in TRANS_DIR/transitions)
 TRANS_SDCS := constraints/func_133lp.sdc constraints/bist_133lp.sdc constraints/shift_133lp.sdc \
@@ -413,6 +428,119 @@ g133lp: g133lp-src
 	$(G133LP) final
 g133lp-gds: g133lp-src
 	$(G133LP) gds
+
+# the wide-capture derivative at 17 lags: release 2.2's sources (ECO 1's with the low-power patches) and ECO 1's
+# bench and model, copied, with the patches in l17/ applied to the copy (the lag count at the top and in the
+# bench's package, and the bench's added drift cases); built with GRADE=l17 in build/l17
+L17_PATCHES := $(sort $(wildcard l17/*.patch))
+L17 := $(MAKE) --no-print-directory GRADE=l17
+L17_RTL := $(addprefix $(L17_SRC)/,$(BASE_RTL))
+L17_ECO1_BENCH := $(addprefix $(ECO1_SRC)/,model/octa_model_pkg.sv tb/octa_tb_pkg.sv tb/octa_tb.sv tb/octa_tb_runs.svh \
+  tb/sram_512x64_model.v tb/sram_512x32_model.v)
+.PHONY: l17-src l17-synth l17-place l17 l17-gds
+l17-src: $(L17_DIR)/design.json
+$(L17_DIR)/src.sum: $(G133LP_RTL) $(L17_ECO1_BENCH) $(L17_PATCHES) $(G133LP_DIR)/design.json scripts/l17_design.py
+$(L17_DIR)/design.json: $(L17_DIR)/src.sum
+	rm -rf $(L17_SRC)
+	mkdir -p $(L17_SRC)
+	cp -r $(G133LP_SRC)/rtl $(L17_SRC)/
+	cp -r $(ECO1_SRC)/tb $(ECO1_SRC)/model $(L17_SRC)/
+	@for patch in $(L17_PATCHES); do \
+	  echo "patch $$patch"; patch -d $(L17_SRC) -p1 -s --no-backup-if-mismatch < $$patch || exit 1; \
+	done
+	python3 scripts/l17_design.py $(G133LP_DIR)/design.json $(L17_SRC) > $@
+$(L17_RTL): $(L17_DIR)/design.json
+$(L17_ECO1_BENCH): $(ECO1_DIR)/design.json
+l17-synth: l17-src
+	$(L17) synth
+l17-place: l17-src
+	$(L17) place
+l17: l17-src
+	$(L17) final
+l17-gds: l17-src
+	$(L17) gds
+
+# the wide-capture derivative's bench away from its own period, from its patched copy, outside CI: the link run
+# at 7.5 ns, at 8.503 ns, around its highest passing period and at the interface's bound of 12.4 ns, and the
+# edge-lag drifts at 7.5 and 8.503 ns. Each run has its own log, named RUN-PERIOD; the target lists each
+# run's verdict and figures and fails if a run did not end in BENCH PASS
+L17_BENCH_PERIOD_RUNS := link-7.5 link-8.503 link-9.0 link-9.2 link-9.4 link-9.5 link-9.6 link-9.62 link-9.64 link-9.8 \
+  link-12.4 wide_drift-7.5 wide_drift-8.503
+L17_BENCH_PERIOD_LOGS := $(addprefix $(BUILD)/tests/l17_bench_periods/,$(addsuffix .log,$(L17_BENCH_PERIOD_RUNS)))
+.PHONY: l17-bench-periods
+l17-bench-periods: $(L17_BENCH_PERIOD_LOGS)
+	@failed=0; for log in $^; do \
+	  verdict=$$(grep -E '^BENCH (PASS|FAIL)' $$log); [ -n "$$verdict" ] || verdict="no verdict"; \
+	  echo "$$(basename $$log .log): $$verdict $$(grep '^FIGURE' $$log | cut -d' ' -f2- | tr '\n' ' ')"; \
+	  grep -m1 'overflow window' $$log | sed 's/^[0-9.]* ns: /  /'; \
+	  grep -m1 '^ERROR' $$log | sed 's/^/  first error: /'; \
+	  [ "$$verdict" = "BENCH PASS" ] || failed=1; \
+	done; exit $$failed
+
+# the log is kept whatever the run's verdict, which l17-bench-periods reads
+$(BUILD)/tests/l17_bench_periods/%.log: $(L17_DIR)/design.json
+	@mkdir -p $(dir $@)
+	cd $(L17_SRC) && $(call SIMULATE,octa_tb,$(SIM_CELLS) tb/sram_512x64_model.v tb/sram_512x32_model.v $(BASE_RTL) \
+	  $(BENCH_FILES),+test=$(word 1,$(subst -, ,$*)) +period_ns=$(word 2,$(subst -, ,$*))) > $(abspath $@).new 2>&1; \
+	  mv $(abspath $@).new $(abspath $@)
+
+# the parabolic fit's error against the true steady drift at 17 lags, on the reference model alone, with the
+# map of an 8-pixel drift against static tissue at 13 and 17 lags: a table of drifts a quarter pixel apart,
+# and a scan 1/200 pixel apart up to 7.5 pixels, where the edge lag starts to win
+DRIFT_ERROR_DIR := $(BUILD)/tests/l17_drift_error
+DRIFT_ERROR_SOURCES := $(L17_SRC)/model/octa_model_pkg.sv $(L17_SRC)/tb/octa_tb_pkg.sv tests/l17/drift_error.sv
+DRIFT_ERROR_EDGE_ARGS := +no_maps +steps_per_pixel=200 +drift_low=7.3 +drift_high=7.5 +seeds=64
+
+# $(1) log name, $(2) plusargs
+drift_error_run = $(call SIMULATE,drift_error,$(DRIFT_ERROR_SOURCES),$(2)) > $(DRIFT_ERROR_DIR)/$(1).log 2>&1; \
+  status=$$?; grep -E '^(FAIL|fit lags [0-9]+ range|map )' $(DRIFT_ERROR_DIR)/$(1).log; \
+  [ $$status -eq 0 ] && grep -qx 'drift_error: all checks passed' $(DRIFT_ERROR_DIR)/$(1).log \
+  || { echo "drift-error: $(1) failed, see $(DRIFT_ERROR_DIR)/$(1).log"; exit 1; }
+
+.PHONY: drift-error
+drift-error: $(DRIFT_ERROR_DIR)/drift_error.pass
+$(DRIFT_ERROR_DIR)/drift_error.pass: $(L17_DIR)/design.json tests/l17/drift_error.sv
+	@mkdir -p $(DRIFT_ERROR_DIR)
+	@$(call drift_error_run,table,)
+	@$(call drift_error_run,edge,$(DRIFT_ERROR_EDGE_ARGS))
+	touch $@
+
+# worst setup slack in func at the slow corner of the paths from the correlator's sample copies, start_half_q, end_sum_q
+# and the core stream reset (scripts/start_slack.tcl): on a stage's DEF with wires estimated from the placement, or with
+# START_STAGE=final on the slow parasitics of the level's last whole sign-off run, which this target does not start
+START_STAGE ?= place
+START_GROUPS := copies u_core.u_corr.g_fanout*cur_copy_q* start_half u_core.u_corr.start_half_q* \
+  end_sum u_core.u_corr.end_sum_q* stream_reset u_core.u_core_stream_rst_sync.stage2_q*
+.PHONY: start-slack
+start-slack:
+	@mkdir -p $(FLOW_DIR)/digest
+	@spef=; [ $(START_STAGE) = final ] && spef=$(TRANS_SPEF); \
+	if [ -n "$$spef" ] && [ ! -e "$$spef" ]; then echo "start-slack: $$spef is missing, run the sign-off first"; exit 1; fi; \
+	START_LEFS="$(LEFS)" START_LIBS="$(SLOW_LIBS)" START_DEF=$(FLOW_DIR)/$(START_STAGE).def START_SPEF=$$spef \
+	  START_SDC=$(SDC) START_PLATFORM=$(PLATFORM) START_TAG="$(GRADE_NAME) $(START_STAGE) slow" START_GROUPS="$(START_GROUPS)" \
+	  openroad -exit -no_init -threads 4 scripts/start_slack.tcl > $(FLOW_DIR)/digest/start_slack_$(START_STAGE).log 2>&1; \
+	status=$$?; grep "^start_slack" $(FLOW_DIR)/digest/start_slack_$(START_STAGE).log; exit $$status
+
+# global routing of a layout's tree stage again, with the flow's capacity and with a share of every layer's capacity
+# more kept back, and the gcell edges over capacity counted near the buffer channels' east mouths and elsewhere; the
+# tighter case is drawn in runs/ (scripts/mouth_headroom.tcl, scripts/congestion_picture.tcl)
+HEADROOM_EXTRAS := 0.0 0.1 0.2
+HEADROOM_RADIUS := 150
+.PHONY: congestion
+congestion: $(FLOW_DIR)/cts.odb
+	@mkdir -p $(FLOW_DIR)/congestion
+	@for extra in $(HEADROOM_EXTRAS); do \
+	  HEADROOM_LEFS="$(LEFS)" HEADROOM_DEF=$(FLOW_DIR)/cts.def HEADROOM_EXTRA=$$extra HEADROOM_RADIUS=$(HEADROOM_RADIUS) \
+	    HEADROOM_REPORT=$(FLOW_DIR)/congestion/headroom_$$extra.rpt $(PNR) scripts/mouth_headroom.tcl \
+	    > $(FLOW_DIR)/congestion/headroom_$$extra.log 2>&1 || { tail -5 $(FLOW_DIR)/congestion/headroom_$$extra.log; exit 1; }; \
+	  grep "^mouth_headroom" $(FLOW_DIR)/congestion/headroom_$$extra.log; \
+	done
+	@extra=$(lastword $(HEADROOM_EXTRAS)); PICTURE_LEFS="$(LEFS)" PICTURE_DEF=$(FLOW_DIR)/cts.def \
+	  PICTURE_REPORT=$(FLOW_DIR)/congestion/headroom_$$extra.rpt PICTURE_PNG=$(RUNS_DIR)/$(IMAGE_NAME)_congestion.png \
+	  PICTURE_WIDTH=600 PICTURE_TITLE="$(IMAGE_NAME), tree stage, $$extra more of each layer kept back" \
+	  openroad -exit -no_init scripts/congestion_picture.tcl > $(FLOW_DIR)/congestion/picture.log 2>&1 \
+	  || { tail -5 $(FLOW_DIR)/congestion/picture.log; exit 1; }
+	@grep "^congestion_picture" $(FLOW_DIR)/congestion/picture.log
 
 # project checks of the layout, and simulations of the netlists
 
@@ -528,10 +656,11 @@ bench-periods: $(BENCH_PERIOD_LOGS)
 $(BENCH_PERIOD_LOGS): $(ECO1_DIR)/design.json
 
 # the whole sign-off of each release on its final GDS, followed by the project's own checks on its final design:
-# make signoff for release 2.2 (the grade's low-power revision, octa_chip_133lp), make signoff-2.1 for the 133 MHz
-# grade (octa_chip_133), make signoff-1.0 and make signoff-1.1 for the 117.6 MHz releases. Every step runs even when another fails, and the target fails at its end if one did; a check
-# that fails and stands in signoff/pending as CONFIGURATION/TARGET is reported as open. SIGNOFF_ARGS=--release
-# runs release 2.2's sign-off with the release bars, under which nothing may be open.
+# make signoff for release 3.0 (the wide-capture derivative, octa_chip_l17), make signoff-2.2 for the 133 MHz grade's
+# low-power revision (octa_chip_133lp), make signoff-2.1 for the 133 MHz grade (octa_chip_133), make signoff-1.0 and
+# make signoff-1.1 for the 117.6 MHz releases. Every step runs even when another fails, and the target fails at its
+# end if one did; a check that fails and stands in signoff/pending as CONFIGURATION/TARGET is reported as open.
+# SIGNOFF_ARGS=--release runs release 3.0's sign-off with the release bars, under which nothing may be open.
 SIGNOFF_ARGS ?=
 ECO1_NAME := $(TOP)-eco1
 BASE_CHECK_SETTINGS := CHECK_DEF=$(BASE_FLOW_DIR)/final.def CHECK_STAGE=final SIM_NETLIST=$(BASE_FLOW_DIR)/final.v \
@@ -551,6 +680,12 @@ G133LP_CHECK_SETTINGS := CHECK_DEF=$(G133LP_FLOW_DIR)/final.def CHECK_STAGE=fina
   CHECK_GDS=$(G133LP_FLOW_DIR)/$(TOP).gds RESET_RTL="$(G133LP_RTL)" CHECK_SPARES_ONE_OUT=1 \
   CHECKS_DIR=$(BUILD)/checks_133lp CURRENT_DEF=$(BUILD)/signoff/$(G133LP_NAME)/layout/final.def \
   CURRENT_DIR=$(BUILD)/signoff/$(G133LP_NAME)/ir
+L17_FLOW_DIR := $(L17_DIR)/flow
+L17_CHECK_SETTINGS := CHECK_DEF=$(L17_FLOW_DIR)/final.def CHECK_STAGE=final \
+  SIM_NETLIST=$(L17_FLOW_DIR)/final.v SCAN_NETLIST=$(L17_FLOW_DIR)/final.v STITCH_LOG=$(L17_FLOW_DIR)/global.log \
+  CHECK_GDS=$(L17_FLOW_DIR)/$(TOP).gds RESET_RTL="$(L17_RTL)" CHECK_SPARES_ONE_OUT=1 \
+  CHECKS_DIR=$(BUILD)/checks_l17 CURRENT_DEF=$(BUILD)/signoff/$(L17_NAME)/layout/final.def \
+  CURRENT_DIR=$(BUILD)/signoff/$(L17_NAME)/ir
 
 # $(1) the configuration's name, $(2) the checks' settings, $(3) the file that marks a failure
 define run_checks
@@ -564,12 +699,27 @@ define run_checks
 	done
 endef
 
-# release 2.2's transitions in every mode, untimed pins included; $(1) the file that marks a failure
+# a low-power level's transitions in every mode, untimed pins included; $(1) the level's make call, $(2) its
+# configuration's name, $(3) the file that marks a failure
 define lowpower_transitions
-	@if $(G133LP) transitions; then :; \
-	elif grep -q "^$(G133LP_NAME)/transitions[[:space:]]" signoff/pending 2>/dev/null; then \
-	  echo "$(G133LP_NAME)/transitions: failed, listed as open in signoff/pending"; \
-	else echo "$(G133LP_NAME)/transitions: FAILED"; touch $(1); fi
+	@if $(1) transitions; then :; \
+	elif grep -q "^$(2)/transitions[[:space:]]" signoff/pending 2>/dev/null; then \
+	  echo "$(2)/transitions: failed, listed as open in signoff/pending"; \
+	else echo "$(2)/transitions: FAILED"; touch $(3); fi
+endef
+
+# the correlator's registers in the middle of the compute region, clear of the buffer channels' east mouths, on
+# release 3.0's final layout (scripts/unit_place.tcl); $(1) the file that marks a failure
+CORRELATOR_MOUTH_CLEARANCE := 100
+define correlator_place
+	@mkdir -p $(BUILD)/checks_l17
+	@if UNIT_LEFS="$(LEFS)" UNIT_DEF=$(L17_FLOW_DIR)/final.def UNIT_PREFIX=u_core.u_corr. \
+	  UNIT_MOUTH_CLEARANCE=$(CORRELATOR_MOUTH_CLEARANCE) openroad -exit -no_init scripts/unit_place.tcl \
+	  > $(BUILD)/checks_l17/correlator_place.log 2>&1; then grep "^unit_place" $(BUILD)/checks_l17/correlator_place.log; \
+	else grep "^unit_place\|rror" $(BUILD)/checks_l17/correlator_place.log; \
+	  if grep -q "^$(L17_NAME)/correlator-place[[:space:]]" signoff/pending 2>/dev/null; then \
+	    echo "$(L17_NAME)/correlator-place: failed, listed as open in signoff/pending"; \
+	  else echo "$(L17_NAME)/correlator-place: FAILED"; touch $(1); fi; fi
 endef
 
 # $(1) the release, $(2) the file that marks a failure
@@ -579,11 +729,17 @@ define signoff_verdict
 endef
 
 # the project's checks alone on each release's final design, after its sign-off run
-.PHONY: checks-2.2 checks-2.1 checks-1.0 checks-1.1
+.PHONY: checks-3.0 checks-2.2 checks-2.1 checks-1.0 checks-1.1
+checks-3.0:
+	@rm -f $(BUILD)/checks-3.0.failed
+	$(call run_checks,$(L17_NAME),$(L17_CHECK_SETTINGS),$(BUILD)/checks-3.0.failed)
+	$(call lowpower_transitions,$(L17),$(L17_NAME),$(BUILD)/checks-3.0.failed)
+	$(call correlator_place,$(BUILD)/checks-3.0.failed)
+	$(call signoff_verdict,3.0 (project checks),$(BUILD)/checks-3.0.failed)
 checks-2.2:
 	@rm -f $(BUILD)/checks-2.2.failed
 	$(call run_checks,$(G133LP_NAME),$(G133LP_CHECK_SETTINGS),$(BUILD)/checks-2.2.failed)
-	$(call lowpower_transitions,$(BUILD)/checks-2.2.failed)
+	$(call lowpower_transitions,$(G133LP),$(G133LP_NAME),$(BUILD)/checks-2.2.failed)
 	$(call signoff_verdict,2.2 (project checks),$(BUILD)/checks-2.2.failed)
 checks-2.1:
 	@rm -f $(BUILD)/checks-2.1.failed
@@ -598,13 +754,22 @@ checks-1.1:
 	$(call run_checks,$(ECO1_NAME),$(ECO1_CHECK_SETTINGS),$(BUILD)/checks-1.1.failed)
 	$(call signoff_verdict,1.1 (project checks),$(BUILD)/checks-1.1.failed)
 
-.PHONY: signoff signoff-2.1 signoff-1.0 signoff-1.1
-signoff: g133lp-src
+.PHONY: signoff signoff-2.2 signoff-2.1 signoff-1.0 signoff-1.1
+signoff: l17-src
+	@rm -f $(BUILD)/signoff-3.0.failed
+	$(L17) gds synth
+	signoff run signoff/$(L17_NAME).toml $(SIGNOFF_ARGS) || touch $(BUILD)/signoff-3.0.failed
+	$(call run_checks,$(L17_NAME),$(L17_CHECK_SETTINGS),$(BUILD)/signoff-3.0.failed)
+	$(call lowpower_transitions,$(L17),$(L17_NAME),$(BUILD)/signoff-3.0.failed)
+	$(call correlator_place,$(BUILD)/signoff-3.0.failed)
+	$(call signoff_verdict,3.0,$(BUILD)/signoff-3.0.failed)
+
+signoff-2.2: g133lp-src
 	@rm -f $(BUILD)/signoff-2.2.failed
 	$(G133LP) gds synth
-	signoff run signoff/$(G133LP_NAME).toml $(SIGNOFF_ARGS) || touch $(BUILD)/signoff-2.2.failed
+	signoff run signoff/$(G133LP_NAME).toml || touch $(BUILD)/signoff-2.2.failed
 	$(call run_checks,$(G133LP_NAME),$(G133LP_CHECK_SETTINGS),$(BUILD)/signoff-2.2.failed)
-	$(call lowpower_transitions,$(BUILD)/signoff-2.2.failed)
+	$(call lowpower_transitions,$(G133LP),$(G133LP_NAME),$(BUILD)/signoff-2.2.failed)
 	$(call signoff_verdict,2.2,$(BUILD)/signoff-2.2.failed)
 
 signoff-2.1: g133-src
@@ -677,14 +842,15 @@ define check_views
 endef
 
 # release 1.0's views in build/views, release 1.1's (ECO 1) in build/eco1/views, release 2.1's (the 133 MHz
-# grade) in build/g133/views and release 2.2's (its low-power revision) in build/g133lp/views, each with the
-# constraints of its modes
+# grade) in build/g133/views, release 2.2's (its low-power revision) in build/g133lp/views and release 3.0's (the
+# wide-capture derivative, with release 2.2's constraints) in build/l17/views, each with the constraints of its modes
 RELEASE1_SDCS := func.sdc bist.sdc core_clock.sdc shift.sdc capture.sdc modes/func.sdc modes/bist.sdc
 G133_SDCS := func_133.sdc bist_133.sdc core_clock_133.sdc shift.sdc capture.sdc modes/func.sdc modes/bist.sdc
 G133_VIEWS_DIR := $(G133_DIR)/views
 G133LP_SDCS := func_133lp.sdc bist_133lp.sdc shift_133lp.sdc capture_133lp.sdc core_clock_133.sdc shift.sdc capture.sdc \
   modes/func.sdc modes/bist.sdc
 G133LP_VIEWS_DIR := $(G133LP_DIR)/views
+L17_VIEWS_DIR := $(L17_DIR)/views
 # the mode constraints among them, in the order of each release's sign-off configuration
 RELEASE1_MODES := func.sdc shift.sdc bist.sdc capture.sdc
 G133_MODES := func_133.sdc shift.sdc bist_133.sdc capture.sdc
@@ -696,9 +862,11 @@ views:
 	$(call make_views,$(ECO1_FLOW_DIR),$(ECO1_VIEWS_DIR),$(ECO1_VIEWS_WORK),$(RELEASE1_SDCS),$(BASE_SDC))
 	$(call make_views,$(G133_DIR)/flow,$(G133_VIEWS_DIR),$(G133_DIR)/views_work,$(G133_SDCS),constraints/func_133.sdc)
 	$(call make_views,$(G133LP_DIR)/flow,$(G133LP_VIEWS_DIR),$(G133LP_DIR)/views_work,$(G133LP_SDCS),constraints/func_133lp.sdc)
+	$(call make_views,$(L17_DIR)/flow,$(L17_VIEWS_DIR),$(L17_DIR)/views_work,$(G133LP_SDCS),constraints/func_133lp.sdc)
 
 views-check:
 	$(call check_views,$(BASE_FLOW_DIR),$(VIEWS_DIR),$(VIEWS_WORK),$(RELEASE1_MODES))
 	$(call check_views,$(ECO1_FLOW_DIR),$(ECO1_VIEWS_DIR),$(ECO1_VIEWS_WORK),$(RELEASE1_MODES))
 	$(call check_views,$(G133_DIR)/flow,$(G133_VIEWS_DIR),$(G133_DIR)/views_work,$(G133_MODES))
 	$(call check_views,$(G133LP_DIR)/flow,$(G133LP_VIEWS_DIR),$(G133LP_DIR)/views_work,$(G133LP_MODES))
+	$(call check_views,$(L17_DIR)/flow,$(L17_VIEWS_DIR),$(L17_DIR)/views_work,$(G133LP_MODES))
