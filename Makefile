@@ -497,6 +497,14 @@ drift_error_run = $(call SIMULATE,drift_error,$(DRIFT_ERROR_SOURCES),$(2)) > $(D
   [ $$status -eq 0 ] && grep -qx 'drift_error: all checks passed' $(DRIFT_ERROR_DIR)/$(1).log \
   || { echo "drift-error: $(1) failed, see $(DRIFT_ERROR_DIR)/$(1).log"; exit 1; }
 
+# survivor 12 of the derivative's mutants (the map SRAM's write data gate on the falling edge), proved equal to the
+# wrapper at its unit under the assumptions of tests/l17/mutants/README.rst; the target fails unless the proof
+# passes, a write is reachable and the proof without the no-consecutive-writes assumption fails
+.PHONY: survivor-proof
+survivor-proof: $(L17_DIR)/design.json
+	@rm -rf $(BUILD)/tests/l17_survivor_proof
+	tests/l17/mutants/prove_map_write_gate.sh $(L17_SRC)/rtl $(BUILD)/tests/l17_survivor_proof
+
 .PHONY: drift-error
 drift-error: $(DRIFT_ERROR_DIR)/drift_error.pass
 $(DRIFT_ERROR_DIR)/drift_error.pass: $(L17_DIR)/design.json tests/l17/drift_error.sv

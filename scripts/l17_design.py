@@ -1,7 +1,6 @@
 #!/usr/bin/env python3
 """Write the wide-capture derivative's design description: release 2.2's (the low-power revision's), with the RTL,
-the bench, the model and the include folder taken from the derivative's patched copy, and the bench runs that the
-copy's bench adds (tb/l17_runs.txt in the copy, one run a line, if the bench patch writes one).
+the bench, the model and the include folder taken from the derivative's patched copy.
 
 usage: l17_design.py RELEASE_2_2_DESIGN_JSON SRC_DIR > DESIGN_JSON
 """
@@ -25,14 +24,5 @@ design["files"] = [moved(path, "rtl") for path in design["files"]]
 bench = design["bench"]
 bench["files"] = [moved(path, os.path.basename(os.path.dirname(path))) for path in bench["files"]]
 bench["inc"] = [os.path.join(src_dir, "tb")]
-runs_file = os.path.join(src_dir, "tb", "l17_runs.txt")
-if os.path.isfile(runs_file):
-    for line in open(runs_file):
-        run = line.strip()
-        if run and not run.startswith("#"):
-            if run in bench["plusargs"]:
-                sys.exit(f"l17_design: run '{run}' is listed twice")
-            bench["plusargs"].append(run)
-
 json.dump(design, sys.stdout, indent=2)
 print()
