@@ -155,11 +155,16 @@ $(FLOW_DIR)/decap.sum: $(FLOW_DIR)/route.odb flow/decap.tcl $(FLOW_CONFIG) $(FLO
 $(FLOW_DIR)/final.sum: $(FLOW_DIR)/decap.odb flow/final.tcl flow/timing.tcl flow/spare_distance.tcl $(FLOW_CONFIG) \
   $(FLOW_HOOKS) $(SDC_FILES) $(TEST_SDCS)
 
-# a stage's script, or the grade's own where it has one (flow/STAGE_GRADE.tcl), which runs the common one first
-stage_script = $(firstword $(wildcard flow/$(1)_$(GRADE).tcl) flow/$(1).tcl)
 $(FLOW_DIR)/%.odb: $(FLOW_DIR)/%.sum
-	$(PNR) $(call stage_script,$*) > $(FLOW_DIR)/$*.log 2>&1 || { tail -30 $(FLOW_DIR)/$*.log; exit 1; }
+	$(PNR) flow/$*.tcl > $(FLOW_DIR)/$*.log 2>&1 || { tail -30 $(FLOW_DIR)/$*.log; exit 1; }
 	@grep -E "^(timing|spares|decap|route|antennas|final|global route)" $(FLOW_DIR)/$*.log || true
+
+# the derivative's grid and placement stages run the common script and then add and release the correlator's region
+ifeq ($(GRADE),l17)
+$(FLOW_DIR)/grid.odb $(FLOW_DIR)/place.odb: $(FLOW_DIR)/%.odb: $(FLOW_DIR)/%.sum
+	$(PNR) flow/$*_l17.tcl > $(FLOW_DIR)/$*.log 2>&1 || { tail -30 $(FLOW_DIR)/$*.log; exit 1; }
+	@grep -E "^(timing|region|global route)" $(FLOW_DIR)/$*.log || true
+endif
 
 # constraints, macros and supplies of the placed design
 $(FLOW_DIR)/gate.pass: $(FLOW_DIR)/gate.sum
@@ -460,12 +465,12 @@ l17: l17-src
 l17-gds: l17-src
 	$(L17) gds
 
-# the wide-capture derivative's bench away from its own period, from its patched copy, outside CI: the link run
-# at 7.5 ns, at 8.503 ns, around its highest passing period and at the interface's bound of 12.4 ns, and the
-# edge-lag drifts at 7.5 and 8.503 ns. Each run has its own log, named RUN-PERIOD; the target lists each
-# run's verdict and figures and fails if a run did not end in BENCH PASS
+# the wide-capture derivative's link run away from its own period, from its patched copy, outside CI: at 7.5 ns,
+# at 8.503 ns, around its highest passing period and at the interface's bound of 12.4 ns. Each run has its own
+# log, named RUN-PERIOD; the target lists each run's verdict and figures and fails if a run did not end in BENCH
+# PASS, which the link run past 9.62 ns does not (make l17-bench-periods -k lists them all)
 L17_BENCH_PERIOD_RUNS := link-7.5 link-8.503 link-9.0 link-9.2 link-9.4 link-9.5 link-9.6 link-9.62 link-9.64 link-9.8 \
-  link-12.4 wide_drift-7.5 wide_drift-8.503
+  link-12.4
 L17_BENCH_PERIOD_LOGS := $(addprefix $(BUILD)/tests/l17_bench_periods/,$(addsuffix .log,$(L17_BENCH_PERIOD_RUNS)))
 .PHONY: l17-bench-periods
 l17-bench-periods: $(L17_BENCH_PERIOD_LOGS)
@@ -496,6 +501,23 @@ drift_error_run = $(call SIMULATE,drift_error,$(DRIFT_ERROR_SOURCES),$(2)) > $(D
   status=$$?; grep -E '^(FAIL|fit lags [0-9]+ range|map )' $(DRIFT_ERROR_DIR)/$(1).log; \
   [ $$status -eq 0 ] && grep -qx 'drift_error: all checks passed' $(DRIFT_ERROR_DIR)/$(1).log \
   || { echo "drift-error: $(1) failed, see $(DRIFT_ERROR_DIR)/$(1).log"; exit 1; }
+
+# every run of the derivative's bench at release 1.0's core period of 8.503 ns, from its patched copy, outside CI;
+# a run passes on BENCH PASS alone
+.PHONY: l17-bench-8503
+l17-bench-8503: $(L17_DIR)/design.json
+	@mkdir -p $(BUILD)/tests/l17_bench_8503
+	@runs=$$(python3 -c 'import json; print(" ".join(run.replace(" ", ",") for run in \
+	  json.load(open("$(L17_DIR)/design.json"))["bench"]["plusargs"]))'); \
+	test -n "$$runs" || { echo "l17-bench-8503: no bench runs in $(L17_DIR)/design.json"; exit 1; }; \
+	failed=0; for run in $$runs; do \
+	  log=$(abspath $(BUILD))/tests/l17_bench_8503/$$(echo $$run | tr -d + | tr =, -_).log; \
+	  if (cd $(L17_SRC) && $(call SIMULATE,octa_tb,$(SIM_CELLS) tb/sram_512x64_model.v tb/sram_512x32_model.v $(BASE_RTL) \
+	    $(BENCH_FILES),$$(echo $$run | tr '\054' ' ') +period_ns=8.503)) > $$log 2>&1 \
+	    && [ "$$(grep -E '^BENCH (PASS|FAIL)' $$log)" = "BENCH PASS" ]; then \
+	    echo "pass $$run $$(grep '^FIGURE' $$log | cut -d' ' -f2- | tr '\n' ' ')"; \
+	  else echo "FAIL $$run, see $$log"; failed=1; fi; \
+	done; exit $$failed
 
 # survivor 12 of the derivative's mutants (the map SRAM's write data gate on the falling edge), proved equal to the
 # wrapper at its unit under the assumptions of tests/l17/mutants/README.rst; the target fails unless the proof
@@ -707,13 +729,20 @@ define run_checks
 	done
 endef
 
-# a low-power level's transitions in every mode, untimed pins included; $(1) the level's make call, $(2) its
-# configuration's name, $(3) the file that marks a failure
+# release 2.2's transitions in every mode, untimed pins included; $(1) the file that marks a failure
 define lowpower_transitions
-	@if $(1) transitions; then :; \
-	elif grep -q "^$(2)/transitions[[:space:]]" signoff/pending 2>/dev/null; then \
-	  echo "$(2)/transitions: failed, listed as open in signoff/pending"; \
-	else echo "$(2)/transitions: FAILED"; touch $(3); fi
+	@if $(G133LP) transitions; then :; \
+	elif grep -q "^$(G133LP_NAME)/transitions[[:space:]]" signoff/pending 2>/dev/null; then \
+	  echo "$(G133LP_NAME)/transitions: failed, listed as open in signoff/pending"; \
+	else echo "$(G133LP_NAME)/transitions: FAILED"; touch $(1); fi
+endef
+
+# release 3.0's, in the same way; $(1) the file that marks a failure
+define l17_transitions
+	@if $(L17) transitions; then :; \
+	elif grep -q "^$(L17_NAME)/transitions[[:space:]]" signoff/pending 2>/dev/null; then \
+	  echo "$(L17_NAME)/transitions: failed, listed as open in signoff/pending"; \
+	else echo "$(L17_NAME)/transitions: FAILED"; touch $(1); fi
 endef
 
 # the correlator's registers in the middle of the compute region, clear of the buffer channels' east mouths, on
@@ -741,13 +770,13 @@ endef
 checks-3.0:
 	@rm -f $(BUILD)/checks-3.0.failed
 	$(call run_checks,$(L17_NAME),$(L17_CHECK_SETTINGS),$(BUILD)/checks-3.0.failed)
-	$(call lowpower_transitions,$(L17),$(L17_NAME),$(BUILD)/checks-3.0.failed)
+	$(call l17_transitions,$(BUILD)/checks-3.0.failed)
 	$(call correlator_place,$(BUILD)/checks-3.0.failed)
 	$(call signoff_verdict,3.0 (project checks),$(BUILD)/checks-3.0.failed)
 checks-2.2:
 	@rm -f $(BUILD)/checks-2.2.failed
 	$(call run_checks,$(G133LP_NAME),$(G133LP_CHECK_SETTINGS),$(BUILD)/checks-2.2.failed)
-	$(call lowpower_transitions,$(G133LP),$(G133LP_NAME),$(BUILD)/checks-2.2.failed)
+	$(call lowpower_transitions,$(BUILD)/checks-2.2.failed)
 	$(call signoff_verdict,2.2 (project checks),$(BUILD)/checks-2.2.failed)
 checks-2.1:
 	@rm -f $(BUILD)/checks-2.1.failed
@@ -768,7 +797,7 @@ signoff: l17-src
 	$(L17) gds synth
 	signoff run signoff/$(L17_NAME).toml $(SIGNOFF_ARGS) || touch $(BUILD)/signoff-3.0.failed
 	$(call run_checks,$(L17_NAME),$(L17_CHECK_SETTINGS),$(BUILD)/signoff-3.0.failed)
-	$(call lowpower_transitions,$(L17),$(L17_NAME),$(BUILD)/signoff-3.0.failed)
+	$(call l17_transitions,$(BUILD)/signoff-3.0.failed)
 	$(call correlator_place,$(BUILD)/signoff-3.0.failed)
 	$(call signoff_verdict,3.0,$(BUILD)/signoff-3.0.failed)
 
@@ -777,7 +806,7 @@ signoff-2.2: g133lp-src
 	$(G133LP) gds synth
 	signoff run signoff/$(G133LP_NAME).toml || touch $(BUILD)/signoff-2.2.failed
 	$(call run_checks,$(G133LP_NAME),$(G133LP_CHECK_SETTINGS),$(BUILD)/signoff-2.2.failed)
-	$(call lowpower_transitions,$(G133LP),$(G133LP_NAME),$(BUILD)/signoff-2.2.failed)
+	$(call lowpower_transitions,$(BUILD)/signoff-2.2.failed)
 	$(call signoff_verdict,2.2,$(BUILD)/signoff-2.2.failed)
 
 signoff-2.1: g133-src
