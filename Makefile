@@ -56,7 +56,8 @@ FLOW_DIR := $(L17_DIR)/flow
 RTL := $(addprefix $(L17_SRC)/,$(BASE_RTL))
 CORE_CLOCK_SDC := constraints/core_clock_133.sdc
 SDC := constraints/func_133lp.sdc
-FLOW_CONFIG := flow/config.tcl flow/grade_133.tcl flow/grade_133lp.tcl flow/grade_l17.tcl flow/grid_l17.tcl flow/place_l17.tcl
+FLOW_CONFIG := flow/config.tcl flow/grade_133.tcl flow/grade_133lp.tcl flow/grade_l17.tcl flow/grid_l17.tcl flow/place_l17.tcl \
+  flow/cts_l17.tcl flow/arms_l17.tcl
 DESIGN_JSON := $(L17_DIR)/design.json
 GRADE_NAME := $(L17_NAME)
 TEST_SDCS := constraints/shift_133lp.sdc constraints/capture_133lp.sdc constraints/shift.sdc constraints/capture.sdc
@@ -159,11 +160,18 @@ $(FLOW_DIR)/%.odb: $(FLOW_DIR)/%.sum
 	$(PNR) flow/$*.tcl > $(FLOW_DIR)/$*.log 2>&1 || { tail -30 $(FLOW_DIR)/$*.log; exit 1; }
 	@grep -E "^(timing|spares|decap|route|antennas|final|global route)" $(FLOW_DIR)/$*.log || true
 
-# the derivative's grid and placement stages run the common script and then add and release the correlator's region
+# the derivative's grid and placement stages run the common script and then add and release the correlator's region,
+# and its tree stage then mends the long arms of the test pins' nets and the clock tree
 ifeq ($(GRADE),l17)
-$(FLOW_DIR)/grid.odb $(FLOW_DIR)/place.odb: $(FLOW_DIR)/%.odb: $(FLOW_DIR)/%.sum
+$(FLOW_DIR)/grid.odb $(FLOW_DIR)/place.odb $(FLOW_DIR)/cts.odb: $(FLOW_DIR)/%.odb: $(FLOW_DIR)/%.sum
 	$(PNR) flow/$*_l17.tcl > $(FLOW_DIR)/$*.log 2>&1 || { tail -30 $(FLOW_DIR)/$*.log; exit 1; }
-	@grep -E "^(timing|region|global route)" $(FLOW_DIR)/$*.log || true
+	@grep -E "^(timing|region|global route|lifted nets|clock tree)" $(FLOW_DIR)/$*.log || true
+
+# and its routed database gets repeaters on the test pins' long nets before decap
+$(FLOW_DIR)/route.odb: $(FLOW_DIR)/route.sum
+	$(PNR) flow/route.tcl > $(FLOW_DIR)/route.log 2>&1 || { tail -30 $(FLOW_DIR)/route.log; exit 1; }
+	$(PNR) flow/arms_l17.tcl > $(FLOW_DIR)/arms.log 2>&1 || { tail -30 $(FLOW_DIR)/arms.log; exit 1; }
+	@grep -E "^(timing|route|long arms)" $(FLOW_DIR)/route.log $(FLOW_DIR)/arms.log || true
 endif
 
 # constraints, macros and supplies of the placed design
@@ -466,11 +474,12 @@ l17-gds: l17-src
 	$(L17) gds
 
 # the wide-capture derivative's link run away from its own period, from its patched copy, outside CI: at 7.5 ns,
-# at 8.503 ns, around its highest passing period and at the interface's bound of 12.4 ns. Each run has its own
+# at 8.503 ns, around its highest passing period and at the interface's bound of 12.4 ns, and the workload run at
+# that bound. Each run has its own
 # log, named RUN-PERIOD; the target lists each run's verdict and figures and fails if a run did not end in BENCH
 # PASS, which the link run past 9.62 ns does not (make l17-bench-periods -k lists them all)
 L17_BENCH_PERIOD_RUNS := link-7.5 link-8.503 link-9.0 link-9.2 link-9.4 link-9.5 link-9.6 link-9.62 link-9.64 link-9.8 \
-  link-12.4
+  link-12.4 workload-12.4
 L17_BENCH_PERIOD_LOGS := $(addprefix $(BUILD)/tests/l17_bench_periods/,$(addsuffix .log,$(L17_BENCH_PERIOD_RUNS)))
 .PHONY: l17-bench-periods
 l17-bench-periods: $(L17_BENCH_PERIOD_LOGS)

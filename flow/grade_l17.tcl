@@ -12,3 +12,22 @@ set core_side 2023.5
 set correlator_cells u_core.u_corr.*
 set correlator_mouth_clearance 110.0
 set correlator_density 0.45
+
+# long arms (flow/cts_l17.tcl). In the first layout of this outline sign-off's extraction read three scan_en nets to
+# clock gate enables at 0.86 to 1.28 ns, nets of 1 to 1.7 mm whose drivers the slew repairs had already sized up, and
+# a 1.2 mm arm of the core clock tree from a buf_8 at 0.433 ns against the 0.375 ns limit; the flow's own estimates
+# had read all of them under their limits. So the test pins' nets get a repeater on every arm over this reach, and a
+# tree buffer on an arm over the other takes the root's size
+set lifted_arm_reach 500.0
+set lifted_repeater sg13g2_buf_4
+set clock_arm_upsize_reach 1000.0
+# the repairs after the tree add more of these nets, and a net whose loads lie in the buffer column's channels is
+# routed round the SRAMs at up to three times its span (1.7 mm for a span of 0.58 mm, read at 0.774 ns against the flow's
+# 0.578 ns), so the routed database also gets a repeater on every test pin net routed over this length (flow/arms_l17.tcl)
+set lifted_wire_reach 800.0
+
+# global routing: with the repeaters and the hold repair after them, one vertical gcell edge at (1343, 990) um, east of
+# the buffer column between two channel mouths, came out one track over the adjusted capacity with free tracks left
+# (GRT-9010), where releases 2.1 and 2.2 met the same in their trials. The correlator's region keeps the other logic
+# out of its band, so the 110 um strip beside the column is denser than in release 2.2, and Metal2 keeps back less
+set layer_adjustments {Metal2 0.25 Metal3 0.15 Metal4 0.05 Metal5 0.0}
