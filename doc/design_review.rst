@@ -4,7 +4,8 @@ Design review
 The plan was reviewed before design work by reading the requirements and the plan and working
 concrete cases through it. Each finding below was shown with a failing case, and the plan was
 changed as stated without easing any requirement. A second reading of the plan found the cases
-R2-1 to R2-4. Every row names the testbench run, assertion or sign-off run in this repository
+R2-1 to R2-4, and a reading of the wide-capture derivative's plan (17 lags) found DR-11 to DR-15.
+Every row names the testbench run, assertion or sign-off run in this repository
 that covers it. Testbench runs are named by their ``+test`` argument (tb/octa_tb.sv).
 
 .. list-table::
@@ -125,3 +126,56 @@ that covers it. Testbench runs are named by their ``+test`` argument (tb/octa_tb
        50 ns) checks hold across the former domains at both corners without the functional
        crossing exceptions.
      - sign-off timing in ``capture`` at the slow and fast corners (first full pass: hold +0.077 ns at the fast corner)
+   * - DR-11
+     - high
+     - The derivative's plan put the correlator's tap line and broadcast tree in a strip at the buffer
+       channels' east mouths. Every earlier layout came nearest its vertical routing capacity there
+       (one track over at (1310, 1318) and (1332, 979) um in trials of releases 2.0 and 2.2), and the
+       strip would add 317 nets eastward there and a gated clock branch across the same edges, while
+       the correlator's inputs are registered twice, so nearness buys no path.
+     - The correlator stays in the middle of the compute region, with its tap line, copies and
+       multiply-accumulates together, clear of the mouths: a placement region holds its registers and
+       the logic between them 110 um or more east of the buffer column (section Wide-capture
+       derivative of the plan).
+     - ``make congestion GRADE=l17`` (global route of the tree stage with the flow's capacity and
+       with 0.1 and 0.2 of each layer more kept back, counted within 150 um of a mouth, and the
+       picture in runs/), the final route's zero overflow, and the correlator's place on the final
+       layout in ``make signoff`` (run record The wide-capture derivative)
+   * - DR-12
+     - medium
+     - The plan gave 11 prefetch and 1,068 cycles for correlation at 17 lags, while the RTL steps 256
+       + 2H per A-line, 272 at 17 lags, so the pass is 1,088 cycles and the total about 3,184. The
+       link run's block of short A-lines, which passes up to 9.6 ns at 13 lags, takes longer at 17
+       lags and may reach ``overrun`` sooner.
+     - The pass figures are corrected (section Wide-capture derivative of the plan).
+     - the workload run's ``repeat_cycles`` at 17 lags (3,184 at 7.5 ns, at most 3,300), and the link
+       run swept in core period at 17 and at 13 lags (``make l17-bench-periods``)
+   * - DR-13
+     - medium
+     - ``GROUPS`` is 3 at both 13 and 17 lags, so each sample copy drives 5 or 6 multiply-accumulates
+       instead of 4 or 5 over a larger area, ``start_half_q`` and ``end_sum_q`` go from 468 to 612
+       loads and the stream reset from 208 to 272. Two of these paths were the worst after the
+       clock tree in releases 2.0 (+0.264 ns) and 2.1 (+0.757 ns).
+     - The copies are widened to at most 4 taps each and those controls replicated per group where
+       the first placement shows the paths short of margin. It showed none short, so the RTL keeps
+       release 2.2's structure.
+     - ``make start-slack GRADE=l17`` at the first placement and on the final layout with the
+       sign-off run's parasitics, by path (run record The wide-capture derivative)
+   * - DR-14
+     - medium
+     - At an edge lag the fit gives no fraction, so any drift from 7.5 to 8.5 pixels is reported as
+       exactly 8, and a 7.6-pixel drift is off by 0.4 pixel and decorrelates static tissue falsely.
+       The testbench's drift case was exactly 8 and the model makes the same error, so both passed.
+     - The capture range is stated as plus or minus 8 whole pixels, and to subpixel accuracy up to
+       7.5 pixels, with the error of each part of the range (section Wide-capture derivative of the
+       plan).
+     - ``registration`` at 17 lags, whose added blocks drift 7.75 pixels (checked against the true
+       shift within half a pixel), exactly 8 and -8 (the layer on one pixel) and 8.5 and 9 (the edge
+       lag), and ``make drift-error`` (the fit's error over drifts a quarter pixel apart on the model)
+   * - DR-15
+     - low
+     - The plan's size came from the first synthesis at 117.6 MHz without clock gates (51,849
+       cells), while release 2.2 synthesizes to 45,211, so the derivative is about 49,300, and the
+       correlator grows by about 22% in cells, not a third.
+     - The size is quoted from release 2.2 plus the lag table's difference.
+     - the derivative's first synthesis beside release 2.2's (run record The wide-capture derivative)

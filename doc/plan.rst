@@ -637,3 +637,94 @@ takes a group out of service leaves every cell within reach of another. A group 
 ``nand2_2``, ``nor2_2``, ``inv_2``, ``mux2_1``, ``a21oi_1``, ``o21ai_1`` and ``xor2_1`` with two tie
 cells, and the groups take about 1% of the cell area. No grid group stands inside an SRAM pair's pin
 channel, which keeps its own groups, so that the channel mouths stay free for the read buses.
+
+Wide-capture derivative
+-----------------------
+
+Release 3.0 (configuration ``octa_chip_l17``) is release 2.2 with ``LAGS`` 17 (H = 8), the lag count
+that the requirements plan. Everything else is release 2.2's: the function, pinout, pad sides and
+order, clocks, modes, port budgets, transition limits and the power bound. Release 2.2 stays
+buildable and unchanged beside it. Its RTL is release 2.2's with the parameter set at the top, and
+its testbench is release 2.2's with the testbench package's ``LAGS`` at 17 and the drift cases below
+added, each as a patch applied to a copy.
+
+The capture range is plus or minus 8 whole pixels. A steady drift is registered to subpixel
+accuracy up to 7.5 pixels, and from there to the edge lag the peak lies at an edge lag, where the fit
+gives no fraction, so the shift is reported as a whole 8. The reference model gives these errors
+against the true drift at 17 lags (``make drift-error``: drifts a quarter pixel apart, 16 scenes of
+12 shifts at each, and drifts from 7.3 to 7.5 pixels in steps of 1/200 pixel over 64 scenes):
+
+.. list-table::
+   :header-rows: 1
+
+   * - steady drift per repeat (pixels)
+     - shift reported
+     - largest error (pixels)
+   * - up to 7.48
+     - the parabolic fit, to 1/32 pixel
+     - 1/8 (measured 0.09)
+   * - 7.48 to 7.5
+     - the fit, or the edge lag once it wins
+     - 0.51
+   * - 7.5 to 8.5
+     - the edge lag, plus or minus 8
+     - 0.5
+   * - beyond 8.5
+     - the edge lag, plus or minus 8
+     - the drift less 8; the map decorrelates falsely
+
+A drift of 8 pixels is therefore registered exactly, and the decorrelating layer stays on one map
+pixel, while at 13 lags the same case lay outside the range.
+
+The widths that follow ``LAGS``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - 13 lags
+     - 17 lags
+   * - multiply-accumulates and delay line taps
+     - 13
+     - 17
+   * - hold bank
+     - 468 bits
+     - 612 bits
+   * - peak index in the fit
+     - 4 bits
+     - 5 bits
+   * - peak lag, 6-bit signed
+     - -6 to +6
+     - -8 to +8
+   * - shift sigma, 11-bit signed, 1/32 pixel
+     - -192 to +192
+     - -256 to +256
+   * - cumulative offset of pair 2
+     - -12 to +12
+     - -16 to +16
+   * - sample copies (``GROUPS``), and taps that each drives
+     - 3, with 4 or 5
+     - 3, with 5 or 6
+   * - correlation steps per A-line, 256 + 2H
+     - 268
+     - 272
+
+The correlation pass takes 4 x 272 = 1,088 cycles (1,072 at 13 lags). The testbench's longest pass
+of a pair is 3,184 core cycles at 7.5 ns, against 3,168 at 13 lags and the bound of 3,300.
+
+The floorplan is release 2.2's arrangement in a larger outline: the buffer column on the west, the
+map pair against the east edge and the same 65 pads on the same sides and in the same order, spread
+along the longer sides. The core is square at 2023.5 um and the die 2787 um (7.77 mm2). The core
+side comes from the derivative's first placement, in a core of 2020 um. Its standard cells
+(1,002,443 um2) grow from placement to the final layout by release 2.2's share (909,833 to
+970,049 um2), and with the macros (1,060,054 um2) they fill 52% of a square core of 2023.3 um.
+
+The correlator's registers and the logic between them (2,328 registers and 22,881 cells, about
+365,000 um2 at the grid stage) are placed in a region down the middle of the compute region, from
+110 um east of the buffer column to the map pair and centred on the core, as tall as they need at a
+density of 0.45. The region keeps the correlator's nets away from the buffer channels' east mouths,
+where the read buses turn and where every earlier layout came nearest its routing capacity. It
+guides global and detailed placement and is released afterwards, so that the spare groups, the
+clock tree and the repairs may use its rows. The sample copies and the single-register controls
+``start_half_q`` and ``end_sum_q`` keep release 2.2's structure, since their paths kept their margin
+at the first placement (run record The wide-capture derivative).

@@ -59,3 +59,19 @@ octa_chip_133lp,setup_slack_ns,0.99084
 octa_chip_133lp,synth_cells,46888
 octa_chip_133lp,timed_endpoints,70185
 octa_chip_133lp,wire_length_um,3.53656e+06
+octa_chip_l17,bench_edge_shift_error,0.25
+octa_chip_l17,bench_repeat_cycles,3184
+octa_chip_l17,bench_stall_cycles,0
+octa_chip_l17,cell_area_um2,1.08168e+06
+octa_chip_l17,core_area_um2,4.10014e+06
+octa_chip_l17,die_area_um2,7.76737e+06
+octa_chip_l17,excepted_endpoints,2284
+octa_chip_l17,exceptions,39
+octa_chip_l17,hold_slack_ns,0.127504
+octa_chip_l17,max_delays_ns,127.5
+octa_chip_l17,period_ns,7.5
+octa_chip_l17,power_mw,22.6267
+octa_chip_l17,setup_slack_ns,0.905184
+octa_chip_l17,synth_cells,52955
+octa_chip_l17,timed_endpoints,74563
+octa_chip_l17,wire_length_um,4.43925e+06

@@ -2,23 +2,25 @@
 
 The OCTA chip registers and decorrelates OCT angiography B-scans. An acquisition FPGA streams
 four repeats of each block of four A-lines over a 24-bit link. The chip aligns each repeat axially
-to the one before it with a 13-lag correlator and a parabolic subpixel fit, computes
-split-spectrum amplitude decorrelation over four sub-bands, accumulates three repeat pairs per
-pixel and returns an 8-bit map on the same link clock. It is a full chip in IHP SG13G2: eight
-single-port SRAMs, about 60,000 standard cells after layout and a 65-pad ring, in two speed
-grades with a 117.6 MHz or a 133.3 MHz core clock, and a low-power revision of the faster grade.
+to the one before it with a 13-lag correlator (17 lags in release 3.0) and a parabolic subpixel fit,
+computes split-spectrum amplitude decorrelation over four sub-bands, accumulates three repeat pairs
+per pixel and returns an 8-bit map on the same link clock. It is a full chip in IHP SG13G2: eight
+single-port SRAMs, about 60,000 to 69,000 standard cells after layout and a 65-pad ring, in two speed
+grades with a 117.6 MHz or a 133.3 MHz core clock, a low-power revision of the faster grade, and a
+wide-capture derivative of that revision with a capture range of plus or minus 8 pixels.
 
-![layout](runs/octa_chip_133lp_final.png)
+![layout](runs/octa_chip_l17_final.png)
 
-The picture shows the routed layout of release 2.2, the 133 MHz grade's low-power revision: the three
-buffer pairs in the west column, the map pair at the east edge and the pad ring. Release 2.1's
-layout (runs/octa_chip_133_final.png) has the same floorplan.
-Release 1.0's layout (runs/octa_chip_final.png) has the same floorplan, and release 1.1 is release
-1.0 but for the wires of one metal-only change (runs/eco1.rst).
+The picture shows the routed layout of release 3.0, the wide-capture derivative, in its larger
+outline: the three buffer pairs in the west column, the map pair at the east edge and the pad ring.
+Release 2.2's layout (runs/octa_chip_133lp_final.png) and release 2.1's
+(runs/octa_chip_133_final.png) have the same arrangement in the smaller outline of release 1.0
+(runs/octa_chip_final.png), and release 1.1 is release 1.0 but for the wires of one metal-only change
+(runs/eco1.rst).
 
-There are five releases, and each has its own GDS. Release 2.0 is superseded by release 2.1 and was
+There are six releases, and each has its own GDS. Release 2.0 is superseded by release 2.1 and was
 never signed off; its commit (9e1e2e2) still builds it, and this commit builds releases 1.0, 1.1,
-2.1 and 2.2.
+2.1, 2.2 and 3.0.
 
 | release | what it is | core clock | GDS | sign-off configuration |
 |---|---|---|---|---|
@@ -27,6 +29,7 @@ never signed off; its commit (9e1e2e2) still builds it, and this commit builds r
 | 2.0 | the first 133 MHz layout, superseded (commit 9e1e2e2) | 133.3 MHz (7.5 ns) | built only at its own commit | |
 | 2.1 | the 133 MHz speed grade: release 1.1's function, synthesized and laid out anew with transition limits, and the testbench's link run fixed | 133.3 MHz (7.5 ns) | `build/g133/flow/octa_chip.gds`, `build/g133/views/octa_chip.gds` | signoff/octa_chip_133.toml (`octa_chip_133`) |
 | 2.2 | the grade's low-power revision: register clock gates on release 2.1's sources, laid out anew, with transition limits on every clock in every mode | 133.3 MHz (7.5 ns) | `build/g133lp/flow/octa_chip.gds`, `build/g133lp/views/octa_chip.gds` | signoff/octa_chip_133lp.toml (`octa_chip_133lp`) |
+| 3.0 | the wide-capture derivative: release 2.2 at 17 lags (capture range plus or minus 8 pixels) in an outline of its own, 2787 um square | 133.3 MHz (7.5 ns) | `build/l17/flow/octa_chip.gds`, `build/l17/views/octa_chip.gds` | signoff/octa_chip_l17.toml (`octa_chip_l17`) |
 
 ECO 1 is a metal-only change on release 1.0's routed database. Its RTL, model, bench and plan changes
 are the patches in eco/, which make applies to a copy in `build/eco1/src`, and its layout is
@@ -52,6 +55,16 @@ flow/grade_133lp.tcl. Its constraints (func_133lp.sdc, bist_133lp.sdc, shift_133
 capture_133lp.sdc) carry the 0.75 ns data and 0.375 ns clock limits on every clock in every mode
 (Timing constraints, section Transition limits of the low-power revision). The full-rate workload's
 power fell from 35.86 mW to 20.16 mW, against a goal of 30.5 mW (runs/power-recovery.rst).
+
+Release 3.0, the wide-capture derivative (`make l17-src`, `GRADE=l17`), applies the patches in l17/
+to a copy of release 2.2's RTL and of ECO 1's testbench: `LAGS` 17 at the top, and the testbench
+package's `LAGS` at 17 with drift cases at and past the edge lag (DR-14) and a buffer collision for
+a surviving mutant. The outline, a 2023.5 um core in a 2787 um die, was derived at 52% from the
+level's first placement; the same 65 pads keep their sides and order at a wider pitch. A placement
+region keeps the correlator in the middle of the compute region, clear of the buffer channels' east
+mouths (DR-11), and the layout's own settings over release 2.2's are in flow/grade_l17.tcl, with the
+stage scripts flow/grid_l17.tcl, flow/place_l17.tcl, flow/cts_l17.tcl and flow/arms_l17.tcl
+(plan, section Wide-capture derivative; runs/wide-capture.rst).
 
 ## What is signed off
 
@@ -86,6 +99,13 @@ power fell from 35.86 mW to 20.16 mW, against a goal of 30.5 mW (runs/power-reco
   and the electrical check judges the output bond pads on the 5 pF board net once the link and ring
   clocks carry the 0.75 ns limit, while its configuration refuses to list them (a fault of the
   check; `make transitions GRADE=133lp` stands in and passes). Every project check passed.
+
+- Release 3.0 (`octa_chip_l17`) is not signed off. Two items stand open in signoff/pending, as in
+  release 2.2: mutants (25 of 30 against 26; the same five survivors, none of which any input shows at
+  a port, one of them proved at its unit) and the electrical check's 'tool:' row on the output bond
+  pads, for which `make transitions GRADE=l17` stands in and passes. Its development runs on the layout
+  of this commit passed every other item that ran (runs/wide-capture.rst); its release run is recorded
+  in runs/release-3.0.rst once it has run.
 
 ## Targets and results
 
