@@ -21,7 +21,16 @@ A block whose A-lines are shorter than 256 pixels, which the chip flags as ``lin
 has shorter repeats, while the passes take as long as for full A-lines; the bound then shrinks in
 proportion to the repeat's words, and a later repeat that arrives before the passes end raises
 ``overrun``. The testbench's link run, whose block of short A-lines has a repeat of 1,522 words,
-passes up to 9.6 ns and raises ``overrun`` from 9.8 ns on.
+passes up to 9.6 ns and raises ``overrun`` from 9.8 ns on. Release 3.0's passes take 3,184 core
+cycles at 17 lags, so its link run passes up to 9.62 ns and raises ``overrun`` from 9.64 ns, and its
+workload run passes at 12.4 ns with 3,179 cycles for a pair.
+
+A repeat that begins while the previous block's last pair is still being processed is not always
+flagged: when repeat 0 of a block has short A-lines, the block's repeat 1 can be written into the
+buffer that the previous block's last pair still reads, and the previous block's map is then wrong
+with ``overrun`` at 0. Only ``line_length_error``, which the short A-lines raise, shows it, so a host
+that sees ``line_length_error`` must treat as invalid both the short block's map and the map of the
+block before it. This holds for every release.
 
 .. list-table::
    :header-rows: 1
@@ -32,7 +41,7 @@ passes up to 9.6 ns and raises ``overrun`` from 9.8 ns on.
    * - 1.0 and 1.1
      - 8.503 ns to 12.4 ns
      - 117.6 MHz down to 80.6 MHz
-   * - 2.1 (and the superseded 2.0)
+   * - 2.1 (and the superseded 2.0), 2.2 and 3.0
      - 7.5 ns to 12.4 ns
      - 133.3 MHz down to 80.6 MHz
 

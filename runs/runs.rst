@@ -250,3 +250,33 @@ decap; utilization counts cells and macros over the core.
      - 0 (sign-off's DRC, 3 of 3 items)
      - 959,495
      - 52.08%
+   * - wide-capture derivative, first layout in the derived outline, no region (runs/wide-capture.rst)
+     - a247b79's sources with core_side 2023.5, before the region
+     - final; sign-off slack and electrical
+     - +0.750 (sign-off); +0.094 (flow)
+     - 0
+     - +0.124 (sign-off)
+     - 0
+     - 0 (router)
+     - 1,068,914
+     - 51.92%
+   * - wide-capture derivative, correlator region (runs/wide-capture.rst)
+     - a247b79
+     - GDS, whole development sign-off: 26 items passed, design, mutants, electrical and record failed
+     - +0.583 (sign-off)
+     - 0
+     - +0.125 (sign-off)
+     - 0
+     - 0 (sign-off's DRC, 3 of 3 items)
+     - 1,086,403
+     - 52.35%
+   * - wide-capture derivative, long arms and Metal2 0.25, release layout (runs/wide-capture.rst)
+     - 05e35b3
+     - final; sign-off slack and electrical, then the record run with --record
+     - +0.905 (sign-off)
+     - 0
+     - +0.128 (sign-off)
+     - 0
+     - 0 (router)
+     - 1,081,678
+     - 52.24%

@@ -426,8 +426,33 @@ a latch model of the kit's clock gate and a black box for the SRAM (tests/l17/mu
 The stimulus that kills mutant 93 showed a weakness of the design itself, in every release: when
 repeat 0 of a block has short A-lines, the block's repeat 1 can start while the pass of the previous
 block's last pair still reads the buffer that repeat 1 is written into. The chip then returns a wrong
-map without raising ``overrun``; only ``line_length_error`` is set, by the short A-lines. In a copy of
-the run without its flat A-lines, 9 map bytes differed from the model, with ``overrun`` at 0. The
-interface specification states that a repeat arriving before the passes end raises ``overrun``, which
-holds for pairs that are due but not for this write. It needs short A-lines, which the chip already
-flags, and is not changed in this release.
+map of the previous block without raising ``overrun``; only ``line_length_error`` is set, by the short
+A-lines. In a copy of the run without its flat A-lines, 9 map bytes differed from the model, with
+``overrun`` at 0. The interface specification stated that a repeat arriving before the passes end
+raises ``overrun``, which holds for pairs that are due but not for this write; it now states the case
+and what a host must discard (section Core clock). It needs short A-lines, which the chip already
+flags, and the RTL is not changed for it in this release.
+
+Development sign-off
+--------------------
+
+A whole sign-off run (``signoff run signoff/octa_chip_l17.toml -j 8``, 65.6 minutes) ran on the layout
+with the correlator region, before the long-arm repeaters, and with the bench while its drift cases
+were still a run of their own. It ended in SIGNOFF FAIL with 26 items passed, DRC (3 of 3 items,
+3931 s, 803 markers inside the kit's black boxes where a bond pad meets its I/O cell not counted),
+LVS (25 of 25), IR drop (0.227% on each rail), power (22.75 mW), gate-level simulation, equivalence,
+crossings, coverage (lines 98.9%, branches 98.1%) and the goals, the die area among them, included.
+Four items failed:
+
+- design: 13 bench runs against sign-off's limit of 12, which led to the drift cases joining
+  ``registration``;
+- mutants: 25 of 30 and 18 of 20, as above;
+- electrical: the 11 output bond pads on the 5 pF board net (1.563 ns slow, 1.026 ns typical), the
+  same pins and figures as release 2.2's 'tool:' row;
+- record: no row of ``octa_chip_l17`` in runs/signoff.csv yet.
+
+Its rtl item passed with a note that 1,244 of 25,397 compare points (registers of the multipliers)
+rest on 20,000 random cycles rather than a proof, as release 2.2's did with 974 of 23,804; the
+equivalence item, which proves the netlist equal to the RTL, passed. The layout then changed only by
+the long-arm repeaters, the clock buffer's size and the Metal2 adjustment, and the release run in
+runs/release-3.0.rst is the whole sign-off of the release layout.

@@ -282,21 +282,25 @@ command `signoff`, which is the project's sign-off: only its SIGNOFF PASS signs 
 
 | command | what it does |
 |---|---|
-| `make ci` | the tests that CI runs (`.ci/run` calls it): sign-off's lock, design, bench, coverage and mutant checks of release 1.0, the lock, design and bench of releases 1.1, 2.1 and 2.2, the model check, the bench on the kit's SRAM models, the flow through global placement with its gate and equivalence, the early sign-off and the floorplan check |
+| `make ci` | the tests that CI runs (`.ci/run` calls it): sign-off's lock, design, bench, coverage and mutant checks of release 1.0, the lock, design and bench of releases 1.1, 2.1, 2.2 and 3.0 (side by side), the model check, the bench on the kit's SRAM models, the flow through global placement with its gate and equivalence, the early sign-off and the floorplan check |
 | `make gds` | release 1.0: RTL to the final GDS with pad ring, seal ring and fill (`build/flow/octa_chip.gds`) |
 | `make eco1`, `make eco1-gds` | release 1.1: ECO 1 on release 1.0's final database, and its GDS (`build/eco1/flow/octa_chip.gds`) |
 | `make g133-gds` | release 2.1: ECO 1's sources to the grade's final GDS (`build/g133/flow/octa_chip.gds`); any stage target runs on the grade with `GRADE=133` |
 | `make g133lp-gds` | release 2.2: the low-power patch on a copy of the grade's sources, to its final GDS (`build/g133lp/flow/octa_chip.gds`); any stage target runs on it with `GRADE=133lp` |
-| `make signoff` | release 2.2: its GDS, the whole sign-off run of `octa_chip_133lp`, then every project check and `make transitions GRADE=133lp` on its final design; `SIGNOFF_ARGS=--release` runs the sign-off with the release bars |
+| `make l17-gds` | release 3.0: release 2.2's sources and ECO 1's bench with the patches in l17/, to the derivative's final GDS (`build/l17/flow/octa_chip.gds`); any stage target runs on it with `GRADE=l17` |
+| `make signoff` | release 3.0: its GDS, the whole sign-off run of `octa_chip_l17`, then every project check, `make transitions GRADE=l17` and the correlator's place on its final design; `SIGNOFF_ARGS=--release` runs the sign-off with the release bars |
+| `make signoff-2.2` | release 2.2: its GDS, the whole sign-off run of `octa_chip_133lp`, then every project check and `make transitions GRADE=133lp` |
 | `make signoff-2.1`, `make signoff-1.0`, `make signoff-1.1` | the same for releases 2.1, 1.0 and 1.1 |
-| `make checks-2.2`, `make checks-2.1`, `make checks-1.0`, `make checks-1.1` | the project checks alone on a release's final design |
+| `make checks-3.0`, `make checks-2.2`, `make checks-2.1`, `make checks-1.0`, `make checks-1.1` | the project checks alone on a release's final design |
 | `make checks` | the project's own checks: utilization, decap share, spare distance, pads, current density, metal density, the reset, BIST and scan simulations on netlists |
 | `make eco1-bit0-slack` | slack of ECO 1's new bit in func and capture at each corner, after `make signoff-1.1` |
 | `make timing-digest`, `make link-window` | the worst endpoints by unit and the SRAM paths of a stage, and the link inputs' chains and slack at each corner (`GRADE=133` for release 2.1) |
 | `make transitions GRADE=133` | the transitions of the grade's layout stages against its limits, with the board side and the untimed pins apart; fails if a pin inside the pad ring is over a limit at the final stage (needs a sign-off run's parasitics) |
-| `make transitions GRADE=133lp` | release 2.2's stages in every mode against that mode's limits, the untimed pins counted with the case analysis lifted; fails if any pin inside the pad ring is over a limit at the final stage |
+| `make transitions GRADE=133lp`, `make transitions GRADE=l17` | release 2.2's or 3.0's stages in every mode against that mode's limits, the untimed pins counted with the case analysis lifted; fails if any pin inside the pad ring is over a limit at the final stage |
+| `make start-slack GRADE=l17`, `make congestion GRADE=l17` | release 3.0's paths from the correlator's copies and controls (DR-13), and its global route's headroom at the buffer channels' mouths with a picture in runs/ (DR-11) |
+| `make l17-bench-periods`, `make l17-bench-8503`, `make drift-error`, `make survivor-proof` | outside CI: release 3.0's link run swept in core period and its workload run at 12.4 ns (fails past 9.62 ns, as listed), every bench run at 8.503 ns, the fit's error against the true drift on the model, and the unit proof of mutant survivor 12 |
 | `make bench-periods` | outside CI: the grade's link run at 7.5, 8.503 and 12.4 ns and its workload run at 12.4 ns; fails while the link run fails at 12.4 ns (Status) |
-| `make views` | the hand-off views of the four final databases, in `build/views/`, `build/eco1/views/`, `build/g133/views/` and `build/g133lp/views/` (below) |
+| `make views` | the hand-off views of the five final databases, in `build/views/`, `build/eco1/views/`, `build/g133/views/`, `build/g133lp/views/` and `build/l17/views/` (below) |
 | `make views-check` | each view read back by the tool that takes it (KLayout: GDS and CDL; the timer: abstract, timing models, parasitics and each mode's constraints, compared with the signed-off ones; Yosys: the netlist with supply pins), and a damaged copy of each refused |
 | `make clock-report` | insertion delay and skew of each clock tree |
 
@@ -306,11 +310,11 @@ files.
 ## Hand-off views
 
 `make views` writes them from each final database after `make gds`, `make eco1-gds`,
-`make g133-gds` and `make g133lp-gds`; none is committed. Release 1.0's are in `build/views/` as
+`make g133-gds`, `make g133lp-gds` and `make l17-gds`; none is committed. Release 1.0's are in `build/views/` as
 below, release 1.1's have the same names in `build/eco1/views/`, release 2.1's in `build/g133/views/`,
-where the functional and BIST constraints are `func_133.sdc` and `bist_133.sdc`, and release 2.2's in
+where the functional and BIST constraints are `func_133.sdc` and `bist_133.sdc`, release 2.2's in
 `build/g133lp/views/`, whose modes are `func_133lp.sdc`, `shift_133lp.sdc`, `bist_133lp.sdc` and
-`capture_133lp.sdc`.
+`capture_133lp.sdc`, and release 3.0's in `build/l17/views/`, with release 2.2's constraints.
 
 | view | path |
 |---|---|
