@@ -57,7 +57,7 @@ RTL := $(addprefix $(L17_SRC)/,$(BASE_RTL))
 CORE_CLOCK_SDC := constraints/core_clock_133.sdc
 SDC := constraints/func_133lp.sdc
 FLOW_CONFIG := flow/config.tcl flow/grade_133.tcl flow/grade_133lp.tcl flow/grade_l17.tcl flow/grid_l17.tcl flow/place_l17.tcl \
-  flow/cts_l17.tcl flow/arms_l17.tcl
+  flow/cts_l17.tcl flow/arms_l17.tcl flow/reroute_l17.tcl scripts/open_nets.tcl scripts/open_nets.py
 DESIGN_JSON := $(L17_DIR)/design.json
 GRADE_NAME := $(L17_NAME)
 TEST_SDCS := constraints/shift_133lp.sdc constraints/capture_133lp.sdc constraints/shift.sdc constraints/capture.sdc
@@ -172,6 +172,25 @@ $(FLOW_DIR)/route.odb: $(FLOW_DIR)/route.sum
 	$(PNR) flow/route.tcl > $(FLOW_DIR)/route.log 2>&1 || { tail -30 $(FLOW_DIR)/route.log; exit 1; }
 	$(PNR) flow/arms_l17.tcl > $(FLOW_DIR)/arms.log 2>&1 || { tail -30 $(FLOW_DIR)/arms.log; exit 1; }
 	@grep -E "^(timing|route|long arms)" $(FLOW_DIR)/route.log $(FLOW_DIR)/arms.log || true
+
+# and its final layout is extracted as sign-off extracts it: a net whose pins the extraction leaves apart is routed
+# again, and the stage fails if one is left
+$(FLOW_DIR)/final.odb: $(FLOW_DIR)/final.sum
+	$(PNR) flow/final.tcl > $(FLOW_DIR)/final.log 2>&1 || { tail -30 $(FLOW_DIR)/final.log; exit 1; }
+	@grep -E "^(timing|spares|final)" $(FLOW_DIR)/final.log || true
+	@for pass in 1 2; do \
+	  OPEN_LEFS="$(LEFS)" OPEN_DEF=$(FLOW_DIR)/final.def OPEN_SPEF=$(FLOW_DIR)/open_nets.spef openroad -exit -no_init \
+	    -threads $(TOOL_THREADS) scripts/open_nets.tcl > $(FLOW_DIR)/open_nets.log 2>&1 \
+	    || { tail -10 $(FLOW_DIR)/open_nets.log; exit 1; }; \
+	  nets=$$(python3 scripts/open_nets.py $(FLOW_DIR)/open_nets.spef) || exit 1; \
+	  rm -f $(FLOW_DIR)/open_nets.spef; \
+	  if [ -z "$$nets" ]; then echo "final: every net's pins joined in the extraction"; exit 0; fi; \
+	  if [ $$pass = 2 ]; then echo "final: nets left open in the extraction: $$nets"; exit 1; fi; \
+	  echo "final: nets open in the extraction, routed again: $$nets"; \
+	  REROUTE_NETS="$$nets" $(PNR) flow/reroute_l17.tcl > $(FLOW_DIR)/reroute.log 2>&1 \
+	    || { tail -20 $(FLOW_DIR)/reroute.log; exit 1; }; \
+	  grep "^final:" $(FLOW_DIR)/reroute.log; \
+	done
 endif
 
 # constraints, macros and supplies of the placed design

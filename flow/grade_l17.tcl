@@ -31,3 +31,8 @@ set lifted_wire_reach 800.0
 # (GRT-9010), where releases 2.1 and 2.2 met the same in their trials. The correlator's region keeps the other logic
 # out of its band, so the 110 um strip beside the column is denser than in release 2.2, and Metal2 keeps back less
 set layer_adjustments {Metal2 0.25 Metal3 0.15 Metal4 0.05 Metal5 0.0}
+
+# the first whole sign-off of the release layout read one spare tie net as open (its pins in two parts) in its
+# extraction, while LVS and the router found it whole; the same extraction of the final DEF gave the same, and the net
+# routed again read whole. The derivative's final stage therefore extracts its DEF the same way and routes such a net
+# again (flow/reroute_l17.tcl, scripts/open_nets.tcl)
