@@ -210,12 +210,18 @@ layout, transitions from ``make transitions GRADE=l17`` on that run's slow paras
      - untimed 2 pins (0.774 ns)
      - a ``scan_en`` net with loads in the column's channels routed 1.7 mm round the SRAMs for a span of
        0.58 mm, and an inverter of a later repair driving a 0.9 mm net
-   * - and repeaters on the test pins' nets routed over 800 um, on the routed database (flow/arms_l17.tcl),
-       the release layout
+   * - and repeaters on the test pins' nets routed over 800 um, on the routed database (flow/arms_l17.tcl)
      - +0.847 / +0.905
      - +0.128
      - none (clock 0.299, timed data 0.678, untimed 0.700 ns)
-     -
+     - the layout of the first "Release 3.0" commit (e15c4be), whose release run failed sign-off's
+       parasitics item on one spare tie net that the extraction read open (runs/release-3.0.rst)
+   * - and the final stage's extraction check, which routed that net again (flow/reroute_l17.tcl), the
+       release layout
+     - +0.847 / +0.905
+     - +0.128
+     - none
+     - parasitics, slack, routing and antenna pass (``--only`` run)
 
 The flow's own extraction read the nets that sign-off's found over the limits well under them (the
 0.774 ns net at 0.578 ns, and the clock arm at 0.39 ns at global route but under the limit at the

@@ -64,7 +64,8 @@ level's first placement; the same 65 pads keep their sides and order at a wider 
 region keeps the correlator in the middle of the compute region, clear of the buffer channels' east
 mouths (DR-11), and the layout's own settings over release 2.2's are in flow/grade_l17.tcl, with the
 stage scripts flow/grid_l17.tcl, flow/place_l17.tcl, flow/cts_l17.tcl and flow/arms_l17.tcl
-(plan, section Wide-capture derivative; runs/wide-capture.rst).
+(plan, section Wide-capture derivative; runs/wide-capture.rst). Its final stage extracts the layout as
+sign-off does and routes again any net whose pins the extraction leaves apart (flow/reroute_l17.tcl).
 
 ## What is signed off
 
@@ -162,7 +163,10 @@ release 2.1 changed the grade's constraints, layout and the testbench's link run
 Release 2.2 changes the RTL for power, with the reason from release 2.1's power breakdown
 (runs/power-recovery.rst, the ungated registers: 15.6 mW in registers that change in 4% of their
 cycles). It is the patch in lowpower/ on a copy of the grade's sources, so rtl/ stays release 1.0's,
-and it passes the locked testbench unchanged at 7.5 ns and 8.503 ns.
+and it passes the locked testbench unchanged at 7.5 ns and 8.503 ns. Release 3.0 changes the RTL only
+in `LAGS`, set to 17 at the top (l17/1-lags-17-rtl.patch); the replication of the correlator's sample
+copies and controls that the design review allowed for (DR-13) was not needed, since those paths kept
+their margin at the first placement (runs/wide-capture.rst).
 
 Closed:
 
@@ -197,6 +201,34 @@ Closed:
   Setup, hold, port budgets, clocks, crossings, power, IR drop, equivalence, gate-level simulation,
   DRC, LVS and every project check pass on its layout, and `make transitions GRADE=133lp` passes in
   every mode, the `scan_en` and `test_mode` nets included (worst untimed pin 0.707 ns).
+
+- Release 3.0, the wide-capture derivative (runs/wide-capture.rst): its first synthesis beside
+  release 2.2's (51,089 logic cells against 45,211), the outline derived at 52% from its first
+  placement (2023.5 um core, 2787 um die, 52.24% in the final layout), the 65 pads re-spaced on the
+  same sides and in the same order, the correlator held in the middle of the compute region with no
+  register within 118 um of a channel mouth, the testbench's drift cases at and past the edge lag
+  (7.75 pixels registered 0.25 pixel from the true shift, within the half pixel that the plan states
+  there; exactly 8 pixels on one map pixel), and DR-11 to DR-15 of the design review with the run
+  that covers each. Setup, hold, port budgets, clocks, crossings, power (22.63 mW against 30.5 mW),
+  IR drop, equivalence, gate-level simulation, DRC, LVS, the views and every project check pass on
+  its layout, and `make transitions GRADE=l17` passes in every mode (worst clock pin 0.299 ns, timed
+  data 0.678 ns, untimed 0.700 ns).
+
+Open in release 3.0:
+
+- Mutants: 25 of 30 caught against 26 (signoff/pending), with release 2.2's five survivors. None
+  changes a port under any input sequence found (tests/l17/mutants/README.rst gives the argument for
+  each), and survivor 12, the map SRAM's write data gate on the falling edge, is proved equal at its
+  unit while no two map writes come in consecutive cycles (`make survivor-proof`); the others are
+  arguments, not proofs. The control draw reaches 19 of 20: the `static_map` run's added stimulus
+  kills mutant 93.
+- Sign-off's electrical check fails on the 11 output bond pads on the 5 pF board net (1.563 ns slow),
+  the same fault of the check as in release 2.2 (signoff/pending, 'tool:'); `make transitions
+  GRADE=l17` stands in for every pin inside the pad ring and passes.
+- The testbench's link run at 17 lags passes up to 9.62 ns and raises `overrun` from 9.64 ns, against
+  9.65 ns and 9.7 ns at 13 lags, since the passes take 16 cycles more per A-line; the workload run
+  passes at the interface's bound of 12.4 ns (`make l17-bench-periods`, which fails on the link runs
+  past 9.62 ns).
 
 Open in release 2.2:
 
@@ -242,8 +274,23 @@ Open in release 1.1:
 Open, none of which sign-off counts against any release:
 
 - The chip has about 46,400 logic cells against the 31,000 planned, at the smallest accepted lag
-  count; the capture range is therefore plus or minus 6 pixels, and the review's 8-pixel drift case
-  lies outside it (runs/lags.rst).
+  count; the capture range of releases 1.0 to 2.2 is therefore plus or minus 6 pixels, and the
+  review's 8-pixel drift case lies outside it (runs/lags.rst). Release 3.0, at 17 lags and 51,089
+  logic cells, registers it exactly.
+- When repeat 0 of a block has short A-lines, the block's repeat 1 can be written into the buffer that
+  the previous block's last pair still reads, and the previous block's map is then wrong with
+  `overrun` at 0; only `line_length_error` shows it. The stimulus for mutant 93 found it, in every
+  release, and the interface specification now tells the host to discard both maps (section Core
+  clock). The RTL is not changed for it.
+- Sign-off's rtl check of release 3.0 (as of release 2.2) rests 1,244 of 25,397 compare points, the
+  multipliers' registers, on 20,000 random cycles rather than a proof; its equivalence check proves
+  the netlist equal to the RTL.
+- The flow's own extraction reads long nets faster than sign-off's: in release 3.0's first layout in
+  its outline, nets that it read at 0.578 ns sign-off read at 0.774 ns, and one clock arm that it read
+  under the limit at 0.433 ns. The derivative's layout therefore puts repeaters on the test pins' nets
+  by length (flow/cts_l17.tcl, flow/arms_l17.tcl). The routed pass stops after three rounds with 16
+  nets still routed over 800 um round the SRAMs, all of which sign-off's parasitics read under the
+  limit.
 - Mutants that survive the bench, each of whose changes no port shows in any cycle (an argument from
   the RTL, given with each; sign-off's prover could not decide them, and no own proof was made):
   - `partial_sum` never reset: each pixel's first half loads it before the second half reads it,
