@@ -280,3 +280,23 @@ decap; utilization counts cells and macros over the core.
      - 0 (router)
      - 1,081,678
      - 52.24%
+   * - release 3.0, first candidate, clean checkout (runs/release-3.0.rst)
+     - e15c4be
+     - GDS, make signoff SIGNOFF_ARGS=--release: SIGNOFF FAIL, 27 passed; mutants, electrical and parasitics (one spare tie net read open)
+     - +0.905 (sign-off)
+     - 0
+     - +0.128 (sign-off)
+     - 0
+     - 0 (main rules and density)
+     - 1,081,678
+     - 52.24%
+   * - release 3.0, clean checkout (runs/release-3.0.rst)
+     - e9559ad
+     - GDS, make signoff SIGNOFF_ARGS=--release: SIGNOFF FAIL, 28 passed; mutants and electrical, as signoff/pending lists them
+     - +0.905 (sign-off)
+     - 0
+     - +0.128 (sign-off)
+     - 0
+     - 0 (main rules and density)
+     - 1,081,678
+     - 52.24%
