@@ -130,3 +130,10 @@ DEFs equal the release clones' (release 2.2's GDS was made again first, since it
 and ``make views-check`` read each back: 14 views a release, 0 failures, and every damaged copy refused.
 Release 3.0's timing models give the slowest clock to output as 3.72, 2.19 and 1.48 ns from the slow to
 the fast corner, and its constraints read back as signed off in all four modes.
+
+Continuous integration
+----------------------
+
+``.ci/run`` with an empty ``HOME``, in clean clones: e15c4be passed 14 steps of 14 in 12.9 minutes and
+b28ceea in 11.6 minutes. The steps now include release 3.0's lock, design and bench, and the benches
+of the five levels run side by side after the sources of all of them.
