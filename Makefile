@@ -492,6 +492,71 @@ l17: l17-src
 l17-gds: l17-src
 	$(L17) gds
 
+# functional ECO 2 on release 3.0's routed database (release 3.1, octa_chip_l17-eco2): release 3.0's patched sources,
+# copied, with the patches in eco/l17-eco2/ applied to the copy; the patched rtl is synthesized as the reference of the
+# equivalence check, and the layout is flow/eco2_l17.tcl on release 3.0's final database, followed by the same
+# extraction read-back as release 3.0's final stage
+ECO2_PATCHES := $(sort $(wildcard eco/l17-eco2/*.patch))
+ECO2_DIR := $(BUILD)/l17eco2
+ECO2_SRC := $(ECO2_DIR)/src
+ECO2_RTL := $(addprefix $(ECO2_SRC)/,$(BASE_RTL))
+ECO2_SYNTH_DIR := $(ECO2_DIR)/synth
+ECO2_NETLIST := $(ECO2_SYNTH_DIR)/$(TOP).synth.v
+ECO2_FLOW_DIR := $(ECO2_DIR)/flow
+ECO2_NAME := $(L17_NAME)-eco2
+ECO2_SDC_FILES := constraints/func_133lp.sdc constraints/core_clock_133.sdc constraints/modes/func.sdc
+ECO2_TEST_SDCS := constraints/shift_133lp.sdc constraints/capture_133lp.sdc
+L17_SOURCES := $(L17_RTL) $(addprefix $(L17_SRC)/,model/octa_model_pkg.sv tb/octa_tb_pkg.sv tb/octa_tb.sv \
+  tb/octa_tb_runs.svh tb/sram_512x64_model.v tb/sram_512x32_model.v)
+
+.PHONY: eco2-src eco2-synth eco2 eco2-gds
+eco2-src: $(ECO2_DIR)/design.json
+eco2-synth: $(ECO2_NETLIST)
+eco2: $(ECO2_FLOW_DIR)/final.odb
+eco2-gds: $(ECO2_FLOW_DIR)/$(TOP).gds
+
+$(ECO2_DIR)/src.sum: $(L17_SOURCES) $(ECO2_PATCHES) $(G133LP_DIR)/design.json scripts/l17_design.py
+$(ECO2_DIR)/design.json: $(ECO2_DIR)/src.sum
+	rm -rf $(ECO2_SRC)
+	mkdir -p $(ECO2_SRC)
+	cp -r $(L17_SRC)/rtl $(L17_SRC)/tb $(L17_SRC)/model $(ECO2_SRC)/
+	@for patch in $(ECO2_PATCHES); do \
+	  echo "patch $$patch"; patch -d $(ECO2_SRC) -p1 -s --no-backup-if-mismatch < $$patch || exit 1; \
+	done
+	python3 scripts/l17_design.py $(G133LP_DIR)/design.json $(ECO2_SRC) > $@
+$(ECO2_RTL): $(ECO2_DIR)/design.json
+$(L17_SOURCES): $(L17_DIR)/design.json
+
+$(ECO2_SYNTH_DIR)/inputs.sum: $(ECO2_RTL) $(ECO2_SDC_FILES) $(ECO2_DIR)/design.json tools/synth.tcl tools/eco2.mk
+include tools/eco2.mk
+
+# the stage reads release 3.0's database with release 3.0's settings and constraints, and writes into its own folder
+ECO2_FLOW_ENV := FLOW_BUILD=$(L17_DIR)/flow FLOW_GRADE=l17 FLOW_SDC=constraints/func_133lp.sdc \
+  FLOW_TEST_SDCS="$(ECO2_TEST_SDCS)" ECO_BUILD=$(ECO2_FLOW_DIR)
+$(ECO2_FLOW_DIR)/final.sum: $(L17_DIR)/flow/final.odb flow/eco2_l17.tcl flow/timing.tcl flow/config.tcl flow/grade_133.tcl \
+  flow/grade_133lp.tcl flow/grade_l17.tcl flow/reroute_l17.tcl scripts/open_nets.tcl scripts/open_nets.py $(FLOW_HOOKS) \
+  $(ECO2_SDC_FILES) $(ECO2_TEST_SDCS)
+$(ECO2_FLOW_DIR)/final.odb: $(ECO2_FLOW_DIR)/final.sum
+	$(ECO2_FLOW_ENV) $(PNR) flow/eco2_l17.tcl > $(ECO2_FLOW_DIR)/eco2.log 2>&1 \
+	  || { tail -30 $(ECO2_FLOW_DIR)/eco2.log; exit 1; }
+	@grep -E "^(eco2|timing)" $(ECO2_FLOW_DIR)/eco2.log
+	@for pass in 1 2; do \
+	  OPEN_LEFS="$(LEFS)" OPEN_DEF=$(ECO2_FLOW_DIR)/final.def OPEN_SPEF=$(ECO2_FLOW_DIR)/open_nets.spef openroad -exit -no_init \
+	    -threads $(TOOL_THREADS) scripts/open_nets.tcl > $(ECO2_FLOW_DIR)/open_nets.log 2>&1 \
+	    || { tail -10 $(ECO2_FLOW_DIR)/open_nets.log; exit 1; }; \
+	  nets=$$(python3 scripts/open_nets.py $(ECO2_FLOW_DIR)/open_nets.spef) || exit 1; \
+	  rm -f $(ECO2_FLOW_DIR)/open_nets.spef; \
+	  if [ -z "$$nets" ]; then echo "eco2: every net's pins joined in the extraction"; exit 0; fi; \
+	  if [ $$pass = 2 ]; then echo "eco2: nets left open in the extraction: $$nets"; exit 1; fi; \
+	  echo "eco2: nets open in the extraction, routed again: $$nets"; \
+	  FLOW_BUILD=$(ECO2_FLOW_DIR) FLOW_GRADE=l17 REROUTE_NETS="$$nets" $(PNR) flow/reroute_l17.tcl \
+	    > $(ECO2_FLOW_DIR)/reroute.log 2>&1 || { tail -20 $(ECO2_FLOW_DIR)/reroute.log; exit 1; }; \
+	  grep "^final:" $(ECO2_FLOW_DIR)/reroute.log; \
+	done
+
+$(ECO2_FLOW_DIR)/$(TOP).gds: $(ECO2_FLOW_DIR)/final.odb flow/gds.py flow/metal_fill.py
+	$(call make_gds,$(ECO2_FLOW_DIR))
+
 # the wide-capture derivative's link run away from its own period, from its patched copy, outside CI: at 7.5 ns,
 # at 8.503 ns, around its highest passing period and at the interface's bound of 12.4 ns, and the workload run at
 # that bound. Each run has its own

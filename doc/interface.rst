@@ -30,7 +30,27 @@ flagged: when repeat 0 of a block has short A-lines, the block's repeat 1 can be
 buffer that the previous block's last pair still reads, and the previous block's map is then wrong
 with ``overrun`` at 0. Only ``line_length_error``, which the short A-lines raise, shows it, so a host
 that sees ``line_length_error`` must treat as invalid both the short block's map and the map of the
-block before it. This holds for every release.
+block before it. This holds for releases 1.0 to 3.0.
+
+Release 3.1 protects the buffers instead. A repeat is stored in one of three buffers, and the passes
+of a pair read the pair's buffer and the one before it. A buffer is busy while the running pair's
+passes read it (from the start of the correlation pass to the end of the lane pass), while it is held
+for the pair that waits for its passes, and while a pair is due but not yet waiting. A word whose
+buffer is busy when it is stored is counted as usual (its A-line and its repeat count as if it had
+been written) but not written: the buffer's samples, A-line lengths and A-line means keep what the
+passes read. Such a word sets ``overrun``. The chip neither stalls the link for it nor adds a status
+bit. So, after a block whose repeat 0 has short A-lines:
+
+- the map of the block before it is correct, and is read out as usual;
+- the block whose words were discarded is invalid, which ``overrun`` shows (``line_length_error``
+  shows its short A-lines as before);
+- the blocks after it are framed as before, starting at repeat 0, and a block of full A-lines is
+  correct again.
+
+With release 3.1 a host treats as invalid the block in which ``overrun`` rose, and no longer needs to
+discard the block before a short one. At full
+rate no word is discarded: the passes of a pair end within the next repeat (3,184 core cycles, 23.9 us
+at 7.5 ns and 39.5 us at 12.4 ns, against the 40.96 us of a repeat of full A-lines).
 
 .. list-table::
    :header-rows: 1
@@ -41,7 +61,7 @@ block before it. This holds for every release.
    * - 1.0 and 1.1
      - 8.503 ns to 12.4 ns
      - 117.6 MHz down to 80.6 MHz
-   * - 2.1 (and the superseded 2.0), 2.2 and 3.0
+   * - 2.1 (and the superseded 2.0), 2.2, 3.0 and 3.1
      - 7.5 ns to 12.4 ns
      - 133.3 MHz down to 80.6 MHz
 
@@ -383,7 +403,8 @@ bits of the value written are ignored.
      - ``overrun``
      - read, sticky
      - 0
-     - a pair was due before the previous pair's passes ended
+     - a pair was due before the previous pair's passes ended; from release 3.1 also a word that
+       was not written because its repeat buffer was busy
    * - 36
      - ``line_length_error``
      - read, sticky
