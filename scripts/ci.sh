@@ -56,11 +56,14 @@ step eco1-sources make eco1-src
 step g133-sources make g133-src
 step g133lp-sources make g133lp-src
 step l17-sources make l17-src
+step l17eco2-sources make eco2-src
 step_background function signoff run signoff/octa_chip.toml -j 5 --only lock,design,bench,coverage,mutants --out build/ci/function
 step_background eco1-bench signoff run signoff/octa_chip_eco1.toml -j 2 --only lock,design,bench --out build/ci/eco1
 step_background g133-bench signoff run signoff/octa_chip_133.toml -j 2 --only lock,design,bench --out build/ci/g133
 step_background g133lp-bench signoff run signoff/octa_chip_133lp.toml -j 2 --only lock,design,bench --out build/ci/g133lp
 step_background l17-bench signoff run signoff/octa_chip_l17.toml -j 2 --only lock,design,bench --out build/ci/l17
+step_background l17eco2-bench signoff run signoff/octa_chip_l17_eco2.toml -j 2 --only lock,design,bench \
+  --out build/ci/l17eco2
 wait_steps
 step model make model-check
 step bench-kit-srams make bench-kit-srams
