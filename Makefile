@@ -557,6 +557,40 @@ $(ECO2_FLOW_DIR)/final.odb: $(ECO2_FLOW_DIR)/final.sum
 $(ECO2_FLOW_DIR)/$(TOP).gds: $(ECO2_FLOW_DIR)/final.odb flow/gds.py flow/metal_fill.py
 	$(call make_gds,$(ECO2_FLOW_DIR))
 
+# ECO 2's area in release 3.0 and after the ECO, with only the wires of the nets that it touched
+ECO2_AREA := 1290 400 1690 800
+.PHONY: image-eco2
+image-eco2: $(ECO2_FLOW_DIR)/final.odb
+	mkdir -p $(RUNS_DIR)
+	@nets="$$(sed -n 's/^eco2: [0-9]* nets touched: //p' $(ECO2_FLOW_DIR)/eco2.log)"; \
+	test -n "$$nets" || { echo "image-eco2: no touched nets in $(ECO2_FLOW_DIR)/eco2.log"; exit 1; }; \
+	for stage in base eco2; do \
+	  def=$(L17_DIR)/flow/final.def; [ $$stage = eco2 ] && def=$(ECO2_FLOW_DIR)/final.def; \
+	  QT_QPA_PLATFORM=offscreen IMAGE_DEF=$$def IMAGE_FILE=$(ECO2_FLOW_DIR)/area_$$stage.png IMAGE_AREA="$(ECO2_AREA)" \
+	    IMAGE_NETS="$$nets" IMAGE_WIDTH=600 openroad -exit -no_init flow/image.tcl > $(ECO2_FLOW_DIR)/image_$$stage.log 2>&1 \
+	    || { tail -20 $(ECO2_FLOW_DIR)/image_$$stage.log; exit 1; }; \
+	done
+	convert $(ECO2_FLOW_DIR)/area_base.png $(ECO2_FLOW_DIR)/area_eco2.png +append -resize 800x -colors 48 \
+	  $(RUNS_DIR)/$(TOP)_l17_eco2_area.png
+
+# setup and hold slack of the registers that ECO 2's cells drive, in every mode at each corner, on the parasitics of
+# release 3.1's last whole sign-off run, which this target does not start
+ECO2_PATCHED_PINS := u_core.u_pass.write_valid$$_DFF_PN0_/D u_core.u_pass.line_clear$$_DFF_PN0_/D \
+  u_core.u_pass.overrun$$_DFF_PN0_/D
+ECO2_MODES := func bist shift capture
+.PHONY: eco2-patched-slack
+eco2-patched-slack:
+	@mkdir -p $(ECO2_DIR)/slack
+	@for mode in $(ECO2_MODES); do for corner in $(VIEWS_CORNERS); do \
+	  case $$corner in slow*) libs="$(SLOW_LIBS)";; typ*) libs="$(TYP_LIBS)";; fast*) libs="$(FAST_LIBS)";; esac; \
+	  SLACK_LIBS="$$libs" SLACK_LEFS="$(LEFS)" SLACK_DEF=$(ECO2_FLOW_DIR)/final.def SLACK_MODE=$$mode \
+	    SLACK_SPEF=$(BUILD)/signoff/$(ECO2_NAME)/parasitics/$$corner.spef SLACK_SDC=constraints/$${mode}_133lp.sdc \
+	    SLACK_CORNER=$$corner SLACK_PINS='$(ECO2_PATCHED_PINS)' openroad -exit -no_init -threads 4 \
+	    scripts/endpoint_slack.tcl > $(ECO2_DIR)/slack/$${mode}_$$corner.log 2>&1 \
+	    || { tail -5 $(ECO2_DIR)/slack/$${mode}_$$corner.log; exit 1; }; \
+	  grep "^endpoint_slack" $(ECO2_DIR)/slack/$${mode}_$$corner.log; \
+	done; done
+
 # the wide-capture derivative's link run away from its own period, from its patched copy, outside CI: at 7.5 ns,
 # at 8.503 ns, around its highest passing period and at the interface's bound of 12.4 ns, and the workload run at
 # that bound. Each run has its own
@@ -779,11 +813,13 @@ bench-periods: $(BENCH_PERIOD_LOGS)
 $(BENCH_PERIOD_LOGS): $(ECO1_DIR)/design.json
 
 # the whole sign-off of each release on its final GDS, followed by the project's own checks on its final design:
-# make signoff for release 3.0 (the wide-capture derivative, octa_chip_l17), make signoff-2.2 for the 133 MHz grade's
-# low-power revision (octa_chip_133lp), make signoff-2.1 for the 133 MHz grade (octa_chip_133), make signoff-1.0 and
-# make signoff-1.1 for the 117.6 MHz releases. Every step runs even when another fails, and the target fails at its
-# end if one did; a check that fails and stands in signoff/pending as CONFIGURATION/TARGET is reported as open.
-# SIGNOFF_ARGS=--release runs release 3.0's sign-off with the release bars, under which nothing may be open.
+# make signoff for release 3.1 (ECO 2 on the wide-capture derivative, octa_chip_l17-eco2), make signoff-3.0 for the
+# wide-capture derivative (octa_chip_l17), make signoff-2.2 for the 133 MHz grade's low-power revision
+# (octa_chip_133lp), make signoff-2.1 for the 133 MHz grade (octa_chip_133), make signoff-1.0 and make signoff-1.1 for
+# the 117.6 MHz releases. Every step runs even when another fails, and the target fails at its end if one did; a
+# check that fails and stands in signoff/pending as CONFIGURATION/TARGET is reported as open.
+# SIGNOFF_ARGS=--release runs the sign-off of release 3.1 (or 3.0) with the release bars, under which nothing may be
+# open.
 SIGNOFF_ARGS ?=
 ECO1_NAME := $(TOP)-eco1
 BASE_CHECK_SETTINGS := CHECK_DEF=$(BASE_FLOW_DIR)/final.def CHECK_STAGE=final SIM_NETLIST=$(BASE_FLOW_DIR)/final.v \
@@ -809,6 +845,12 @@ L17_CHECK_SETTINGS := CHECK_DEF=$(L17_FLOW_DIR)/final.def CHECK_STAGE=final \
   CHECK_GDS=$(L17_FLOW_DIR)/$(TOP).gds RESET_RTL="$(L17_RTL)" CHECK_SPARES_ONE_OUT=1 \
   CHECKS_DIR=$(BUILD)/checks_l17 CURRENT_DEF=$(BUILD)/signoff/$(L17_NAME)/layout/final.def \
   CURRENT_DIR=$(BUILD)/signoff/$(L17_NAME)/ir
+
+ECO2_CHECK_SETTINGS := CHECK_DEF=$(ECO2_FLOW_DIR)/final.def CHECK_STAGE=final \
+  SIM_NETLIST=$(ECO2_FLOW_DIR)/final.v SCAN_NETLIST=$(ECO2_FLOW_DIR)/final.v STITCH_LOG=$(L17_FLOW_DIR)/global.log \
+  CHECK_GDS=$(ECO2_FLOW_DIR)/$(TOP).gds RESET_RTL="$(ECO2_RTL)" CHECK_SPARES_ONE_OUT=1 \
+  CHECKS_DIR=$(BUILD)/checks_l17eco2 CURRENT_DEF=$(BUILD)/signoff/$(ECO2_NAME)/layout/final.def \
+  CURRENT_DIR=$(BUILD)/signoff/$(ECO2_NAME)/ir
 
 # $(1) the configuration's name, $(2) the checks' settings, $(3) the file that marks a failure
 define run_checks
@@ -838,6 +880,15 @@ define l17_transitions
 	else echo "$(L17_NAME)/transitions: FAILED"; touch $(1); fi
 endef
 
+# release 3.1's, on the ECO's final layout, whose only stage is the final one; $(1) the file that marks a failure
+define eco2_transitions
+	@if $(L17) transitions TRANS_DIR=$(ECO2_FLOW_DIR) TRANS_STAGES=final \
+	  TRANS_SPEF=$(BUILD)/signoff/$(ECO2_NAME)/parasitics/slow_1p08V_125C.spef; then :; \
+	elif grep -q "^$(ECO2_NAME)/transitions[[:space:]]" signoff/pending 2>/dev/null; then \
+	  echo "$(ECO2_NAME)/transitions: failed, listed as open in signoff/pending"; \
+	else echo "$(ECO2_NAME)/transitions: FAILED"; touch $(1); fi
+endef
+
 # the correlator's registers in the middle of the compute region, clear of the buffer channels' east mouths, on
 # release 3.0's final layout (scripts/unit_place.tcl); $(1) the file that marks a failure
 CORRELATOR_MOUTH_CLEARANCE := 100
@@ -852,6 +903,18 @@ define correlator_place
 	  else echo "$(L17_NAME)/correlator-place: FAILED"; touch $(1); fi; fi
 endef
 
+# and on release 3.1's, which moves no cell of release 3.0; $(1) the file that marks a failure
+define eco2_correlator_place
+	@mkdir -p $(BUILD)/checks_l17eco2
+	@if UNIT_LEFS="$(LEFS)" UNIT_DEF=$(ECO2_FLOW_DIR)/final.def UNIT_PREFIX=u_core.u_corr. \
+	  UNIT_MOUTH_CLEARANCE=$(CORRELATOR_MOUTH_CLEARANCE) openroad -exit -no_init scripts/unit_place.tcl \
+	  > $(BUILD)/checks_l17eco2/correlator_place.log 2>&1; then grep "^unit_place" $(BUILD)/checks_l17eco2/correlator_place.log; \
+	else grep "^unit_place\|rror" $(BUILD)/checks_l17eco2/correlator_place.log; \
+	  if grep -q "^$(ECO2_NAME)/correlator-place[[:space:]]" signoff/pending 2>/dev/null; then \
+	    echo "$(ECO2_NAME)/correlator-place: failed, listed as open in signoff/pending"; \
+	  else echo "$(ECO2_NAME)/correlator-place: FAILED"; touch $(1); fi; fi
+endef
+
 # $(1) the release, $(2) the file that marks a failure
 define signoff_verdict
 	@if [ -e $(2) ]; then echo "make signoff: release $(1) FAILED"; exit 1; fi
@@ -859,7 +922,13 @@ define signoff_verdict
 endef
 
 # the project's checks alone on each release's final design, after its sign-off run
-.PHONY: checks-3.0 checks-2.2 checks-2.1 checks-1.0 checks-1.1
+.PHONY: checks-3.1 checks-3.0 checks-2.2 checks-2.1 checks-1.0 checks-1.1
+checks-3.1:
+	@rm -f $(BUILD)/checks-3.1.failed
+	$(call run_checks,$(ECO2_NAME),$(ECO2_CHECK_SETTINGS),$(BUILD)/checks-3.1.failed)
+	$(call eco2_transitions,$(BUILD)/checks-3.1.failed)
+	$(call eco2_correlator_place,$(BUILD)/checks-3.1.failed)
+	$(call signoff_verdict,3.1 (project checks),$(BUILD)/checks-3.1.failed)
 checks-3.0:
 	@rm -f $(BUILD)/checks-3.0.failed
 	$(call run_checks,$(L17_NAME),$(L17_CHECK_SETTINGS),$(BUILD)/checks-3.0.failed)
@@ -884,8 +953,18 @@ checks-1.1:
 	$(call run_checks,$(ECO1_NAME),$(ECO1_CHECK_SETTINGS),$(BUILD)/checks-1.1.failed)
 	$(call signoff_verdict,1.1 (project checks),$(BUILD)/checks-1.1.failed)
 
-.PHONY: signoff signoff-2.2 signoff-2.1 signoff-1.0 signoff-1.1
-signoff: l17-src
+.PHONY: signoff signoff-3.0 signoff-2.2 signoff-2.1 signoff-1.0 signoff-1.1
+signoff: eco2-src
+	@rm -f $(BUILD)/signoff-3.1.failed
+	$(L17) final
+	$(MAKE) --no-print-directory eco2-gds eco2-synth
+	signoff run signoff/$(TOP)_l17_eco2.toml $(SIGNOFF_ARGS) || touch $(BUILD)/signoff-3.1.failed
+	$(call run_checks,$(ECO2_NAME),$(ECO2_CHECK_SETTINGS),$(BUILD)/signoff-3.1.failed)
+	$(call eco2_transitions,$(BUILD)/signoff-3.1.failed)
+	$(call eco2_correlator_place,$(BUILD)/signoff-3.1.failed)
+	$(call signoff_verdict,3.1,$(BUILD)/signoff-3.1.failed)
+
+signoff-3.0: l17-src
 	@rm -f $(BUILD)/signoff-3.0.failed
 	$(L17) gds synth
 	signoff run signoff/$(L17_NAME).toml $(SIGNOFF_ARGS) || touch $(BUILD)/signoff-3.0.failed
@@ -972,8 +1051,9 @@ define check_views
 endef
 
 # release 1.0's views in build/views, release 1.1's (ECO 1) in build/eco1/views, release 2.1's (the 133 MHz
-# grade) in build/g133/views, release 2.2's (its low-power revision) in build/g133lp/views and release 3.0's (the
-# wide-capture derivative, with release 2.2's constraints) in build/l17/views, each with the constraints of its modes
+# grade) in build/g133/views, release 2.2's (its low-power revision) in build/g133lp/views, release 3.0's (the
+# wide-capture derivative, with release 2.2's constraints) in build/l17/views and release 3.1's (ECO 2 on it, with the
+# same constraints) in build/l17eco2/views, each with the constraints of its modes
 RELEASE1_SDCS := func.sdc bist.sdc core_clock.sdc shift.sdc capture.sdc modes/func.sdc modes/bist.sdc
 G133_SDCS := func_133.sdc bist_133.sdc core_clock_133.sdc shift.sdc capture.sdc modes/func.sdc modes/bist.sdc
 G133_VIEWS_DIR := $(G133_DIR)/views
@@ -981,6 +1061,7 @@ G133LP_SDCS := func_133lp.sdc bist_133lp.sdc shift_133lp.sdc capture_133lp.sdc c
   modes/func.sdc modes/bist.sdc
 G133LP_VIEWS_DIR := $(G133LP_DIR)/views
 L17_VIEWS_DIR := $(L17_DIR)/views
+ECO2_VIEWS_DIR := $(ECO2_DIR)/views
 # the mode constraints among them, in the order of each release's sign-off configuration
 RELEASE1_MODES := func.sdc shift.sdc bist.sdc capture.sdc
 G133_MODES := func_133.sdc shift.sdc bist_133.sdc capture.sdc
@@ -993,6 +1074,7 @@ views:
 	$(call make_views,$(G133_DIR)/flow,$(G133_VIEWS_DIR),$(G133_DIR)/views_work,$(G133_SDCS),constraints/func_133.sdc)
 	$(call make_views,$(G133LP_DIR)/flow,$(G133LP_VIEWS_DIR),$(G133LP_DIR)/views_work,$(G133LP_SDCS),constraints/func_133lp.sdc)
 	$(call make_views,$(L17_DIR)/flow,$(L17_VIEWS_DIR),$(L17_DIR)/views_work,$(G133LP_SDCS),constraints/func_133lp.sdc)
+	$(call make_views,$(ECO2_FLOW_DIR),$(ECO2_VIEWS_DIR),$(ECO2_DIR)/views_work,$(G133LP_SDCS),constraints/func_133lp.sdc)
 
 views-check:
 	$(call check_views,$(BASE_FLOW_DIR),$(VIEWS_DIR),$(VIEWS_WORK),$(RELEASE1_MODES))
@@ -1000,3 +1082,4 @@ views-check:
 	$(call check_views,$(G133_DIR)/flow,$(G133_VIEWS_DIR),$(G133_DIR)/views_work,$(G133_MODES))
 	$(call check_views,$(G133LP_DIR)/flow,$(G133LP_VIEWS_DIR),$(G133LP_DIR)/views_work,$(G133LP_MODES))
 	$(call check_views,$(L17_DIR)/flow,$(L17_VIEWS_DIR),$(L17_DIR)/views_work,$(G133LP_MODES))
+	$(call check_views,$(ECO2_FLOW_DIR),$(ECO2_VIEWS_DIR),$(ECO2_DIR)/views_work,$(G133LP_MODES))

@@ -193,7 +193,8 @@ reports the longest pass as ``FIGURE repeat_cycles``. A repeat block takes 2,048
 to arrive (about 4,817 core cycles), so the passes of one pair end long before the next pair's
 repeat has arrived. If a pair is due while the previous pair's passes still run, the new pair
 waits for them and the sticky flag ``overrun`` is set. With the clocks within their specified
-periods this cannot happen.
+periods this cannot happen. From release 3.1 a word is also kept out of a buffer that a pass
+still reads (Busy repeat buffers).
 
 After pair 2 of a block, the map is read out (see Map readout). The first pair of the next
 block writes the map only after the readout has read every word.
@@ -728,3 +729,64 @@ guides global and detailed placement and is released afterwards, so that the spa
 clock tree and the repairs may use its rows. The sample copies and the single-register controls
 ``start_half_q`` and ``end_sum_q`` keep release 2.2's structure, since their paths kept their margin
 at the first placement (run record The wide-capture derivative).
+
+Busy repeat buffers (release 3.1)
+---------------------------------
+
+Release 3.1 (configuration ``octa_chip_l17-eco2``) is release 3.0 with one rule added to the pass
+controller, as a functional ECO on release 3.0's routed database. Releases 1.0 to 3.0 stay
+buildable and unchanged beside it.
+
+In every earlier release a repeat can be written into a buffer that a pass still reads. When repeat
+0 of a block has short A-lines, its repeat 1 starts early and goes to the buffer of the previous
+block's repeat 2, which that block's pair 2 reads until its lane pass ends. No pair is due at repeat
+0, so ``overrun`` stays 0 and the previous block's map is wrong. Holding the link until the buffer
+is free is not possible: a pass lasts up to about 1,200 link cycles at 7.5 ns, and the interface
+treats a stall of 32 link cycles or more as a restart. The buffer is protected instead, and the
+block that it belongs to is flagged.
+
+A pair in buffer b reads buffers b and b - 1 (mod 3), so only buffer b + 1 is free of it. A buffer
+is busy while one of these reads it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - reader
+     - registers
+     - from, to
+   * - the running pair
+     - ``pass_state``, ``current_buffer``
+     - pass start to pass done, lane pass included
+   * - the waiting pair
+     - ``waiting``, ``waiting_buffer``
+     - pair due to pass start
+   * - a pair due but not yet waiting
+     - ``arrival_q``, ``arrival_repeat_q`` (not 0), ``arrival_buffer_q``
+     - arrival to pair due
+
+The test is made in the cycle in which a word's write request is registered, on the word's own
+store buffer (``store_buffer``), so a line start that opens a new repeat is judged against the
+buffer that it opens. A word whose buffer is busy is counted as usual, so A-line, repeat and
+buffer counting, ``line_length_error`` and the pair schedule are unchanged. It raises neither
+``write_valid`` nor ``line_clear``, so neither the SRAM nor the buffer's A-line length, sum or mean
+is written, and it sets ``overrun``. The block that it belongs to is therefore invalid, the block
+before it keeps a correct map, and the next block starts at repeat 0 as before. No register, port,
+ring field or stall is added.
+
+At full rate nothing is discarded. The passes of a pair take 3,184 core cycles (23.9 us at 7.5 ns,
+39.5 us at 12.4 ns), and a repeat of full A-lines takes 40.96 us, so every pass ends before a repeat
+reaches its buffer. The workload's 0 stall cycles and its longest pass are unchanged.
+
+The rule needs no register. Synthesized alone, the patched pass controller has the same 1,064
+registers as release 3.0's and 28 cells (228 um2) more. The spare groups of release 3.0 hold seven
+gates each (NAND2, NOR2, inverter, 2-input multiplexer, AOI21, OAI21 and XOR2). Written in those
+gates the test takes about 37, ten of them 2-input multiplexers, while the four groups within 200 um
+of the centre of the registers that it joins (groups 22, 90, 31 and 23) hold 28 gates and four
+multiplexers. Once those four are used, the nearest unused group is 254.9 um from that centre, over
+the spares' reach of 250 um. The ECO is therefore an all-layer one. Its 23 cells (a decode of the
+store buffer, done twice for the fanout limit, a 4-input multiplexer for each of the five readers,
+and the gating of the two write requests and of ``overrun``) are placed in the free
+row space held by fill cells, beside the registers that they read and drive. No other cell moves,
+and only the nets that they touch are routed again. Macros, pads, pins, outline, the grid on
+TopMetal1 and TopMetal2 and the clock tree are unchanged, which sign-off's frozen check confirms
+against release 3.0's final layout (run record ECO 2).

@@ -82,20 +82,22 @@ set overrun [take_d overrun_rule "$pass.overrun\$*"]
 
 # the busy test. A pair reads its buffer and the one before, so only the buffer after it is free of the pair:
 # buffer 1 for a pair in buffer 0, 2 for 1, and 0 for 2 (and for 3, which does not occur). Each mux4 selects, by
-# the pair's buffer, whether the word's store buffer differs from that free one
+# the pair's buffer, whether the word's store buffer differs from that free one. The test against buffer 0 is
+# made twice, since its ten loads are over the library's fanout limit of 8
 set cone {
   sg13g2_nand2b_1 {A_N store_buffer_1 B store_buffer_0} store_not_1
   sg13g2_nand2b_1 {A_N store_buffer_0 B store_buffer_1} store_not_2
   sg13g2_or2_1    {A store_buffer_1 B store_buffer_0} store_not_0
-  sg13g2_mux4_1   {S0 current_buffer_0 S1 current_buffer_1 A0 store_not_1 A1 store_not_2 A2 store_not_0 A3 store_not_0}
+  sg13g2_or2_1    {A store_buffer_1 B store_buffer_0} store_not_0_copy
+  sg13g2_mux4_1   {S0 current_buffer_0 S1 current_buffer_1 A0 store_not_1 A1 store_not_2 A2 store_not_0 A3 store_not_0_copy}
     reads_pass
-  sg13g2_mux4_1   {S0 waiting_buffer_0 S1 waiting_buffer_1 A0 store_not_1 A1 store_not_2 A2 store_not_0 A3 store_not_0}
+  sg13g2_mux4_1   {S0 waiting_buffer_0 S1 waiting_buffer_1 A0 store_not_1 A1 store_not_2 A2 store_not_0 A3 store_not_0_copy}
     reads_waiting
-  sg13g2_mux4_1   {S0 arrival_buffer_0_0 S1 arrival_buffer_0_1 A0 store_not_1 A1 store_not_2 A2 store_not_0 A3 store_not_0}
+  sg13g2_mux4_1   {S0 arrival_buffer_0_0 S1 arrival_buffer_0_1 A0 store_not_1 A1 store_not_2 A2 store_not_0 A3 store_not_0_copy}
     reads_due_0
-  sg13g2_mux4_1   {S0 arrival_buffer_1_0 S1 arrival_buffer_1_1 A0 store_not_1 A1 store_not_2 A2 store_not_0 A3 store_not_0}
+  sg13g2_mux4_1   {S0 arrival_buffer_1_0 S1 arrival_buffer_1_1 A0 store_not_1 A1 store_not_2 A2 store_not_0 A3 store_not_0_copy}
     reads_due_1
-  sg13g2_mux4_1   {S0 arrival_buffer_2_0 S1 arrival_buffer_2_1 A0 store_not_1 A1 store_not_2 A2 store_not_0 A3 store_not_0}
+  sg13g2_mux4_1   {S0 arrival_buffer_2_0 S1 arrival_buffer_2_1 A0 store_not_1 A1 store_not_2 A2 store_not_0 A3 store_not_0_copy}
     reads_due_2
   sg13g2_or2_1    {A pass_state_1 B pass_state_0} pass_running
   sg13g2_a22oi_1  {A1 pass_running A2 reads_pass B1 waiting B2 reads_waiting} free_of_pass
@@ -315,7 +317,7 @@ foreach register [list $write_valid $line_clear $overrun] {
 }
 report_checks -path_delay max -group_path_count 5 > $eco_build/eco2_setup.rpt
 report_checks -path_delay min -group_path_count 5 > $eco_build/eco2_hold.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $eco_build/eco2_limits.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $eco_build/final_limits.rpt
 if {$violations || $antennas || $wiring_faults || $worst > $spare_reach} {
   error "eco2: $violations violations, $antennas antenna nets, $wiring_faults wiring faults, spares [format %.1f $worst] um"
 }

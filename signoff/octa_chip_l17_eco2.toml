@@ -19,10 +19,10 @@ start = "build/l17/flow/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
 
-# ECO 2's own targets: the busy test's 22 cells added, and no cell of release 3.0 moved or resized
+# ECO 2's own targets: the busy test's 23 cells added, and no cell of release 3.0 moved or resized
 [[goal]]
 figure = "cells_added"
-max = 22
+max = 23
 
 [[goal]]
 figure = "cells_moved"
