@@ -557,6 +557,48 @@ $(ECO2_FLOW_DIR)/final.odb: $(ECO2_FLOW_DIR)/final.sum
 $(ECO2_FLOW_DIR)/$(TOP).gds: $(ECO2_FLOW_DIR)/final.odb flow/gds.py flow/metal_fill.py
 	$(call make_gds,$(ECO2_FLOW_DIR))
 
+# ECO 2's bench on release 3.0's RTL, outside CI: the ring and static_map runs must end in BENCH FAIL with every error
+# that eco/l17-eco2/errors_on_3.0.txt lists for them, the errors of the cases that only the rule passes. With
+# ECO2_ON_RTL=build/l17eco2/src/rtl the target runs the ECO's own RTL, and fails.
+ECO2_ON_RTL ?= $(L17_SRC)/rtl
+ECO2_ON_DIR := $(ECO2_DIR)/bench_on_rtl
+ECO2_ON_ERRORS := eco/l17-eco2/errors_on_3.0.txt
+.PHONY: eco2-bench-on-3.0
+eco2-bench-on-3.0: $(ECO2_DIR)/design.json $(L17_DIR)/design.json $(ECO2_ON_ERRORS)
+	@rm -rf $(ECO2_ON_DIR)
+	@mkdir -p $(ECO2_ON_DIR)/src
+	cp -r $(ECO2_ON_RTL)/. $(ECO2_ON_DIR)/src/rtl
+	cp -r $(ECO2_SRC)/tb $(ECO2_SRC)/model $(ECO2_ON_DIR)/src/
+	@failed=0; for run in $$(cut -f1 $(ECO2_ON_ERRORS) | sort -u); do \
+	  log=$(abspath $(ECO2_ON_DIR))/$$run.log; \
+	  (cd $(ECO2_ON_DIR)/src && $(call SIMULATE,octa_tb,$(SIM_CELLS) tb/sram_512x64_model.v tb/sram_512x32_model.v \
+	    $(BASE_RTL) $(BENCH_FILES),+test=$$run +period_ns=7.5)) > $$log 2>&1; \
+	  if [ "$$(grep -E '^BENCH (PASS|FAIL)' $$log)" != "BENCH FAIL" ]; then \
+	    echo "eco2-bench-on-3.0: $$run did not end in BENCH FAIL, see $$log"; failed=1; continue; fi; \
+	  while IFS="$$(printf '\t')" read -r name pattern; do \
+	    [ "$$name" = "$$run" ] || continue; \
+	    if line=$$(grep -m1 -e "$$pattern" $$log); then echo "$$run: $$line"; \
+	    else echo "eco2-bench-on-3.0: $$run lacks '$$pattern'"; failed=1; fi; \
+	  done < $(ECO2_ON_ERRORS); \
+	done; \
+	[ $$failed = 0 ] && echo "eco2-bench-on-3.0: every case fails on $(ECO2_ON_RTL)"; exit $$failed
+
+# every run of ECO 2's bench at release 1.0's core period of 8.503 ns, outside CI; a run passes on BENCH PASS alone
+.PHONY: eco2-bench-8503
+eco2-bench-8503: $(ECO2_DIR)/design.json
+	@mkdir -p $(ECO2_DIR)/bench_8503
+	@runs=$$(python3 -c 'import json; print(" ".join(run.replace(" ", ",") for run in \
+	  json.load(open("$(ECO2_DIR)/design.json"))["bench"]["plusargs"]))'); \
+	test -n "$$runs" || { echo "eco2-bench-8503: no bench runs in $(ECO2_DIR)/design.json"; exit 1; }; \
+	failed=0; for run in $$runs; do \
+	  log=$(abspath $(ECO2_DIR))/bench_8503/$$(echo $$run | tr -d + | tr =, -_).log; \
+	  if (cd $(ECO2_SRC) && $(call SIMULATE,octa_tb,$(SIM_CELLS) tb/sram_512x64_model.v tb/sram_512x32_model.v $(BASE_RTL) \
+	    $(BENCH_FILES),$$(echo $$run | tr '\054' ' ') +period_ns=8.503)) > $$log 2>&1 \
+	    && [ "$$(grep -E '^BENCH (PASS|FAIL)' $$log)" = "BENCH PASS" ]; then \
+	    echo "pass $$run $$(grep '^FIGURE' $$log | cut -d' ' -f2- | tr '\n' ' ')"; \
+	  else echo "FAIL $$run, see $$log"; failed=1; fi; \
+	done; exit $$failed
+
 # ECO 2's area in release 3.0 and after the ECO, with only the wires of the nets that it touched
 ECO2_AREA := 1290 400 1690 800
 .PHONY: image-eco2

@@ -4,7 +4,8 @@ Design review
 The plan was reviewed before design work by reading the requirements and the plan and working
 concrete cases through it. Each finding below was shown with a failing case, and the plan was
 changed as stated without easing any requirement. A second reading of the plan found the cases
-R2-1 to R2-4, and a reading of the wide-capture derivative's plan (17 lags) found DR-11 to DR-15.
+R2-1 to R2-4, a reading of the wide-capture derivative's plan (17 lags) found DR-11 to DR-15, and a
+reading of the plan for busy repeat buffers (release 3.1) found DR-16 to DR-19.
 Every row names the testbench run, assertion or sign-off run in this repository
 that covers it. Testbench runs are named by their ``+test`` argument (tb/octa_tb.sv).
 
@@ -179,3 +180,56 @@ that covers it. Testbench runs are named by their ``+test`` argument (tb/octa_tb
        correlator grows by about 22% in cells, not a third.
      - The size is quoted from release 2.2 plus the lag table's difference.
      - the derivative's first synthesis beside release 2.2's (run record The wide-capture derivative)
+   * - DR-16
+     - high
+     - The plan held the writer, and with it the link, until the pass reading the buffer ended, which
+       is up to about 1,194 link cycles at 7.5 ns and 1,354 at 8.503 ns. The interface treats a stall
+       of 32 link cycles or more as a restart. With a repeat 0 of 1,100 words at 8.503 ns the stall
+       lasted over 200 cycles, the FPGA sent A-line 0 of repeat 0 again while the chip wrote it as
+       repeat 1, and every later repeat straddled two of the FPGA's with no flag. No length of repeat 0
+       keeps the stall under 32 cycles at both 7.5 and 8.503 ns.
+     - No hold. A word whose buffer is busy is counted but not written (SRAM, A-line length and mean)
+       and sets ``overrun``, so the previous block's map stays correct and framing is kept (plan,
+       section Busy repeat buffers).
+     - ``ring``, stages ``busy75`` and ``busy85``: a full block, a block whose repeat 0 has A-lines of
+       32 pixels, and a full block, at 7.5 and 8.503 ns. The first and last maps equal the model's,
+       ``overrun`` and ``line_length_error`` rise and ``link_stall`` neither rises nor falls. On
+       release 3.0's RTL the first map differs in 283 and 402 bytes and ``overrun`` reads 0
+       (run record ECO 2).
+   * - DR-17
+     - medium
+     - With the hold, a restart requested by the host waited on the reset sequencer's drain of the
+       pixel FIFO, which the hold kept full, so the restart waited for the pass. The readout then
+       began after the FPGA's restart point, and about three bytes of the old map were counted into
+       the next one.
+     - Removed with the hold: the writer never stops taking words.
+     - the restart runs (``resets``, ``reset_phase``, ``link``) on the ECO's RTL, and the ``ring`` run's
+       restart stage: a core soft reset loaded 700 words into the short block, while its repeat 1 is
+       discarded, with no byte of the abandoned map let out and the next block's map equal to the
+       model's
+   * - DR-18
+     - medium
+     - Release 1.1's sources take every ``eco/*.patch``, and releases 2.1 to 3.0 build on that copy.
+       Patches for this change in eco/ either failed to apply to release 1.0's pass controller,
+       stopping every build, or applied and changed releases 1.1 to 3.0, breaking ECO 1's equivalence
+       and every frozen final DEF.
+     - The patches are in eco/l17-eco2/, applied by a rule of their own to a copy of release 3.0's
+       sources.
+     - the final DEFs of releases 1.0, 1.1, 2.1, 2.2 and 3.0 rebuilt in the release checkout of
+       release 3.1, which must equal their records (run record Release 3.1)
+   * - DR-19
+     - medium
+     - A hold decided at the FIFO head read ``line_count`` one cycle late. At 12.4 ns, a repeat 0 of
+       three full A-lines and an empty A-line 3 puts repeat 1's first entry one link cycle behind, and
+       in about 40% of phase alignments the two reach the head in consecutive core cycles, so the whole
+       of repeat 1 went into the busy buffer with ``overrun`` at 0. A pair due but not yet waiting was
+       also left out of the busy set, so a first word after a backlog could enter the due pair's buffer.
+     - The busy test is made where the write request is registered, on the word's own store buffer,
+       and the busy set includes a pair from ``arrival_q`` on.
+     - ``ring``, stage ``busy124`` (repeat 0 of three full A-lines and an empty A-line 3 at 12.4 ns;
+       ``overrun`` reads 0 on release 3.0) and the backlog stage (A-lines of one pixel in repeat 3 after
+       the pixel FIFO filled; the next block's first word meets repeat 1's buffer in the first cycle in
+       which pair 1 waits, and release 3.0's map of that block differs in 519 bytes). No input reaches
+       a word while a pair is due but not yet waiting: the three cycles of ``arrival_q`` end before the
+       next repeat's four A-line entries have passed, so that part of the test is never the only one
+       that holds (run record ECO 2)

@@ -782,7 +782,7 @@ registers as release 3.0's and 28 cells (228 um2) more. The spare groups of rele
 gates each (NAND2, NOR2, inverter, 2-input multiplexer, AOI21, OAI21 and XOR2). Written in those
 gates the test takes about 37, ten of them 2-input multiplexers, while the four groups within 200 um
 of the centre of the registers that it joins (groups 22, 90, 31 and 23) hold 28 gates and four
-multiplexers. Once those four are used, the nearest unused group is 254.9 um from that centre, over
+multiplexers. Once those four are used, the nearest unused group is 260.2 um from that centre, over
 the spares' reach of 250 um. The ECO is therefore an all-layer one. Its 23 cells (a decode of the
 store buffer, done twice for the fanout limit, a 4-input multiplexer for each of the five readers,
 and the gating of the two write requests and of ``overrun``) are placed in the free
