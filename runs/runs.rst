@@ -300,3 +300,13 @@ decap; utilization counts cells and macros over the core.
      - 0 (main rules and density)
      - 1,081,678
      - 52.24%
+   * - ECO 2 on release 3.0's routed database, development (runs/eco2.rst)
+     - d26e2ef
+     - ECO stage, GDS, whole sign-off with --record: SIGNOFF FAIL, 28 passed; mutants and electrical failed, the two items now listed in signoff/pending
+     - +0.905 (sign-off)
+     - 0
+     - +0.128 (sign-off)
+     - 0
+     - 0 (sign-off's DRC, 863 rules and density)
+     - 1,082,045
+     - 52.24%

@@ -75,3 +75,19 @@ octa_chip_l17,setup_slack_ns,0.905184
 octa_chip_l17,synth_cells,52955
 octa_chip_l17,timed_endpoints,74563
 octa_chip_l17,wire_length_um,4.43925e+06
+octa_chip_l17-eco2,bench_edge_shift_error,0.25
+octa_chip_l17-eco2,bench_repeat_cycles,3184
+octa_chip_l17-eco2,bench_stall_cycles,0
+octa_chip_l17-eco2,cell_area_um2,1.08204e+06
+octa_chip_l17-eco2,core_area_um2,4.10014e+06
+octa_chip_l17-eco2,die_area_um2,7.76737e+06
+octa_chip_l17-eco2,excepted_endpoints,2284
+octa_chip_l17-eco2,exceptions,39
+octa_chip_l17-eco2,hold_slack_ns,0.127635
+octa_chip_l17-eco2,max_delays_ns,127.5
+octa_chip_l17-eco2,period_ns,7.5
+octa_chip_l17-eco2,power_mw,22.6315
+octa_chip_l17-eco2,setup_slack_ns,0.905184
+octa_chip_l17-eco2,synth_cells,53000
+octa_chip_l17-eco2,timed_endpoints,74563
+octa_chip_l17-eco2,wire_length_um,4.44459e+06

@@ -2,12 +2,13 @@
 
 The OCTA chip registers and decorrelates OCT angiography B-scans. An acquisition FPGA streams
 four repeats of each block of four A-lines over a 24-bit link. The chip aligns each repeat axially
-to the one before it with a 13-lag correlator (17 lags in release 3.0) and a parabolic subpixel fit,
+to the one before it with a 13-lag correlator (17 lags in releases 3.0 and 3.1) and a parabolic subpixel fit,
 computes split-spectrum amplitude decorrelation over four sub-bands, accumulates three repeat pairs
 per pixel and returns an 8-bit map on the same link clock. It is a full chip in IHP SG13G2: eight
 single-port SRAMs, about 60,000 to 69,000 standard cells after layout and a 65-pad ring, in two speed
-grades with a 117.6 MHz or a 133.3 MHz core clock, a low-power revision of the faster grade, and a
-wide-capture derivative of that revision with a capture range of plus or minus 8 pixels.
+grades with a 117.6 MHz or a 133.3 MHz core clock, a low-power revision of the faster grade, a
+wide-capture derivative of that revision with a capture range of plus or minus 8 pixels, and a
+functional ECO of the derivative that keeps a repeat out of a buffer that a pass still reads.
 
 ![layout](runs/octa_chip_l17_final.png)
 
@@ -15,12 +16,13 @@ The picture shows the routed layout of release 3.0, the wide-capture derivative,
 outline: the three buffer pairs in the west column, the map pair at the east edge and the pad ring.
 Release 2.2's layout (runs/octa_chip_133lp_final.png) and release 2.1's
 (runs/octa_chip_133_final.png) have the same arrangement in the smaller outline of release 1.0
-(runs/octa_chip_final.png), and release 1.1 is release 1.0 but for the wires of one metal-only change
-(runs/eco1.rst).
+(runs/octa_chip_final.png), release 1.1 is release 1.0 but for the wires of one metal-only change
+(runs/eco1.rst), and release 3.1 is release 3.0 with 23 cells added beside the pass controller's
+registers (runs/octa_chip_l17_eco2_area.png).
 
-There are six releases, and each has its own GDS. Release 2.0 is superseded by release 2.1 and was
+There are seven releases, and each has its own GDS. Release 2.0 is superseded by release 2.1 and was
 never signed off; its commit (9e1e2e2) still builds it, and this commit builds releases 1.0, 1.1,
-2.1, 2.2 and 3.0.
+2.1, 2.2, 3.0 and 3.1.
 
 | release | what it is | core clock | GDS | sign-off configuration |
 |---|---|---|---|---|
@@ -29,7 +31,8 @@ never signed off; its commit (9e1e2e2) still builds it, and this commit builds r
 | 2.0 | the first 133 MHz layout, superseded (commit 9e1e2e2) | 133.3 MHz (7.5 ns) | built only at its own commit | |
 | 2.1 | the 133 MHz speed grade: release 1.1's function, synthesized and laid out anew with transition limits, and the testbench's link run fixed | 133.3 MHz (7.5 ns) | `build/g133/flow/octa_chip.gds`, `build/g133/views/octa_chip.gds` | signoff/octa_chip_133.toml (`octa_chip_133`) |
 | 2.2 | the grade's low-power revision: register clock gates on release 2.1's sources, laid out anew, with transition limits on every clock in every mode | 133.3 MHz (7.5 ns) | `build/g133lp/flow/octa_chip.gds`, `build/g133lp/views/octa_chip.gds` | signoff/octa_chip_133lp.toml (`octa_chip_133lp`) |
-| 3.0 | the wide-capture derivative: release 2.2 at 17 lags (capture range plus or minus 8 pixels) in an outline of its own, 2787 um square | 133.3 MHz (7.5 ns) | `build/l17/flow/octa_chip.gds`, `build/l17/views/octa_chip.gds` | signoff/octa_chip_l17.toml (`octa_chip_l17`) |
+| 3.0 | the wide-capture derivative: release 2.2 at 17 lags (capture range plus or minus 8 pixels) in an outline of its own, 2787 um square (commit e9559ad) | 133.3 MHz (7.5 ns) | `build/l17/flow/octa_chip.gds`, `build/l17/views/octa_chip.gds` | signoff/octa_chip_l17.toml (`octa_chip_l17`) |
+| 3.1 | release 3.0 with ECO 2: a word whose repeat buffer a pass still reads is not written and sets `overrun`, in 23 cells added to release 3.0's routed layout | 133.3 MHz (7.5 ns) | `build/l17eco2/flow/octa_chip.gds`, `build/l17eco2/views/octa_chip.gds` | signoff/octa_chip_l17_eco2.toml (`octa_chip_l17-eco2`) |
 
 ECO 1 is a metal-only change on release 1.0's routed database. Its RTL, model, bench and plan changes
 are the patches in eco/, which make applies to a copy in `build/eco1/src`, and its layout is
@@ -66,6 +69,17 @@ mouths (DR-11), and the layout's own settings over release 2.2's are in flow/gra
 stage scripts flow/grid_l17.tcl, flow/place_l17.tcl, flow/cts_l17.tcl and flow/arms_l17.tcl
 (plan, section Wide-capture derivative; runs/wide-capture.rst). Its final stage extracts the layout as
 sign-off does and routes again any net whose pins the extraction leaves apart (flow/reroute_l17.tcl).
+
+Release 3.1 (`make eco2-src`, `make eco2-gds`) is ECO 2 on release 3.0's routed database. Its RTL and
+bench changes are the patches in eco/l17-eco2/, which make applies to a copy of release 3.0's sources
+in `build/l17eco2/src` (release 1.1's rule takes only `eco/*.patch`). In every earlier release, when
+repeat 0 of a block has short A-lines, its repeat 1 is written into the buffer that the previous
+block's last pair still reads, and that map is wrong with `overrun` at 0. After the ECO a word whose
+buffer is busy is counted but not written and sets `overrun`, so the map before the short block is
+correct and the short block is flagged (plan, section Busy repeat buffers; interface specification,
+section Core clock). The rule needs no register, but more gates than the spare groups within reach
+hold, so flow/eco2_l17.tcl places its 23 cells in free row space beside the pass controller's
+registers, keeps every other cell in place and routes only the 50 touched nets again (runs/eco2.rst).
 
 ## What is signed off
 
@@ -112,6 +126,13 @@ sign-off does and routes again any net whose pins the extraction leaves apart (f
   (runs/release-3.0.rst). An earlier commit of the same title (e15c4be) failed its release run on the
   extraction of one spare tie net, which the derivative's final stage now routes again.
 
+- Release 3.1 (`octa_chip_l17-eco2`) is not signed off. Its development sign-off on the layout that
+  this commit builds ended in SIGNOFF FAIL with 28 items passed (frozen, equivalence with the patched
+  RTL's synthesis, DRC, LVS, power, IR drop and gate-level simulation among them) and failed only on
+  the two items that signoff/pending lists, as in release 3.0: mutants (25 of 30 against 26, release
+  3.0's five survivors) and the electrical check's 'tool:' row on the output bond pads. Every project
+  check passed, with the transitions of every mode and the correlator's place (runs/eco2.rst).
+
 ## Targets and results
 
 Figures of release 1.0 come from the sign-off run of `make signoff` in its release checkout (commit
@@ -124,34 +145,35 @@ the one of its release run (runs/power-recovery.rst, runs/release-2.2.rst), and 
 from the release runs in clean checkouts of the two "Release 3.0" commits (e15c4be, whose layout
 differs from the release layout of e9559ad in the wires of one spare tie net, and e9559ad; runs/release-3.0.rst)
 with the link window, transitions and power by unit from the runs that runs/wide-capture.rst names,
-unless a row names another run. The slow corner is 1.08 V and 125 C, the typical 1.20 V and 25 C, the fast 1.32 V
+and those of release 3.1 from the development sign-off run of its layout and the project checks after
+it (runs/eco2.rst, section Closure runs), unless a row names another run. The slow corner is 1.08 V and 125 C, the typical 1.20 V and 25 C, the fast 1.32 V
 and -40 C, each with 5% on-chip variation.
 
-| target | required | release 1.0 | release 1.1 | release 2.1 | release 2.2 | release 3.0 | status |
-|---|---|---|---|---|---|---|---|
-| core clock, setup at the slow corner | 8.503 ns (1.0, 1.1), 7.5 ns (2.1, 2.2, 3.0), slack at least 0 | +1.025 ns (func, bist); +26.68 ns (shift, capture) | +1.000 ns (func, bist), on the ECO's new bit 0; +26.68 ns (shift, capture) | +0.981 ns (func, bist); +24.05 ns (shift, capture) | +0.991 ns (func, bist); +28.95 ns (shift, capture) | +0.905 ns (func, bist), on `u_corr.start_half_q` to the accumulators; +29.34 ns (shift, capture) | met |
-| transition limits: 2.1 on the core clock's paths, 2.2 and 3.0 on every clock in every mode | data 0.75 ns, clock 0.375 ns | no limit but the library's (2.51 ns) | the same | worst timed data pin 0.739 ns, clock pin 0.296 ns, none over (make transitions, sign-off's slow parasitics); sign-off's electrical check passes | on every clock in every mode (constraints of 2.2): worst clock pin 0.318 ns, timed data 0.588 ns, untimed 0.707 ns in every mode (make transitions GRADE=133lp); sign-off's electrical check fails on the 11 output bond pads on the board net (1.563 ns), **open** (signoff/pending) | every clock in every mode (constraints of 2.2): worst clock pin 0.299 ns, timed data 0.678 ns, untimed 0.700 ns (make transitions GRADE=l17); sign-off's electrical check fails on the same 11 bond pads (1.563 ns), **open** (signoff/pending) | closed in 2.1; **open in 2.2 and 3.0** (sign-off electrical, signoff/pending) |
-| hold at every corner, every mode | slack at least 0 | +0.131 ns fast (estimate, see below); +0.240 ns typical; +0.408 ns slow | the same | +0.113 ns fast (estimate); +0.241 ns typical; +0.395 ns slow | +0.119 ns fast (estimate); +0.226 ns typical; +0.380 ns slow | +0.128 ns fast (estimate); +0.226 ns typical; +0.385 ns slow | met |
-| port budgets of the link, map, stall, ring and scan ports | the locked limits | met (sign-off sdc, slack, clocks) | met | met | met | met | closed |
-| throughput, one repeat pair | at most 3,300 core cycles | 3,166 (bench workload, measured at the ports) | 3,166 | 3,168 | 3,168 | 3,184 | closed |
-| full-rate link, stalls after the first A-line | 0 link cycles | 0 (bench workload) | 0 | 0 | 0 | 0 | closed |
-| die area | at most 7,452,900 um2; 3.0 its own outline at 52% | 7,452,900 um2 (2730 x 2730 um) | the same | the same | the same | 7,767,369 um2 (2787 x 2787 um), the level's own goal, derived from its first placement | closed |
-| cells | about 31,000 planned | 46,448 logic cells at synthesis with LAGS 13 (runs/lags.rst) | 46,631 in the resynthesized reference; the layout keeps release 1.0's cells | 47,312 logic cells at synthesis, 62,153 placed | 45,211 logic cells at synthesis, 60,207 placed | 51,089 logic cells at synthesis with LAGS 17, 68,744 placed | over the plan, within the locked size limit |
-| square core at 52% utilization | 52% | 52.08% (scripts/utilization.tcl, final design) | 52.08% | 52.57% (check's band 51 to 53%) | 52.35% | 52.24% (2023.5 um core) | closed |
-| pads | 45 signal, 6 VDD, 6 VSS, 4 I/O supply pairs, sides per the architecture | as required (scripts/pad_check.tcl) | as required | as required | as required | as required, the same order re-spaced | closed |
-| signals on Metal2 to Metal5, grid on TopMetal1 and TopMetal2 with Metal5 over the SRAMs | as required | as built; sign-off routing passes | ECO wires on Metal1 to Metal5, top metals unchanged (frozen check) | as release 1.0; sign-off routing passes | as release 1.0; sign-off routing passes | as release 1.0; sign-off routing passes | closed |
-| ECO: no cell added, moved, resized or removed | 0 each | | 0, 0, 0, 0; 21 nets rerouted | | |  | closed |
-| static IR drop at the workload's power | 1.6% of 1.2 V per rail | VDD 0.38% (4.55 mV), VSS 0.34% (4.07 mV) at 35.1 mW | VDD 0.38% (4.55 mV), VSS 0.34% (4.07 mV) at 35.0 mW | VDD 0.38% (4.59 mV), VSS 0.36% (4.38 mV) at 35.9 mW | VDD 0.30% (3.57 mV), VSS 0.24% (2.89 mV) at 20.2 mW | VDD 0.22% (2.66 mV), VSS 0.21% (2.56 mV) at 22.6 mW | closed |
-| power of the full-rate workload, typical corner | at most 30.5 mW (2.2, 3.0) | 35.1 mW | 35.0 mW | 35.86 mW | 20.16 mW (runs/power-recovery.rst) | 22.63 mW (runs/wide-capture.rst) | closed |
-| grid current density | under 70% of the DC limit | 40.2%, a Metal1 rail of VDD at (485.1, 785.6) um, 0.402 of 1 mA (scripts/current_density.tcl) | 40.2%, the same rail | 53.4%, a Metal1 rail of VDD at (527.5, 785.9) um | 24.9%, a Metal1 finger of VDD at (1326.2, 1277.6) um | 24.4%, a Metal1 finger of VDD at (434.6, 802.0) um | closed |
-| decap in the free row space | at least 60% | 69.99% (scripts/decap_share.tcl) | 69.99% | 70.00% | 70.00% | 69.99% | closed |
-| spare groups, distance from any cell | about 1% of cell area, 250 um; for 2.1 also with any one group out of service | 52 groups, 1.0% of cell area, farthest cell 203.3 um | 51 unused groups, farthest cell 311.2 um | 98 groups, 1.0%, farthest cell 164.2 um, and 231.9 um with the worst group out of service | 98 groups, 1.0%, farthest cell 167.3 um, and 230.0 um with the worst group out of service | 102 groups, farthest cell 174.3 um, and 232.5 um with the worst group out of service | **open in release 1.1** (signoff/pending) |
-| antennas | clean | no violation | no violation | no violation | no violation | no violation | closed |
-| DRC and LVS without waivers, with fill and seal ring | clean | both pass, 863 rules and density | both pass, 863 rules and density | both pass: the release run's main rules and density, and the kit's extra rules in a run of their own, which a release run over 10,000 cells leaves out (runs/release-2.1.rst) | both pass, 863 rules and density (development run) | both pass (release run: main rules and density) | closed |
-| metal density, lowest 800 um window (scripts/density_windows.py) | at least 25% | Metal1 37.0%, Metal2 37.4%, Metal3 37.6%, Metal4 41.2%, Metal5 30.8% | Metal1 37.0%, Metal2 37.4%, Metal3 37.6%, Metal4 41.2%, Metal5 30.8% | Metal1 37.0%, Metal2 37.3%, Metal3 37.4%, Metal4 40.6%, Metal5 31.0% | Metal1 37.0%, Metal2 37.5%, Metal3 38.0%, Metal4 41.1%, Metal5 31.3% | Metal1 36.8%, Metal2 36.0%, Metal3 37.4%, Metal4 39.5%, Metal5 30.1% | closed |
-| bench, coverage, mutants | every run passes; 90% lines and branches; 85% and 70% of mutants | 12 of 12 runs; lines 98.8%, branches 98.4%; mutants 90% and 90% | 12 of 12 runs of the patched bench; lines 98.8%, branches 98.4%; mutants 90% and 90% | 12 of 12 runs; lines 98.8%, branches 98.5%; mutants 90% and 90% | 12 of 12 runs; lines 98.9%, branches 98.1%; mutants 83.3% (25 of 30, **open**) and 90% (18 of 20) | 12 of 12 runs of the patched bench at 7.5 and 8.503 ns; lines 98.9%, branches 98.1%; mutants 83.3% (25 of 30, **open**) and 95% (19 of 20) | closed in 1.0 to 2.1; **open in 2.2 and 3.0** (mutants, signoff/pending) |
-| gate-level simulation of the final netlist | every bench run | passes (sign-off gatesim) | passes | 24 of 24 items on both netlists | 24 of 24 items on both netlists | 24 of 24 items on both netlists | closed |
-| scan, BIST and reset simulations on the final netlist | pass | 4 chains of 1,800, 1,801, 1,800 and 1,801 flushed; all 8 signatures equal the model's, and a planted stuck bit is reported as a fail; no control output unknown after rst_n | the same on the ECO's netlist | 4 chains of 1,800, 1,801, 1,800 and 1,801 flushed; all 8 signatures equal the model's; no control output unknown after rst_n | 4 chains of 1,804 flushed through every new gate; all 8 signatures equal the model's; no control output unknown after rst_n | 4 chains of 1,936, 1,937, 1,937 and 1,937 flushed; all 8 signatures equal the model's; no control output unknown after rst_n | closed |
+| target | required | release 1.0 | release 1.1 | release 2.1 | release 2.2 | release 3.0 | release 3.1 | status |
+|---|---|---|---|---|---|---|---|---|
+| core clock, setup at the slow corner | 8.503 ns (1.0, 1.1), 7.5 ns (2.1, 2.2, 3.0, 3.1), slack at least 0 | +1.025 ns (func, bist); +26.68 ns (shift, capture) | +1.000 ns (func, bist), on the ECO's new bit 0; +26.68 ns (shift, capture) | +0.981 ns (func, bist); +24.05 ns (shift, capture) | +0.991 ns (func, bist); +28.95 ns (shift, capture) | +0.905 ns (func, bist), on `u_corr.start_half_q` to the accumulators; +29.34 ns (shift, capture) | +0.905 ns (func, bist), release 3.0's worst path unchanged; the registers that the ECO's cells drive +1.093 ns; +29.34 ns (shift, capture) | met |
+| transition limits: 2.1 on the core clock's paths, 2.2, 3.0 and 3.1 on every clock in every mode | data 0.75 ns, clock 0.375 ns | no limit but the library's (2.51 ns) | the same | worst timed data pin 0.739 ns, clock pin 0.296 ns, none over (make transitions, sign-off's slow parasitics); sign-off's electrical check passes | on every clock in every mode (constraints of 2.2): worst clock pin 0.318 ns, timed data 0.588 ns, untimed 0.707 ns in every mode (make transitions GRADE=133lp); sign-off's electrical check fails on the 11 output bond pads on the board net (1.563 ns), **open** (signoff/pending) | every clock in every mode (constraints of 2.2): worst clock pin 0.299 ns, timed data 0.678 ns, untimed 0.700 ns (make transitions GRADE=l17); sign-off's electrical check fails on the same 11 bond pads (1.563 ns), **open** (signoff/pending) | every clock in every mode: worst clock pin 0.299 ns, timed data 0.678 ns, untimed 0.700 ns (the transitions of `make signoff`); sign-off's electrical check fails on the same 11 bond pads (1.563 ns), **open** (signoff/pending) | closed in 2.1; **open in 2.2, 3.0 and 3.1** (sign-off electrical, signoff/pending) |
+| hold at every corner, every mode | slack at least 0 | +0.131 ns fast (estimate, see below); +0.240 ns typical; +0.408 ns slow | the same | +0.113 ns fast (estimate); +0.241 ns typical; +0.395 ns slow | +0.119 ns fast (estimate); +0.226 ns typical; +0.380 ns slow | +0.128 ns fast (estimate); +0.226 ns typical; +0.385 ns slow | +0.128 ns fast (estimate); +0.226 ns typical; +0.384 ns slow | met |
+| port budgets of the link, map, stall, ring and scan ports | the locked limits | met (sign-off sdc, slack, clocks) | met | met | met | met | met | closed |
+| throughput, one repeat pair | at most 3,300 core cycles | 3,166 (bench workload, measured at the ports) | 3,166 | 3,168 | 3,168 | 3,184 | 3,184 | closed |
+| full-rate link, stalls after the first A-line | 0 link cycles | 0 (bench workload) | 0 | 0 | 0 | 0 | 0 | closed |
+| die area | at most 7,452,900 um2; 3.0 and 3.1 their own outline at 52% | 7,452,900 um2 (2730 x 2730 um) | the same | the same | the same | 7,767,369 um2 (2787 x 2787 um), the level's own goal, derived from its first placement | 7,767,369 um2, release 3.0's outline (frozen check) | closed |
+| cells | about 31,000 planned | 46,448 logic cells at synthesis with LAGS 13 (runs/lags.rst) | 46,631 in the resynthesized reference; the layout keeps release 1.0's cells | 47,312 logic cells at synthesis, 62,153 placed | 45,211 logic cells at synthesis, 60,207 placed | 51,089 logic cells at synthesis with LAGS 17, 68,744 placed | 51,052 logic cells in the resynthesized reference; the layout keeps release 3.0's 68,744 cells and adds 23 | over the plan, within the locked size limit |
+| square core at 52% utilization | 52% | 52.08% (scripts/utilization.tcl, final design) | 52.08% | 52.57% (check's band 51 to 53%) | 52.35% | 52.24% (2023.5 um core) | 52.24% | closed |
+| pads | 45 signal, 6 VDD, 6 VSS, 4 I/O supply pairs, sides per the architecture | as required (scripts/pad_check.tcl) | as required | as required | as required | as required, the same order re-spaced | as release 3.0 (frozen check) | closed |
+| signals on Metal2 to Metal5, grid on TopMetal1 and TopMetal2 with Metal5 over the SRAMs | as required | as built; sign-off routing passes | ECO wires on Metal1 to Metal5, top metals unchanged (frozen check) | as release 1.0; sign-off routing passes | as release 1.0; sign-off routing passes | as release 1.0; sign-off routing passes | ECO wires on Metal2 to Metal5, top metals unchanged (frozen check) | closed |
+| ECO: cells added, moved, resized or removed | 1.1: 0 each; 3.1: none moved or resized, added within the level's goal | | 0, 0, 0, 0; 21 nets rerouted | | |  | 23 added (the level's goal, at most 23), 0 moved, 0 resized, 0 removed; 63 nets rerouted | closed |
+| static IR drop at the workload's power | 1.6% of 1.2 V per rail | VDD 0.38% (4.55 mV), VSS 0.34% (4.07 mV) at 35.1 mW | VDD 0.38% (4.55 mV), VSS 0.34% (4.07 mV) at 35.0 mW | VDD 0.38% (4.59 mV), VSS 0.36% (4.38 mV) at 35.9 mW | VDD 0.30% (3.57 mV), VSS 0.24% (2.89 mV) at 20.2 mW | VDD 0.22% (2.66 mV), VSS 0.21% (2.56 mV) at 22.6 mW | VDD 0.22% (2.66 mV), VSS 0.21% (2.57 mV) at 22.6 mW | closed |
+| power of the full-rate workload, typical corner | at most 30.5 mW (2.2, 3.0, 3.1) | 35.1 mW | 35.0 mW | 35.86 mW | 20.16 mW (runs/power-recovery.rst) | 22.63 mW (runs/wide-capture.rst) | 22.63 mW | closed |
+| grid current density | under 70% of the DC limit | 40.2%, a Metal1 rail of VDD at (485.1, 785.6) um, 0.402 of 1 mA (scripts/current_density.tcl) | 40.2%, the same rail | 53.4%, a Metal1 rail of VDD at (527.5, 785.9) um | 24.9%, a Metal1 finger of VDD at (1326.2, 1277.6) um | 24.4%, a Metal1 finger of VDD at (434.6, 802.0) um | 24.4%, the same finger as release 3.0 | closed |
+| decap in the free row space | at least 60% | 69.99% (scripts/decap_share.tcl) | 69.99% | 70.00% | 70.00% | 69.99% | 70.01% | closed |
+| spare groups, distance from any cell | about 1% of cell area, 250 um; for 2.1 also with any one group out of service | 52 groups, 1.0% of cell area, farthest cell 203.3 um | 51 unused groups, farthest cell 311.2 um | 98 groups, 1.0%, farthest cell 164.2 um, and 231.9 um with the worst group out of service | 98 groups, 1.0%, farthest cell 167.3 um, and 230.0 um with the worst group out of service | 102 groups, farthest cell 174.3 um, and 232.5 um with the worst group out of service | 102 groups, none used by the ECO, farthest cell 174.3 um, and 232.5 um with the worst group out of service | **open in release 1.1** (signoff/pending) |
+| antennas | clean | no violation | no violation | no violation | no violation | no violation | no violation | closed |
+| DRC and LVS without waivers, with fill and seal ring | clean | both pass, 863 rules and density | both pass, 863 rules and density | both pass: the release run's main rules and density, and the kit's extra rules in a run of their own, which a release run over 10,000 cells leaves out (runs/release-2.1.rst) | both pass, 863 rules and density (development run) | both pass (release run: main rules and density) | both pass, 863 rules and density (development run) | closed |
+| metal density, lowest 800 um window (scripts/density_windows.py) | at least 25% | Metal1 37.0%, Metal2 37.4%, Metal3 37.6%, Metal4 41.2%, Metal5 30.8% | Metal1 37.0%, Metal2 37.4%, Metal3 37.6%, Metal4 41.2%, Metal5 30.8% | Metal1 37.0%, Metal2 37.3%, Metal3 37.4%, Metal4 40.6%, Metal5 31.0% | Metal1 37.0%, Metal2 37.5%, Metal3 38.0%, Metal4 41.1%, Metal5 31.3% | Metal1 36.8%, Metal2 36.0%, Metal3 37.4%, Metal4 39.5%, Metal5 30.1% | Metal1 36.8%, Metal2 36.0%, Metal3 37.4%, Metal4 39.5%, Metal5 30.1% | closed |
+| bench, coverage, mutants | every run passes; 90% lines and branches; 85% and 70% of mutants | 12 of 12 runs; lines 98.8%, branches 98.4%; mutants 90% and 90% | 12 of 12 runs of the patched bench; lines 98.8%, branches 98.4%; mutants 90% and 90% | 12 of 12 runs; lines 98.8%, branches 98.5%; mutants 90% and 90% | 12 of 12 runs; lines 98.9%, branches 98.1%; mutants 83.3% (25 of 30, **open**) and 90% (18 of 20) | 12 of 12 runs of the patched bench at 7.5 and 8.503 ns; lines 98.9%, branches 98.1%; mutants 83.3% (25 of 30, **open**) and 95% (19 of 20) | 12 of 12 runs of the ECO's bench, whose added cases fail on release 3.0; lines 98.9%, branches 98.1%; mutants 83.3% (25 of 30, **open**) and 90% (18 of 20) | closed in 1.0 to 2.1; **open in 2.2, 3.0 and 3.1** (mutants, signoff/pending) |
+| gate-level simulation of the final netlist | every bench run | passes (sign-off gatesim) | passes | 24 of 24 items on both netlists | 24 of 24 items on both netlists | 24 of 24 items on both netlists | 24 of 24 items on both netlists | closed |
+| scan, BIST and reset simulations on the final netlist | pass | 4 chains of 1,800, 1,801, 1,800 and 1,801 flushed; all 8 signatures equal the model's, and a planted stuck bit is reported as a fail; no control output unknown after rst_n | the same on the ECO's netlist | 4 chains of 1,800, 1,801, 1,800 and 1,801 flushed; all 8 signatures equal the model's; no control output unknown after rst_n | 4 chains of 1,804 flushed through every new gate; all 8 signatures equal the model's; no control output unknown after rst_n | 4 chains of 1,936, 1,937, 1,937 and 1,937 flushed; all 8 signatures equal the model's; no control output unknown after rst_n | the same chains, signatures and reset results on the ECO's netlist | closed |
 
 Each corner times the SRAMs with their own views: `slow_1p08V_125C` at the slow corner,
 `typ_1p20V_25C` at the typical one and `fast_1p32V_m55C` at the fast one, since the kit has no
@@ -173,7 +195,10 @@ cycles). It is the patch in lowpower/ on a copy of the grade's sources, so rtl/ 
 and it passes the locked testbench unchanged at 7.5 ns and 8.503 ns. Release 3.0 changes the RTL only
 in `LAGS`, set to 17 at the top (l17/1-lags-17-rtl.patch); the replication of the correlator's sample
 copies and controls that the design review allowed for (DR-13) was not needed, since those paths kept
-their margin at the first placement (runs/wide-capture.rst).
+their margin at the first placement (runs/wide-capture.rst). Release 3.1 adds the busy-buffer rule to
+the pass controller (eco/l17-eco2/1-busy-buffer-rtl.patch), with the reason from the stimulus that
+found the short-repeat fault for mutant 93 and from the design review's findings DR-16 to DR-19; it is
+a patch on a copy of release 3.0's sources, which stay as they are.
 
 Closed:
 
@@ -220,6 +245,31 @@ Closed:
   IR drop, equivalence, gate-level simulation, DRC, LVS, the views and every project check pass on
   its layout, and `make transitions GRADE=l17` passes in every mode (worst clock pin 0.299 ns, timed
   data 0.678 ns, untimed 0.700 ns).
+
+- Release 3.1, ECO 2 (runs/eco2.rst): the busy-buffer rule in 23 cells placed in free row space beside
+  the pass controller's registers, with no cell of release 3.0 moved, resized or removed and the
+  outline, pins, clock tree and top metals unchanged (frozen check); the netlist proved equal to the
+  patched RTL's synthesis; the bench cases of DR-16 to DR-19, which fail on release 3.0's RTL (`make
+  eco2-bench-on-3.0`) and pass on the ECO's at 7.5 and 8.503 ns; and every target of release 3.0 held
+  on the ECO's layout: setup +0.905 ns, hold +0.128 ns, the patched registers +1.093 ns of setup, SRAM
+  read +1.174 ns, the link window, transitions, 22.63 mW, IR drop, current density, decap, spares
+  (174.3 um, 232.5 um with one group out), DRC, LVS, antennas, BIST, scan and reset simulations.
+
+Open in release 3.1:
+
+- Mutants: 25 of 30 caught against 26 (signoff/pending), release 3.0's five survivors, none in the
+  ECO's logic. The control draw reaches 18 of 20: mutant 93, which the static_map run killed in
+  release 3.0 through a write that met a read, survives, since the rule removes every such write
+  (tests/l17/mutants/README.rst gives the argument, not a proof).
+- Sign-off's electrical check fails on the 11 output bond pads (1.563 ns slow), the same fault of the
+  check as in releases 2.2 and 3.0 (signoff/pending, 'tool:'), tried again on this layout with the
+  same refusal; the transitions of every mode on the ECO's layout stand in and pass.
+- No input reaches a word while a pair is due but not yet waiting: the three cycles of `arrival_q`
+  after an arrival end before the next repeat's four A-line entries have passed, so that term of the
+  busy test never holds alone, and a mutant that removed it could not be caught. The backlog case
+  reaches the nearest cycle, the first in which the pair waits.
+- The backlog case holds the map of a block in which `overrun` rose (for a pair due while the pass
+  before it ran) to the model; a host that drops every block in which `overrun` rose drops it.
 
 Open in release 3.0:
 
@@ -284,11 +334,11 @@ Open, none of which sign-off counts against any release:
   count; the capture range of releases 1.0 to 2.2 is therefore plus or minus 6 pixels, and the
   review's 8-pixel drift case lies outside it (runs/lags.rst). Release 3.0, at 17 lags and 51,089
   logic cells, registers it exactly.
-- When repeat 0 of a block has short A-lines, the block's repeat 1 can be written into the buffer that
-  the previous block's last pair still reads, and the previous block's map is then wrong with
-  `overrun` at 0; only `line_length_error` shows it. The stimulus for mutant 93 found it, in every
-  release, and the interface specification now tells the host to discard both maps (section Core
-  clock). The RTL is not changed for it.
+- In releases 1.0 to 3.0, when repeat 0 of a block has short A-lines, the block's repeat 1 can be
+  written into the buffer that the previous block's last pair still reads, and the previous block's
+  map is then wrong with `overrun` at 0; only `line_length_error` shows it. The stimulus for mutant 93
+  found it, and the interface specification tells the host of those releases to discard both maps
+  (section Core clock). Release 3.1 fixes it (ECO 2); the older releases keep it.
 - Sign-off's rtl check of release 3.0 (as of release 2.2) rests 1,244 of 25,397 compare points, the
   multipliers' registers, on 20,000 random cycles rather than a proof; its equivalence check proves
   the netlist equal to the RTL.
@@ -336,25 +386,29 @@ command `signoff`, which is the project's sign-off: only its SIGNOFF PASS signs 
 
 | command | what it does |
 |---|---|
-| `make ci` | the tests that CI runs (`.ci/run` calls it): sign-off's lock, design, bench, coverage and mutant checks of release 1.0, the lock, design and bench of releases 1.1, 2.1, 2.2 and 3.0 (side by side), the model check, the bench on the kit's SRAM models, the flow through global placement with its gate and equivalence, the early sign-off and the floorplan check |
+| `make ci` | the tests that CI runs (`.ci/run` calls it): sign-off's lock, design, bench, coverage and mutant checks of release 1.0, the lock, design and bench of releases 1.1, 2.1, 2.2, 3.0 and 3.1 (side by side), the model check, the bench on the kit's SRAM models, the flow through global placement with its gate and equivalence, the early sign-off and the floorplan check |
 | `make gds` | release 1.0: RTL to the final GDS with pad ring, seal ring and fill (`build/flow/octa_chip.gds`) |
 | `make eco1`, `make eco1-gds` | release 1.1: ECO 1 on release 1.0's final database, and its GDS (`build/eco1/flow/octa_chip.gds`) |
 | `make g133-gds` | release 2.1: ECO 1's sources to the grade's final GDS (`build/g133/flow/octa_chip.gds`); any stage target runs on the grade with `GRADE=133` |
 | `make g133lp-gds` | release 2.2: the low-power patch on a copy of the grade's sources, to its final GDS (`build/g133lp/flow/octa_chip.gds`); any stage target runs on it with `GRADE=133lp` |
 | `make l17-gds` | release 3.0: release 2.2's sources and ECO 1's bench with the patches in l17/, to the derivative's final GDS (`build/l17/flow/octa_chip.gds`); any stage target runs on it with `GRADE=l17` |
-| `make signoff` | release 3.0: its GDS, the whole sign-off run of `octa_chip_l17`, then every project check, `make transitions GRADE=l17` and the correlator's place on its final design; `SIGNOFF_ARGS=--release` runs the sign-off with the release bars |
+| `make signoff` | release 3.1: release 3.0's layout, the ECO's GDS and reference netlist, the whole sign-off run of `octa_chip_l17-eco2`, then every project check, the transitions of every mode and the correlator's place on its final design; `SIGNOFF_ARGS=--release` runs the sign-off with the release bars |
+| `make signoff-3.0` | release 3.0: its GDS, the whole sign-off run of `octa_chip_l17`, then every project check, `make transitions GRADE=l17` and the correlator's place |
 | `make signoff-2.2` | release 2.2: its GDS, the whole sign-off run of `octa_chip_133lp`, then every project check and `make transitions GRADE=133lp` |
 | `make signoff-2.1`, `make signoff-1.0`, `make signoff-1.1` | the same for releases 2.1, 1.0 and 1.1 |
-| `make checks-3.0`, `make checks-2.2`, `make checks-2.1`, `make checks-1.0`, `make checks-1.1` | the project checks alone on a release's final design |
+| `make checks-3.1`, `make checks-3.0`, `make checks-2.2`, `make checks-2.1`, `make checks-1.0`, `make checks-1.1` | the project checks alone on a release's final design |
 | `make checks` | the project's own checks: utilization, decap share, spare distance, pads, current density, metal density, the reset, BIST and scan simulations on netlists |
 | `make eco1-bit0-slack` | slack of ECO 1's new bit in func and capture at each corner, after `make signoff-1.1` |
+| `make eco2`, `make eco2-gds`, `make image-eco2` | release 3.1: ECO 2 on release 3.0's final database with the extraction read back, its GDS, and a picture of its area in runs/ |
+| `make eco2-patched-slack` | slack of the three registers that ECO 2's cells drive, in every mode at each corner, after `make signoff` |
+| `make eco2-bench-on-3.0`, `make eco2-bench-8503` | outside CI: ECO 2's bench on release 3.0's RTL, where the cases must fail, and every run of it at 8.503 ns |
 | `make timing-digest`, `make link-window` | the worst endpoints by unit and the SRAM paths of a stage, and the link inputs' chains and slack at each corner (`GRADE=133` for release 2.1) |
 | `make transitions GRADE=133` | the transitions of the grade's layout stages against its limits, with the board side and the untimed pins apart; fails if a pin inside the pad ring is over a limit at the final stage (needs a sign-off run's parasitics) |
 | `make transitions GRADE=133lp`, `make transitions GRADE=l17` | release 2.2's or 3.0's stages in every mode against that mode's limits, the untimed pins counted with the case analysis lifted; fails if any pin inside the pad ring is over a limit at the final stage |
 | `make start-slack GRADE=l17`, `make congestion GRADE=l17` | release 3.0's paths from the correlator's copies and controls (DR-13), and its global route's headroom at the buffer channels' mouths with a picture in runs/ (DR-11) |
 | `make l17-bench-periods`, `make l17-bench-8503`, `make drift-error`, `make survivor-proof` | outside CI: release 3.0's link run swept in core period and its workload run at 12.4 ns (fails past 9.62 ns, as listed), every bench run at 8.503 ns, the fit's error against the true drift on the model, and the unit proof of mutant survivor 12 |
 | `make bench-periods` | outside CI: the grade's link run at 7.5, 8.503 and 12.4 ns and its workload run at 12.4 ns; fails while the link run fails at 12.4 ns (Status) |
-| `make views` | the hand-off views of the five final databases, in `build/views/`, `build/eco1/views/`, `build/g133/views/`, `build/g133lp/views/` and `build/l17/views/` (below) |
+| `make views` | the hand-off views of the six final databases, in `build/views/`, `build/eco1/views/`, `build/g133/views/`, `build/g133lp/views/`, `build/l17/views/` and `build/l17eco2/views/` (below) |
 | `make views-check` | each view read back by the tool that takes it (KLayout: GDS and CDL; the timer: abstract, timing models, parasitics and each mode's constraints, compared with the signed-off ones; Yosys: the netlist with supply pins), and a damaged copy of each refused |
 | `make clock-report` | insertion delay and skew of each clock tree |
 
@@ -364,11 +418,12 @@ files.
 ## Hand-off views
 
 `make views` writes them from each final database after `make gds`, `make eco1-gds`,
-`make g133-gds`, `make g133lp-gds` and `make l17-gds`; none is committed. Release 1.0's are in `build/views/` as
+`make g133-gds`, `make g133lp-gds`, `make l17-gds` and `make eco2-gds`; none is committed. Release 1.0's are in `build/views/` as
 below, release 1.1's have the same names in `build/eco1/views/`, release 2.1's in `build/g133/views/`,
 where the functional and BIST constraints are `func_133.sdc` and `bist_133.sdc`, release 2.2's in
 `build/g133lp/views/`, whose modes are `func_133lp.sdc`, `shift_133lp.sdc`, `bist_133lp.sdc` and
-`capture_133lp.sdc`, and release 3.0's in `build/l17/views/`, with release 2.2's constraints.
+`capture_133lp.sdc`, release 3.0's in `build/l17/views/` and release 3.1's in `build/l17eco2/views/`,
+both with release 2.2's constraints.
 
 | view | path |
 |---|---|
@@ -389,11 +444,11 @@ where the functional and BIST constraints are `func_133.sdc` and `bist_133.sdc`,
 | model/ | the bit-exact reference model and the BIST signature generator |
 | tb/ | the self-checking testbench and its SRAM models |
 | tests/ | the model check, netlist benches, and in tests/cases the project's own bad inputs of its checks |
-| eco/ | ECO 1's patches to the RTL, model, bench and plan, applied by make to a copy |
+| eco/ | ECO 1's patches to the RTL, model, bench and plan, applied by make to a copy, and in eco/l17-eco2/ ECO 2's patches to release 3.0's RTL and bench with the errors that its cases give on release 3.0 |
 | lowpower/ | release 2.2's register clock gates, a patch applied by make to a copy of the grade's sources |
 | constraints/ | one SDC per timing mode and release (func and bist for releases 1.x, func_133 and bist_133 for the 133 MHz grade, func_133lp, bist_133lp, shift_133lp and capture_133lp for its low-power revision, shift, capture), the core clock setting of each, and the shared func and bist body in modes/ |
 | flow/ | the layout stages, their settings and the views |
 | scripts/ | the project's own checks, the pinout and path excerpt generators and the CI driver |
-| signoff/ | the sign-off configurations of the four releases, the locked limits and the list of open items |
+| signoff/ | the sign-off configurations of the releases, the locked limits and the list of open items |
 | tools/ | everything that names the team's synthesis, layout, simulation and equivalence tools |
 | runs/ | the table of runs, records of the runs that decided something, sign-off excerpts and pictures |
