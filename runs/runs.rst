@@ -310,3 +310,13 @@ decap; utilization counts cells and macros over the core.
      - 0 (sign-off's DRC, 863 rules and density)
      - 1,082,045
      - 52.24%
+   * - release 3.1, clean checkout (runs/release-3.1.rst)
+     - 408bd59
+     - GDS, make signoff SIGNOFF_ARGS=--release: SIGNOFF FAIL, 29 passed; mutants and electrical, as signoff/pending lists them
+     - +0.905 (sign-off)
+     - 0
+     - +0.128 (sign-off)
+     - 0
+     - 0 (main rules and density)
+     - 1,082,045
+     - 52.24%

@@ -126,12 +126,14 @@ registers, keeps every other cell in place and routes only the 50 touched nets a
   (runs/release-3.0.rst). An earlier commit of the same title (e15c4be) failed its release run on the
   extraction of one spare tie net, which the derivative's final stage now routes again.
 
-- Release 3.1 (`octa_chip_l17-eco2`) is not signed off. Its development sign-off on the layout that
-  this commit builds ended in SIGNOFF FAIL with 28 items passed (frozen, equivalence with the patched
-  RTL's synthesis, DRC, LVS, power, IR drop and gate-level simulation among them) and failed only on
-  the two items that signoff/pending lists, as in release 3.0: mutants (25 of 30 against 26, release
-  3.0's five survivors) and the electrical check's 'tool:' row on the output bond pads. Every project
-  check passed, with the transitions of every mode and the correlator's place (runs/eco2.rst).
+- Release 3.1 (`octa_chip_l17-eco2`) is not signed off. From a clean checkout of the "Release 3.1"
+  commit (408bd59), `make signoff SIGNOFF_ARGS=--release` ended in SIGNOFF FAIL under the release bars
+  with 29 items passed (frozen, equivalence with the patched RTL's synthesis, DRC, LVS, power, IR drop,
+  gate-level simulation and record among them) and failed only on the two items that signoff/pending
+  lists, as in release 3.0: mutants (25 of 30 against 26, release 3.0's five survivors) and the
+  electrical check's 'tool:' row on the output bond pads. Every project check passed, with the
+  transitions of every mode and the correlator's place, and the final DEFs of releases 1.0, 1.1, 2.1,
+  2.2 and 3.0 rebuilt in the same checkout equal their records (runs/release-3.1.rst).
 
 ## Targets and results
 
@@ -146,7 +148,8 @@ from the release runs in clean checkouts of the two "Release 3.0" commits (e15c4
 differs from the release layout of e9559ad in the wires of one spare tie net, and e9559ad; runs/release-3.0.rst)
 with the link window, transitions and power by unit from the runs that runs/wide-capture.rst names,
 and those of release 3.1 from the development sign-off run of its layout and the project checks after
-it (runs/eco2.rst, section Closure runs), unless a row names another run. The slow corner is 1.08 V and 125 C, the typical 1.20 V and 25 C, the fast 1.32 V
+it (runs/eco2.rst, section Closure runs), whose figures its release run in the clean checkout of
+408bd59 repeated on the same final DEF (runs/release-3.1.rst), unless a row names another run. The slow corner is 1.08 V and 125 C, the typical 1.20 V and 25 C, the fast 1.32 V
 and -40 C, each with 5% on-chip variation.
 
 | target | required | release 1.0 | release 1.1 | release 2.1 | release 2.2 | release 3.0 | release 3.1 | status |
@@ -212,9 +215,9 @@ Closed:
   router violation or antenna. Every sign-off class passes on it, and its figures are recorded in
   runs/signoff.csv.
 - The project's own checks and the netlist simulations, each seen to fail once on a bad input.
-- The hand-off views (`make views`) of releases 1.0, 1.1, 2.1 and 2.2, each read back by the tool that
-  takes it, the CDL, the netlist with supply pins and each mode's constraints included (`make views-check`,
-  runs/release-2.2.rst, section Views).
+- The hand-off views (`make views`) of releases 1.0, 1.1, 2.1, 2.2, 3.0 and 3.1, each read back by the
+  tool that takes it, the CDL, the netlist with supply pins and each mode's constraints included (`make
+  views-check`, runs/release-3.1.rst, section Views).
 - ECO 1 (runs/eco1.rst): nine spare gates and the touched nets rerouted on Metal1 to Metal5, with no
   cell added, moved, resized or removed; its release run ends in SIGNOFF PASS (runs/release-1.1.rst).
 - Release 2.1's layout at 7.5 ns with the transition limits (runs/grade-133.rst, section Transition
