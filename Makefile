@@ -599,6 +599,25 @@ eco2-bench-8503: $(ECO2_DIR)/design.json
 	  else echo "FAIL $$run, see $$log"; failed=1; fi; \
 	done; exit $$failed
 
+# ECO 2's link run around its highest passing period and at 12.4 ns, and its workload run at 12.4 ns, outside CI, each
+# with its own log as for the derivative; fails while the link run fails past 9.62 ns, as it does on release 3.0
+ECO2_BENCH_PERIOD_RUNS := link-9.6 link-9.62 link-9.64 link-9.8 link-12.4 workload-12.4
+ECO2_BENCH_PERIOD_LOGS := $(addprefix $(ECO2_DIR)/bench_periods/,$(addsuffix .log,$(ECO2_BENCH_PERIOD_RUNS)))
+.PHONY: eco2-bench-periods
+eco2-bench-periods: $(ECO2_BENCH_PERIOD_LOGS)
+	@failed=0; for log in $^; do \
+	  verdict=$$(grep -E '^BENCH (PASS|FAIL)' $$log); [ -n "$$verdict" ] || verdict="no verdict"; \
+	  echo "$$(basename $$log .log): $$verdict $$(grep '^FIGURE' $$log | cut -d' ' -f2- | tr '\n' ' ')"; \
+	  grep -m1 '^ERROR' $$log | sed 's/^/  first error: /'; \
+	  [ "$$verdict" = "BENCH PASS" ] || failed=1; \
+	done; exit $$failed
+
+$(ECO2_DIR)/bench_periods/%.log: $(ECO2_DIR)/design.json
+	@mkdir -p $(dir $@)
+	cd $(ECO2_SRC) && $(call SIMULATE,octa_tb,$(SIM_CELLS) tb/sram_512x64_model.v tb/sram_512x32_model.v $(BASE_RTL) \
+	  $(BENCH_FILES),+test=$(word 1,$(subst -, ,$*)) +period_ns=$(word 2,$(subst -, ,$*))) > $(abspath $@).new 2>&1; \
+	  mv $(abspath $@).new $(abspath $@)
+
 # ECO 2's area in release 3.0 and after the ECO, with only the wires of the nets that it touched
 ECO2_AREA := 1290 400 1690 800
 .PHONY: image-eco2

@@ -23,7 +23,9 @@ proportion to the repeat's words, and a later repeat that arrives before the pas
 ``overrun``. The testbench's link run, whose block of short A-lines has a repeat of 1,522 words,
 passes up to 9.6 ns and raises ``overrun`` from 9.8 ns on. Release 3.0's passes take 3,184 core
 cycles at 17 lags, so its link run passes up to 9.62 ns and raises ``overrun`` from 9.64 ns, and its
-workload run passes at 12.4 ns with 3,179 cycles for a pair.
+workload run passes at 12.4 ns with 3,179 cycles for a pair. Release 3.1 keeps these figures. From
+9.64 ns its link run also discards words of the blocks of short A-lines, by the rule below, so those
+blocks' maps are invalid as well.
 
 A repeat that begins while the previous block's last pair is still being processed is not always
 flagged: when repeat 0 of a block has short A-lines, the block's repeat 1 can be written into the

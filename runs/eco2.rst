@@ -192,6 +192,10 @@ Changed expectations, each from the new rule:
 - The link run past its highest passing period: no change to the bench. Both releases pass up to 9.62 ns
   and fail from 9.64 ns. On release 3.1 the first error there is the map of ``empty_lines`` (and at
   12.4 ns also that of ``flow``), whose words the rule discards, ahead of the run's ``overrun`` error.
+  ``make eco2-bench-periods`` on the ECO's sources: the link run passes at 9.6 and 9.62 ns and fails at
+  9.64, 9.8 and 12.4 ns (first error ``block empty_lines A-line 0 depth 0: map byte 4, model 1``, then
+  ``overrun reads 1``), and the workload run passes at 12.4 ns with 3,179 cycles for a pair and 0 stall
+  cycles. The interface specification states this for release 3.1 (section Core clock).
 
 Weaknesses found with the cases:
 

@@ -260,6 +260,12 @@ Closed:
 
 Open in release 3.1:
 
+- The testbench's link run passes up to 9.62 ns and fails from 9.64 ns, as in release 3.0: the passes
+  fall behind the blocks of short A-lines, `overrun` rises, and the rule now also discards those blocks'
+  words, so their maps are invalid as well (interface specification, section Core clock). The workload
+  run passes at 12.4 ns with 3,179 cycles for a pair (`make eco2-bench-periods`, which fails on the link
+  runs past 9.62 ns).
+
 - Mutants: 25 of 30 caught against 26 (signoff/pending), release 3.0's five survivors, none in the
   ECO's logic. The control draw reaches 18 of 20: mutant 93, which the static_map run killed in
   release 3.0 through a write that met a read, survives, since the rule removes every such write
@@ -404,7 +410,7 @@ command `signoff`, which is the project's sign-off: only its SIGNOFF PASS signs 
 | `make eco1-bit0-slack` | slack of ECO 1's new bit in func and capture at each corner, after `make signoff-1.1` |
 | `make eco2`, `make eco2-gds`, `make image-eco2` | release 3.1: ECO 2 on release 3.0's final database with the extraction read back, its GDS, and a picture of its area in runs/ |
 | `make eco2-patched-slack` | slack of the three registers that ECO 2's cells drive, in every mode at each corner, after `make signoff` |
-| `make eco2-bench-on-3.0`, `make eco2-bench-8503` | outside CI: ECO 2's bench on release 3.0's RTL, where the cases must fail, and every run of it at 8.503 ns |
+| `make eco2-bench-on-3.0`, `make eco2-bench-8503`, `make eco2-bench-periods` | outside CI: ECO 2's bench on release 3.0's RTL, where the cases must fail, every run of it at 8.503 ns, and its link run around 9.62 ns and at 12.4 ns with its workload run at 12.4 ns (fails past 9.62 ns, as listed) |
 | `make timing-digest`, `make link-window` | the worst endpoints by unit and the SRAM paths of a stage, and the link inputs' chains and slack at each corner (`GRADE=133` for release 2.1) |
 | `make transitions GRADE=133` | the transitions of the grade's layout stages against its limits, with the board side and the untimed pins apart; fails if a pin inside the pad ring is over a limit at the final stage (needs a sign-off run's parasitics) |
 | `make transitions GRADE=133lp`, `make transitions GRADE=l17` | release 2.2's or 3.0's stages in every mode against that mode's limits, the untimed pins counted with the case analysis lifted; fails if any pin inside the pad ring is over a limit at the final stage |
