@@ -262,12 +262,13 @@ Restart
 ~~~~~~~
 
 A restart is requested while the run bit is 0, either soft reset bit is 1, or the BIST is
-pending or busy. The chip raises ``link_stall``, waits for the allowed words and for the FIFO to
-drain, then resets the streaming logic of both clock domains. When the request ends the
-streaming logic leaves reset, and ``link_stall`` falls once the core is out of reset and at least
-32 link cycles after it rose. The first A-line after the restart is A-line 0 of repeat 0 of a new
-block. A block that was in progress is abandoned, and so is a map readout: ``map_valid`` stays
-low from the start of the stream reset.
+pending or busy. The chip raises ``link_stall`` within 6 link cycles of the load that requests a
+restart, waits for the allowed words and for the FIFO to drain, then resets the streaming logic of
+both clock domains. When the request ends (the load that ends it, or the end of a BIST run) the
+streaming logic leaves reset, and ``link_stall`` falls once the core is out of reset, within 12 link
+cycles of the end of the request and not sooner than 32 link cycles after it rose. The first A-line
+after the restart is A-line 0 of repeat 0 of a new block. A block that was in progress is
+abandoned, and so is a map readout: ``map_valid`` stays low from the start of the stream reset.
 
 ``rst_n`` is a restart too. While it is low ``link_stall`` is high, ``map_valid`` is low and words
 are discarded. After it the run bit is 0, so ``link_stall`` stays high until the host sets run.
@@ -282,10 +283,12 @@ the host keeps ``ring_sel`` low until then and may start an access at that edge.
 words only after ``link_stall`` has fallen, which needs a ring access that sets run.
 
 Words before the first ``link_start`` after a restart are discarded. A pixel whose second word
-is missing when a ``link_start`` arrives is discarded. An A-line of fewer than 256 pixels reads
-as zeros beyond its last pixel, and pixels beyond the 256th are discarded. Both set the sticky
-flag ``line_length_error``, and the maps of that block are computed as the design
-specification states for such A-lines.
+is missing when a ``link_start`` arrives is discarded, and after the 256th pixel it sets no flag.
+An A-line of fewer than 256 pixels reads as zeros beyond its last pixel, and pixels beyond the
+256th are discarded. Both set the sticky flag ``line_length_error``, and the maps of that block are
+computed as the design specification states for such A-lines. A short A-line sets
+``line_length_error`` with the ``link_start`` that ends it, and a long one with its 257th pixel. An
+A-line that a restart or ``rst_n`` cuts off sets nothing more.
 
 Map port
 --------
@@ -316,6 +319,9 @@ give:
 The shifted term is 255 x (1 - c / 49,152) rounded. In release 1.1 only a masked pixel reads 0,
 so the host can tell it from fully correlated static tissue (c of 49,056 or more), which reads 0
 in release 1.0 and 1 in release 1.1. Every other byte is the same in both releases.
+
+A readout reads ``noise_floor`` in the core domain when it starts, at most 8 core cycles and 4 link
+cycles before its first byte, and keeps that value for all of its bytes.
 
 In test mode ``map_data[3:0]`` show the scan chain outputs, and ``map_data[7:4]`` and
 ``map_valid`` are not defined.
@@ -473,10 +479,15 @@ bits of the value written are ignored.
      - 0
      - MISR of ``u_map_hi``
 
-The status bits and signatures are those at the capture edge. The signatures read 0 while
-``bist_done`` reads 0. Sticky flags are cleared by ``rst_n`` and by a load that writes
-``clear_flags``; a flag raised in the same cycle as the clear is kept. Each writable register
-reaches the core and link domains within 4 cycles of the receiving clock after the load.
+The signatures are those at the capture edge, and they read 0 while ``bist_done`` reads 0. A
+status bit shows in the image of a capture at most 4 ring cycles after it changes in its own
+domain. Each writable register reaches the core and link domains within 4 cycles of the receiving
+clock after the load.
+
+Sticky flags are cleared by ``rst_n`` and by a load that writes ``clear_flags``. The clear acts in
+each flag's own clock domain within 4 cycles of that clock after the load, and a flag raised in that
+cycle, or by the same load, is kept. A capture within 7 ring cycles after that load reads
+``overrun``, ``line_length_error`` and ``pixel_fifo_overflow`` as 0.
 
 BIST
 ----
@@ -485,15 +496,18 @@ A load that writes ``bist_start`` 1 together with ``core_soft_reset`` 1 starts a
 clears the ring's ``bist_done`` and ``bist_fail``. The run waits until the restart has reset the
 core's streaming logic, runs for about 10,250 core cycles (87 us at 117.6 MHz, 77 us at 133.3 MHz), and then sets ``bist_done``,
 with ``bist_fail`` and the signatures. ``bist_done`` is set only by the end of a run that started
-after the load, so a poll right after a start reads 0.
+after the load, so a poll right after a start reads 0. With ``link_clk`` running, ``bist_done``
+reads 1 from a capture between 10,264 core cycles after the load that starts the run and 10,400
+core cycles and 4 ring cycles after it.
 
 A load that writes ``bist_start`` 1 with ``core_soft_reset`` 0 is refused: nothing starts, the ring's
 ``bist_done`` and ``bist_fail`` keep their values and ``bist_refused`` is set.
 
 While a run is pending or busy, the restart holds whatever the ring writes, so a poll that writes
-``core_soft_reset`` 0 or ``run`` 1 takes effect only when the run ends. A start written while a run
-is pending or busy clears the ring's copies but starts nothing new. ``bist_done`` is then set when
-the run in progress ends.
+``core_soft_reset`` 0 or ``run`` 1 takes effect only when the run ends. A start written with
+``core_soft_reset`` 1 while a run is pending or busy clears the ring's copies but starts nothing
+new, and ``bist_done`` is then set when the run in progress ends. One written with
+``core_soft_reset`` 0 is refused as above.
 
 Requests that meet
 ------------------
@@ -504,7 +518,8 @@ Requests that meet
    * - case
      - outcome
    * - a ring load changes ``noise_floor`` during a readout
-     - the readout keeps the value it read at its start; the next readout uses the new value
+     - the readout keeps the value it read at its start (Map port); the next readout uses the new
+       value
    * - a ring load writes ``run`` 0 or a soft reset during a pass or a readout
      - restart: the block and the readout are abandoned
    * - a ring load writes the same control values as before

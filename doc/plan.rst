@@ -192,8 +192,8 @@ starts when its second repeat has arrived and ends with its last map write. The 
 reports the longest pass as ``FIGURE repeat_cycles``. A repeat block takes 2,048 link cycles
 to arrive (about 4,817 core cycles), so the passes of one pair end long before the next pair's
 repeat has arrived. If a pair is due while the previous pair's passes still run, the new pair
-waits for them and the sticky flag ``overrun`` is set. With the clocks within their specified
-periods this cannot happen. From release 3.1 a word is also kept out of a buffer that a pass
+waits for them and the sticky flag ``overrun`` is set. With full A-lines and the clocks within their
+specified periods this cannot happen. From release 3.1 a word is also kept out of a buffer that a pass
 still reads (Busy repeat buffers).
 
 After pair 2 of a block, the map is read out (see Map readout). The first pair of the next
@@ -331,8 +331,8 @@ Resets
 ~~~~~~
 
 ``rst_n`` asserts asynchronously, clears every register and is released through a
-``reset_sync`` in each clock domain. Its minimum length is 3 cycles of the slowest running
-clock (300 ns with the ring clock at 100 ns), which clears every synchronizer stage.
+``reset_sync`` in each clock domain. Its minimum length is 300 ns, three ring clock periods,
+whichever clocks run.
 
 The stream of data is restarted by a *restart*. A restart is requested while any of these
 holds: the ring's core soft reset bit is set, its link soft reset bit is set, its run bit is 0,
@@ -359,10 +359,10 @@ readout in progress is abandoned.
 
 ``link_clk`` and ``ring_clk`` may stop at any time. A soft reset bit and the run bit take effect
 only while ``link_clk`` runs, and a BIST start waits for the restart, so with ``link_clk`` stopped a
-start stays pending and ``bist_busy`` reads 1. ``rst_n`` clears every register whether or not the
-clocks run. The minimum length of
-a soft reset, from the ring load that sets the bit to the one that clears it, is one ring access;
-the sequencer's own minimums apply inside it.
+start stays pending and ``bist_busy`` reads 1, unless the stream reset is already asserted. Then
+the run goes ahead. ``rst_n`` clears every register whether or not the clocks run. The minimum
+length of a soft reset, from the ring load that sets the bit to the one that clears it, is one ring
+access; the sequencer's own minimums apply inside it.
 
 Test mode
 ~~~~~~~~~
