@@ -191,13 +191,33 @@ The fit of A-lines 0 to 2 overlaps the correlation of the next A-line. The pass 
 starts when its second repeat has arrived and ends with its last map write. The testbench
 reports the longest pass as ``FIGURE repeat_cycles``. A repeat block takes 2,048 link cycles
 to arrive (about 4,817 core cycles), so the passes of one pair end long before the next pair's
-repeat has arrived. If a pair is due while the previous pair's passes still run, the new pair
-waits for them and the sticky flag ``overrun`` is set. With full A-lines and the clocks within their
-specified periods this cannot happen. From release 3.1 a word is also kept out of a buffer that a pass
-still reads (Busy repeat buffers).
+repeat has arrived. After pair 2 of a block the map is read out (see Map readout) while the
+next block's repeats 0 and 1 arrive. With full A-lines and the clocks within their specified
+periods no pair waits for a readout and none is skipped.
 
-After pair 2 of a block, the map is read out (see Map readout). The first pair of the next
-block writes the map only after the readout has read every word.
+A pair that falls due while no pass runs and no other pair waits becomes the waiting pair. It
+starts once no map readout runs and no readout of an earlier block is still to come, because
+every pair writes the map. A pair that falls due while a pass runs or another pair waits is
+skipped: it runs no pass and sets the sticky flag ``overrun``. So there is at most one waiting
+pair, and it waits only for readouts.
+
+Every block asks for exactly one readout, when its pair 2 ends or when its pair 2 is skipped.
+Readouts run in the order in which they were asked for, and a readout starts only while no pass
+runs. The readouts asked for before the waiting pair began to wait run ahead of its passes, and
+those asked for while it waits run after them. So one map leaves for every block, in block order,
+and no pass writes the map while a readout reads it. A block with a skipped pair is invalid: its map holds
+whatever the map memory held, with the passes that did run applied to it, and ``overrun`` flags it.
+The readouts still to come are counted in ``readouts_ahead`` (ahead of the waiting pair) and
+``readouts_behind`` (behind it), 8 bits each, and both counts stop at 255. The input limit that
+follows is given in the interface specification, section Map port.
+
+These are the rules of release 3.2. In releases 1.0 to 3.1 a pair that falls due while a pass runs
+or another pair waits also sets ``overrun``, but it replaces the waiting pair, and only a waiting
+pair 0 is held back while the previous block's map is read out. A replaced pair 2 asks for no
+readout, so its block's map never leaves, and a pair 1 or 2 can start while a readout still reads
+the map.
+
+From release 3.1 a word is also kept out of a buffer that a pass still reads (Busy repeat buffers).
 
 Correlation
 -----------
@@ -332,7 +352,8 @@ Resets
 
 ``rst_n`` asserts asynchronously, clears every register and is released through a
 ``reset_sync`` in each clock domain. Its minimum length is 300 ns, three ring clock periods,
-whichever clocks run.
+whichever clocks run. The one register that it does not clear is the copy of ``A_BIST_EN`` in
+release 3.2's ``mem_bist`` (Memory BIST).
 
 The stream of data is restarted by a *restart*. A restart is requested while any of these
 holds: the ring's core soft reset bit is set, its link soft reset bit is set, its run bit is 0,
@@ -360,7 +381,7 @@ readout in progress is abandoned.
 ``link_clk`` and ``ring_clk`` may stop at any time. A soft reset bit and the run bit take effect
 only while ``link_clk`` runs, and a BIST start waits for the restart, so with ``link_clk`` stopped a
 start stays pending and ``bist_busy`` reads 1, unless the stream reset is already asserted. Then
-the run goes ahead. ``rst_n`` clears every register whether or not the clocks run. The minimum
+the run goes ahead. ``rst_n`` clears the registers whether or not the clocks run. The minimum
 length of a soft reset, from the ring load that sets the bit to the one that clears it, is one ring
 access; the sequencer's own minimums apply inside it.
 
@@ -457,9 +478,21 @@ A start is accepted per doc/interface.rst. An accepted start is held as pending 
 stream reset of the core domain is asserted, as seen through a two-stage synchronizer, and
 until 16 core cycles have passed since the start arrived. The second condition keeps a start
 that follows the end of an earlier run from using a stream reset that the sequencer is already
-releasing. Two core cycles later ``A_BIST_EN`` rises and the march begins. After the last read, two idle cycles pass before ``A_BIST_EN`` falls, and ``done``
-rises two cycles after that. No SRAM access falls within one cycle of a change of ``A_BIST_EN``.
-While the BIST is pending or busy the restart request holds, whatever the ring writes.
+releasing. Two core cycles later ``A_BIST_EN`` rises and the march begins. After the last read,
+two idle cycles pass before ``A_BIST_EN`` falls, and ``done`` rises two cycles after that. While
+the BIST is pending or busy the restart request holds, whatever the ring writes.
+
+``rst_n`` during a run ends it at once, since it clears the sequence and every request register
+asynchronously. In release 3.2 ``A_BIST_EN`` is the sequence's enable ORed with a copy of it taken
+one edge of the free core clock later, in a register without reset. When ``rst_n`` cuts a run short,
+``A_BIST_EN`` therefore falls at the first core edge after ``rst_n`` falls, one edge after the
+march's last access. If the core clock is stopped while ``rst_n`` is low, ``A_BIST_EN`` stays high
+until the first core edge, and every request is held in reset meanwhile. For the same reason
+``A_BIST_EN`` is unknown from power-up until the first core edge, while ``rst_n`` holds every
+request low. The copy changes nothing at the normal end of a run. So no SRAM access falls within
+one cycle of a change of ``A_BIST_EN``, as the SRAM datasheet requires (kit SRAM datasheets,
+Operation Tables). In releases 1.0 to 3.1 ``rst_n`` clears ``A_BIST_EN`` together with the
+requests, so the last access of a run cut short falls at the core edge just before the change.
 
 Clocks and clock gates
 ----------------------
@@ -730,23 +763,50 @@ clock tree and the repairs may use its rows. The sample copies and the single-re
 ``start_half_q`` and ``end_sum_q`` keep release 2.2's structure, since their paths kept their margin
 at the first placement (run record The wide-capture derivative).
 
-Busy repeat buffers (release 3.1)
----------------------------------
+Release 3.2
+-----------
 
-Release 3.1 (configuration ``octa_chip_l17-eco2``) is release 3.0 with one rule added to the pass
-controller, as a functional ECO on release 3.0's routed database. Releases 1.0 to 3.0 stay
-buildable and unchanged beside it.
+Release 3.2 (configuration ``octa_chip_l17r``) is the delivered release. It is a new layout run of
+the wide-capture derivative, synthesized and laid out anew with release 3.0's outline, pinout,
+floorplan and layout settings and the core clock at 7.5 ns. Its sources are release 3.1's (release
+3.0's with ECO 2) with the two patches in l17r/ applied to a copy, which repair three rules:
 
-In every earlier release a repeat can be written into a buffer that a pass still reads. When repeat
-0 of a block has short A-lines, its repeat 1 starts early and goes to the buffer of the previous
-block's repeat 2, which that block's pair 2 reads until its lane pass ends. No pair is due at repeat
-0, so ``overrun`` stays 0 and the previous block's map is wrong. Holding the link until the buffer
-is free is not possible: a pass lasts up to about 1,200 link cycles at 7.5 ns, and the interface
-treats a stall of 32 link cycles or more as a restart. The buffer is protected instead, and the
-block that it belongs to is flagged.
+.. list-table::
+   :header-rows: 1
 
-A pair in buffer b reads buffers b and b - 1 (mod 3), so only buffer b + 1 is free of it. A buffer
-is busy while one of these reads it:
+   * - unit
+     - rule
+     - section
+   * - ``pass_ctrl``
+     - a pair that falls due while a pass runs or another pair waits is skipped, and every block
+       sends exactly one map, in block order
+     - Pass schedule
+   * - ``pass_ctrl``
+     - a pass keeps its repeat buffers only while its block is valid
+     - Busy repeat buffers
+   * - ``mem_bist``
+     - ``A_BIST_EN`` falls one core edge after the last access when ``rst_n`` cuts a run short
+     - Memory BIST
+
+Pins, pad ring, clocks, modes, port budgets and ring fields are release 3.0's. Releases 1.0 to 3.1
+stay buildable and unchanged beside it.
+
+Busy repeat buffers (releases 3.1 and 3.2)
+------------------------------------------
+
+Releases 3.1 and 3.2 keep a repeat out of a buffer that a pass still reads. Release 3.1
+(configuration ``octa_chip_l17-eco2``) adds the rule to release 3.0 as a functional ECO on release
+3.0's routed database, and release 3.2 has it, in the form given here, in its RTL.
+
+Without the rule, when repeat 0 of a block has short A-lines, its repeat 1 starts early and goes to
+the buffer of the previous block's repeat 2, which that block's pair 2 reads until its lane pass
+ends. No pair is due at repeat 0, so ``overrun`` stays 0 and the previous block's map is wrong.
+Holding the link until the buffer is free is not possible, because a pass lasts up to about 1,200
+link cycles at 7.5 ns and the interface treats a stall of 32 link cycles or more as a restart. The
+buffer is protected instead, and the block that it belongs to is flagged.
+
+A pair in buffer b reads buffers b and b - 1 (mod 3), so only buffer b + 1 is free of it. In release
+3.2 a buffer is busy while one of these reads it and the reader's block is valid:
 
 .. list-table::
    :header-rows: 1
@@ -755,30 +815,49 @@ is busy while one of these reads it:
      - registers
      - from, to
    * - the running pair
-     - ``pass_state``, ``current_buffer``
+     - ``pass_state``, ``current_buffer``, ``pass_error``
      - pass start to pass done, lane pass included
    * - the waiting pair
-     - ``waiting``, ``waiting_buffer``
-     - pair due to pass start
-   * - a pair due but not yet waiting
-     - ``arrival_q``, ``arrival_repeat_q`` (not 0), ``arrival_buffer_q``
-     - arrival to pair due
+     - ``waiting``, ``waiting_buffer``, ``waiting_error``
+     - pair taken to pass start
+
+A block is invalid once one of its A-lines is short, long or empty, one of its words is discarded,
+or one of its pairs is skipped while the block is still being stored. A short A-line is found at the
+next line start, so a short A-line found at the first line start of a block counts to the block
+before. The waiting pair and the running pair follow their block's errors until the next block
+starts and keep them from then on (``waiting_same``, ``pass_same``). A pass of an invalid block
+yields its buffers to the words that follow. They are written, and the invalid block's map, which
+is wrong anyway, reads them. A pair that is due but not yet waiting needs no reader of its own,
+because the next word into its buffers follows the whole next repeat, at least four words later.
 
 The test is made in the cycle in which a word's write request is registered, on the word's own
 store buffer (``store_buffer``), so a line start that opens a new repeat is judged against the
-buffer that it opens. A word whose buffer is busy is counted as usual, so A-line, repeat and
-buffer counting, ``line_length_error`` and the pair schedule are unchanged. It raises neither
+buffer that it opens. A word whose buffer is busy is counted as usual, so A-line, repeat and buffer
+counting, ``line_length_error`` and the pair schedule are unchanged. It raises neither
 ``write_valid`` nor ``line_clear``, so neither the SRAM nor the buffer's A-line length, sum or mean
-is written, and it sets ``overrun``. The block that it belongs to is therefore invalid, the block
-before it keeps a correct map, and the next block starts at repeat 0 as before. No register, port,
-ring field or stall is added.
+is written, and it sets ``overrun`` and makes its block invalid. No port, ring field or stall is
+added.
+
+After a block with short A-lines in any repeat, the block before it is correct, because its valid
+pass keeps its buffers and the short block's words into them are discarded with ``overrun``. The
+short block is invalid. Its late passes no longer keep their buffers, so the blocks of full A-lines
+after it are correct again. Only the first of them can still lose words, to a pass that was valid
+when they arrived. This is the last pass of the block before the short one when the short block ends
+within it, or a pass of the short block when its only short A-line is its last, which is found only
+at the next block's first line start. Such a block is flagged by ``overrun`` like any other.
+
+Release 3.1 has five readers, whatever their block: the running pair, the waiting pair, and a pair
+that is due but not yet waiting in each of the three stages of ``arrival_q`` (``arrival_repeat_q``
+not 0, ``arrival_buffer_q``), from arrival to pair due. A short block's late passes therefore keep
+their buffers too, and after a short repeat 2 or 3 the next block of full A-lines can lose words to
+them, with ``overrun``.
 
 At full rate nothing is discarded. The passes of a pair take 3,184 core cycles (23.9 us at 7.5 ns,
 39.5 us at 12.4 ns), and a repeat of full A-lines takes 40.96 us, so every pass ends before a repeat
 reaches its buffer. The workload's 0 stall cycles and its longest pass are unchanged.
 
-The rule needs no register. Synthesized alone, the patched pass controller has the same 1,064
-registers as release 3.0's and 28 cells (228 um2) more. The spare groups of release 3.0 hold seven
+In release 3.1 the rule needs no register. Synthesized alone, the patched pass controller has the
+same 1,064 registers as release 3.0's and 28 cells (228 um2) more. The spare groups of release 3.0 hold seven
 gates each (NAND2, NOR2, inverter, 2-input multiplexer, AOI21, OAI21 and XOR2). Written in those
 gates the test takes about 37, ten of them 2-input multiplexers, while the four groups within 200 um
 of the centre of the registers that it joins (groups 22, 90, 31 and 23) hold 28 gates and four
