@@ -27,32 +27,52 @@ workload run passes at 12.4 ns with 3,179 cycles for a pair. Release 3.1 keeps t
 9.64 ns its link run also discards words of the blocks of short A-lines, by the rule below, so those
 blocks' maps are invalid as well.
 
-A repeat that begins while the previous block's last pair is still being processed is not always
-flagged: when repeat 0 of a block has short A-lines, the block's repeat 1 can be written into the
-buffer that the previous block's last pair still reads, and the previous block's map is then wrong
-with ``overrun`` at 0. Only ``line_length_error``, which the short A-lines raise, shows it, so a host
-that sees ``line_length_error`` must treat as invalid both the short block's map and the map of the
-block before it. This holds for releases 1.0 to 3.0.
+In releases 3.1 and 3.2 the chip keeps a repeat out of a buffer that a pass still reads. A repeat is
+stored in one of three buffers, and the passes of a pair read the pair's buffer and the one before
+it. A word whose buffer is busy when it is stored is counted as usual (its A-line and its repeat
+count as if it had been written) but not written, so the buffer's samples, A-line lengths and A-line
+means keep what the passes read. Such a word sets ``overrun``. The chip neither stalls the link for
+it nor adds a status bit.
 
-Release 3.1 protects the buffers instead. A repeat is stored in one of three buffers, and the passes
-of a pair read the pair's buffer and the one before it. A buffer is busy while the running pair's
-passes read it (from the start of the correlation pass to the end of the lane pass), while it is held
-for the pair that waits for its passes, and while a pair is due but not yet waiting. A word whose
-buffer is busy when it is stored is counted as usual (its A-line and its repeat count as if it had
-been written) but not written: the buffer's samples, A-line lengths and A-line means keep what the
-passes read. Such a word sets ``overrun``. The chip neither stalls the link for it nor adds a status
-bit. So, after a block whose repeat 0 has short A-lines:
+In release 3.2 a buffer is busy while the running pair's passes read it (from the start of the
+correlation pass to the end of the lane pass) or while it is held for the waiting pair, as long as
+that pair's block is valid. A block is invalid once one of its A-lines is short, long or empty, one
+of its words is discarded, or one of its pairs is skipped (Map port) while it is being stored. So,
+after a block with short A-lines in any repeat:
 
-- the map of the block before it is correct, and is read out as usual;
-- the block whose words were discarded is invalid, which ``overrun`` shows (``line_length_error``
-  shows its short A-lines as before);
+- the map of the block before it is correct, and is read out as usual, because that block's passes
+  keep their buffers and the short block's words into them are discarded;
+- the block with short A-lines is invalid, which ``line_length_error`` shows, with ``overrun`` where
+  its words were discarded or its pairs skipped;
 - the blocks after it are framed as before, starting at repeat 0, and a block of full A-lines is
-  correct again.
+  correct again, because the passes of the invalid block, however late they run, no longer keep
+  their buffers, so the words of the blocks after it are written.
 
-With release 3.1 a host treats as invalid the block in which ``overrun`` rose, and no longer needs to
-discard the block before a short one. At full
-rate no word is discarded: the passes of a pair end within the next repeat (3,184 core cycles, 23.9 us
-at 7.5 ns and 39.5 us at 12.4 ns, against the 40.96 us of a repeat of full A-lines).
+Only the first block of full A-lines can still lose words, to a pass that was valid when they
+arrived: the last pass of the block before the short one, when the short block ends within it, or a
+pass of the short block when its only short A-line is its last, which is found only at the next
+block's first line start. That block then sets ``overrun`` as well. A host of release 3.2 treats as
+invalid the block in which ``overrun`` or ``line_length_error`` rose, and uses every other map.
+
+In release 3.1 the running pair, the waiting pair and a pair that is due but not yet waiting keep
+their buffers busy, whatever their block. After a block whose repeat 0 has short A-lines, the block
+before it keeps its buffers, the short block is invalid (``line_length_error``, and ``overrun`` where
+its words were discarded) and the blocks of full A-lines after it are correct. After a short repeat 2
+or 3, however, the short block's last passes run late and still keep their buffers, so the next block
+of full A-lines can lose words to them and is invalid too, while ``overrun`` may already have risen
+in the short block. The pass schedule of releases 1.0 to 3.1 can also lose a map, or change the map
+of the block before the short one during its readout (Map port). In release 3.1 a rise of
+``overrun`` can therefore go with a wrong map in the block before or after the one in which it rose.
+
+In releases 1.0 to 3.0 no buffer is protected. When repeat 0 of a block has short A-lines, the
+block's repeat 1 can be written into the buffer that the previous block's last pair still reads, and
+the previous block's map is then wrong with ``overrun`` at 0. Only ``line_length_error``, which the
+short A-lines raise, shows it, so a host of those releases that sees ``line_length_error`` must treat
+as invalid both the short block's map and the map of the block before it.
+
+At full rate no word is discarded: the passes of a pair end within the next repeat
+(3,184 core cycles, 23.9 us at 7.5 ns and 39.5 us at 12.4 ns, against the 40.96 us of a repeat of
+full A-lines).
 
 .. list-table::
    :header-rows: 1
@@ -63,7 +83,7 @@ at 7.5 ns and 39.5 us at 12.4 ns, against the 40.96 us of a repeat of full A-lin
    * - 1.0 and 1.1
      - 8.503 ns to 12.4 ns
      - 117.6 MHz down to 80.6 MHz
-   * - 2.1 (and the superseded 2.0), 2.2, 3.0 and 3.1
+   * - 2.1 (and the superseded 2.0), 2.2, 3.0, 3.1 and 3.2
      - 7.5 ns to 12.4 ns
      - 133.3 MHz down to 80.6 MHz
 
@@ -295,12 +315,35 @@ Map port
 
 The map of a block leaves as 1,024 bytes, A-line 0 depth 0 first, then rising depth, then
 A-lines 1, 2 and 3. A byte transfers at each rising edge of ``link_clk`` at which ``map_valid`` is
-high. The FPGA cannot stall the map. The map of block b leaves while repeats 0 and 1 of block
-b + 1 arrive, and the last byte leaves before pair 0 of block b + 1 starts. A restart abandons a
-map in progress: the FPGA then discards the bytes it received of it.
+high. The FPGA cannot stall the map. At full rate the map of block b leaves while repeats 0 and 1
+of block b + 1 arrive, and the last byte leaves before pair 0 of block b + 1 starts. A restart
+abandons a map in progress and every map still to come: the FPGA then discards the bytes it
+received of the unfinished map.
+
+In release 3.2 exactly one map leaves for every block since the last restart, in block order, so the
+FPGA can count maps to tell which block each belongs to. A pair that falls due while a pass runs or
+another pair waits is skipped and sets ``overrun``, and its block's map still leaves but is invalid
+(design specification, section Pass schedule). No pass starts while a map is read out or an earlier
+block's map is still to be read out, so a readout never sees the map change. Maps still to be read
+out go ahead of the next block's passes. After a run of blocks that are each shorter than their own
+readout, a block of full A-lines can therefore have a pair skipped while those maps still leave, and
+is then flagged like any other.
+
+The chip counts at most 255 maps still to be read out. Only blocks shorter than the 1,024 link cycles
+of their own map readout, sent back to back for more than 255 blocks, can exceed that count, and the
+FPGA must not send such a sequence. Beyond it a map is lost, and every later map goes to the wrong
+block until a restart.
+
+In releases 1.0 to 3.1 the chip holds one waiting pair, and a pair that falls due while another
+waits replaces it and sets ``overrun``. Only a waiting pair 0 is held back while a map is read out.
+When repeats arrive faster than the passes, as with blocks of very short A-lines, a block's pair 2
+can be lost, and then its map never leaves and every later map goes to the wrong block until a
+restart. A pair 1 or 2 can also start while the previous block's map is still read out, and that map
+is then wrong. Once ``overrun`` has risen, a host of those releases can therefore tell which block a
+later map belongs to only after a restart.
 
 Each byte is the pixel's decorrelation on a scale of 0 to 255. With the pixel's correlation sum c
-and structure sum t over the three repeat pairs and the ring's ``noise_floor`` F, the two releases
+and structure sum t over the three repeat pairs and the ring's ``noise_floor`` F, the releases
 give:
 
 .. list-table::
@@ -312,7 +355,7 @@ give:
    * - 1.0
      - 0
      - (85 x (49,152 - c) + 8,192) >> 14
-   * - 1.1
+   * - 1.1 and later (2.1 to 3.2)
      - 0
      - max(1, (85 x (49,152 - c) + 8,192) >> 14)
 
@@ -411,8 +454,9 @@ bits of the value written are ignored.
      - ``overrun``
      - read, sticky
      - 0
-     - a pair was due before the previous pair's passes ended; from release 3.1 also a word that
-       was not written because its repeat buffer was busy
+     - a pair fell due while a pass ran or another pair waited (in release 3.2 that pair is
+       skipped); from release 3.1 also a word that was not written because its repeat buffer was
+       busy
    * - 36
      - ``line_length_error``
      - read, sticky
