@@ -48,10 +48,8 @@ after a block with short A-lines in any repeat:
   correct again, because the passes of the invalid block, however late they run, no longer keep
   their buffers, so the words of the blocks after it are written.
 
-Only the first block of full A-lines can still lose words, to a pass that was valid when they
-arrived: the last pass of the block before the short one, when the short block ends within it, or a
-pass of the short block when its only short A-line is its last, which is found only at the next
-block's first line start. That block then sets ``overrun`` as well. A host of release 3.2 treats as
+Only the first block of full A-lines can still lose words, to the last pass of the block before the
+short one, when the short block ends within that pass. That block then sets ``overrun`` as well. A host of release 3.2 treats as
 invalid the block in which ``overrun`` or ``line_length_error`` rose, and uses every other map.
 
 In release 3.1 the running pair, the waiting pair and a pair that is due but not yet waiting keep
@@ -585,7 +583,8 @@ Requests that meet
    * - more than 256 pixels before ``link_start``
      - the extra pixels are dropped, ``line_length_error``
    * - ``rst_n`` during traffic
-     - every register is cleared; words are discarded until the host sets run again
+     - the registers are cleared (in release 3.2, ``A_BIST_EN`` at the next core clock edge); words are
+       discarded until the host sets run again
    * - a soft reset bit cleared before the restart has reached the stream reset
      - the restart still completes all four steps
    * - ``link_valid`` on the first link edge after a stream reset ends

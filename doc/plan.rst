@@ -350,7 +350,7 @@ See doc/interface.rst for what the ports show. This section gives the internal r
 Resets
 ~~~~~~
 
-``rst_n`` asserts asynchronously, clears every register and is released through a
+``rst_n`` asserts asynchronously, clears the registers and is released through a
 ``reset_sync`` in each clock domain. Its minimum length is 300 ns, three ring clock periods,
 whichever clocks run. The one register that it does not clear is the copy of ``A_BIST_EN`` in
 release 3.2's ``mem_bist`` (Memory BIST).
@@ -841,10 +841,10 @@ added.
 After a block with short A-lines in any repeat, the block before it is correct, because its valid
 pass keeps its buffers and the short block's words into them are discarded with ``overrun``. The
 short block is invalid. Its late passes no longer keep their buffers, so the blocks of full A-lines
-after it are correct again. Only the first of them can still lose words, to a pass that was valid
-when they arrived. This is the last pass of the block before the short one when the short block ends
-within it, or a pass of the short block when its only short A-line is its last, which is found only
-at the next block's first line start. Such a block is flagged by ``overrun`` like any other.
+after it are correct again. Only the first of them can still lose words, to the last pass of the
+block before the short one, which is valid, when the short block ends within that pass. Such a block
+is flagged by ``overrun`` like any other. A short A-line that is found at a line start frees its
+block's buffers for the word of that same line start.
 
 Release 3.1 has five readers, whatever their block: the running pair, the waiting pair, and a pair
 that is due but not yet waiting in each of the three stages of ``arrival_q`` (``arrival_repeat_q``
