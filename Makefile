@@ -950,9 +950,10 @@ define eco2_transitions
 	else echo "$(ECO2_NAME)/transitions: FAILED"; touch $(1); fi
 endef
 
-# the correlator's registers in the middle of the compute region, clear of the buffer channels' east mouths, on
-# release 3.0's final layout (scripts/unit_place.tcl); $(1) the file that marks a failure
-CORRELATOR_MOUTH_CLEARANCE := 100
+# the correlator's registers in the middle of the compute region, clear of the buffer channels' east mouths by the
+# flow's own clearance, on release 3.0's final layout (scripts/unit_place.tcl); $(1) the file that marks a failure
+CORRELATOR_MOUTH_CLEARANCE = $(shell printf 'source flow/config.tcl\nputs $$correlator_mouth_clearance\n' \
+  | FLOW_BUILD=$(L17_FLOW_DIR) FLOW_GRADE=l17 tclsh 2>/dev/null)
 define correlator_place
 	@mkdir -p $(BUILD)/checks_l17
 	@if UNIT_LEFS="$(LEFS)" UNIT_DEF=$(L17_FLOW_DIR)/final.def UNIT_PREFIX=u_core.u_corr. \

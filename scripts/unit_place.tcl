@@ -9,6 +9,10 @@ set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
 set prefix $::env(UNIT_PREFIX)
 set clearance $::env(UNIT_MOUTH_CLEARANCE)
+if {![string is double -strict $clearance] || $clearance <= 0} {
+  puts "unit_place: no mouth clearance given ('$clearance')"
+  exit 1
+}
 
 # macros: the buffer pairs give the mouths
 set buffers {}
