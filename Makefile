@@ -116,8 +116,8 @@ BENCH_FILES := model/octa_model_pkg.sv tb/octa_tb_pkg.sv tb/octa_tb.sv
 
 include tools/tools.mk
 
-.PHONY: synth floorplan place cts route final gds clock-report image-final equiv flow-ci early check-floorplan image \
-  clean FORCE
+.PHONY: synth floorplan place cts route final gds clock-report image-final equiv flow-ci early early-netlist \
+  check-floorplan image clean FORCE
 .DELETE_ON_ERROR:
 
 synth: $(NETLIST)
@@ -132,10 +132,10 @@ equiv: $(SYNTH_DIR)/equiv.pass $(FLOW_DIR)/equiv.pass
 flow-ci: $(FLOW_DIR)/gate.pass $(FLOW_DIR)/equiv.pass
 
 # a sum file changes only when the content of what it lists does, and each step depends on sums, not dates
+# CI's levels run make side by side and read the same sums, so each run writes its own temporary file
 $(BUILD)/%.sum: FORCE
 	@mkdir -p $(dir $@)
-	@sha256sum $(filter-out FORCE,$^) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.$$$$; sha256sum $(filter-out FORCE,$^) > $$new && if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 
 $(SYNTH_DIR)/inputs.sum: $(RTL) $(SDC_FILES) $(DESIGN_JSON) tools/synth.tcl tools/tools.mk
 
@@ -199,8 +199,18 @@ $(FLOW_DIR)/gate.pass: $(FLOW_DIR)/gate.sum
 	grep -E "^gate" $(FLOW_DIR)/gate.log
 	touch $@
 
+# the early sign-off of the level's global placement, with the level's own configuration
+EARLY_CONFIG ?= signoff/$(GRADE_NAME).toml
+EARLY_ARGS ?=
 early: $(FLOW_DIR)/global.odb
-	signoff run signoff/$(TOP).toml --early $(FLOW_DIR)/global.def
+	signoff run $(EARLY_CONFIG) --early $(FLOW_DIR)/global.def $(EARLY_ARGS)
+
+# the same on the synthesized netlist that the configuration names, for an ECO, whose layout is the routed one of
+# its base level: make early-netlist GRADE=l17 EARLY_CONFIG=signoff/octa_chip_l17_eco2.toml
+early-netlist:
+	@netlist=$$(python3 -c 'import sys, tomllib; print(tomllib.load(open(sys.argv[1], "rb"))["files"]["synth"])' \
+	  $(EARLY_CONFIG)) || exit 1; \
+	$(MAKE) --no-print-directory $$netlist && signoff run $(EARLY_CONFIG) --early $$netlist $(EARLY_ARGS)
 
 check-floorplan: $(FLOW_DIR)/place.odb
 	CHECK_DEF=$(FLOW_DIR)/place.def openroad -exit -no_init scripts/check_floorplan.tcl > $(FLOW_DIR)/check_floorplan.log 2>&1 \

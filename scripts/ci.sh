@@ -31,15 +31,26 @@ step_background() {
   background+=("$name:$!")
 }
 
+# a background job's log holds one or more steps; a job that ends before each step it began has its verdict fails
 wait_steps() {
-  local entry name
+  local entry name log begun ended verdict step_name
   for entry in "${background[@]}"; do
     name=${entry%%:*}
+    log=build/ci/$name.log
     if wait "${entry##*:}"; then :; fi
-    cat "build/ci/$name.log"
-    if grep -q "^-- $name passed$" "build/ci/$name.log"; then
-      passed=$((passed + 1))
-    else
+    cat "$log"
+    begun=$(grep -c '^== ' "$log")
+    ended=0
+    while read -r _ step_name verdict; do
+      ended=$((ended + 1))
+      if [ "$verdict" = passed ]; then
+        passed=$((passed + 1))
+      else
+        failed=$((failed + 1))
+        failures+=("$step_name")
+      fi
+    done < <(grep -E '^-- [^ ]+ (passed|FAILED)$' "$log")
+    if [ "$begun" -eq 0 ] || [ "$ended" -lt "$begun" ]; then
       failed=$((failed + 1))
       failures+=("$name")
     fi
@@ -51,25 +62,69 @@ for tool in signoff make python3; do
   command -v $tool >/dev/null || { echo "ci: $tool is missing"; exit 1; }
 done
 
-# the sources of every level first, since they share ECO 1's copy; then the benches side by side
-step eco1-sources make eco1-src
-step g133-sources make g133-src
-step g133lp-sources make g133lp-src
-step l17-sources make l17-src
-step l17eco2-sources make eco2-src
-step_background function signoff run signoff/octa_chip.toml -j 5 --only lock,design,bench,coverage,mutants --out build/ci/function
-step_background eco1-bench signoff run signoff/octa_chip_eco1.toml -j 2 --only lock,design,bench --out build/ci/eco1
-step_background g133-bench signoff run signoff/octa_chip_133.toml -j 2 --only lock,design,bench --out build/ci/g133
-step_background g133lp-bench signoff run signoff/octa_chip_133lp.toml -j 2 --only lock,design,bench --out build/ci/g133lp
-step_background l17-bench signoff run signoff/octa_chip_l17.toml -j 2 --only lock,design,bench --out build/ci/l17
-step_background l17eco2-bench signoff run signoff/octa_chip_l17_eco2.toml -j 2 --only lock,design,bench \
-  --out build/ci/l17eco2
+# every level: the GRADE that builds it, its sign-off configuration, what its early sign-off reads, and the
+# sign-off groups of its bench. CI places a level that has a layout of its own, runs the flow's gate and
+# equivalence on it and the early sign-off on its global placement; an ECO's layout is the routed one of its base,
+# so its early sign-off reads its synthesized netlist
+levels=(
+  "GRADE=      signoff/octa_chip.toml          placed  lock,design,bench,coverage,mutants"
+  "GRADE=      signoff/octa_chip_eco1.toml     netlist lock,design,bench"
+  "GRADE=133   signoff/octa_chip_133.toml      placed  lock,design,bench"
+  "GRADE=133lp signoff/octa_chip_133lp.toml    placed  lock,design,bench"
+  "GRADE=l17   signoff/octa_chip_l17.toml      placed  lock,design,bench"
+  "GRADE=l17   signoff/octa_chip_l17_eco2.toml netlist lock,design,bench"
+)
+# the delivered release's layout, which the floorplan check holds to the floorplan and scan targets
+floorplan_grade=l17
+
+design_of() {
+  python3 -c 'import sys, tomllib; print(tomllib.load(open(sys.argv[1], "rb"))["design"])' "$1"
+}
+
+# one level's flow, early sign-off and, on the delivered layout, floorplan check, two threads each
+level_checks() {
+  local grade=$1 config=$2 input=$3 name=$4
+  if [ "$input" = placed ]; then
+    step "flow-$name" make --no-print-directory "$grade" TOOL_THREADS=2 flow-ci
+    step "early-$name" make --no-print-directory "$grade" TOOL_THREADS=2 early EARLY_CONFIG="$config" \
+      EARLY_ARGS="-j 2 --out build/ci/early-$name"
+    if [ "$grade" = "GRADE=$floorplan_grade" ]; then
+      step "floorplan-$name" make --no-print-directory "$grade" TOOL_THREADS=2 check-floorplan
+    fi
+  else
+    step "early-$name" make --no-print-directory "$grade" TOOL_THREADS=2 early-netlist EARLY_CONFIG="$config" \
+      EARLY_ARGS="-j 2 --out build/ci/early-$name"
+  fi
+}
+
+# the sources of every level first, one after another, since they share ECO 1's copy
+for level in "${levels[@]}"; do
+  read -r grade config input groups <<< "$level"
+  name=$(basename "$config" .toml)
+  step "sources-$name" make --no-print-directory "$grade" "$(design_of "$config")"
+done
+
+# the benches side by side, the one with mutants on five threads
+for level in "${levels[@]}"; do
+  read -r grade config input groups <<< "$level"
+  name=$(basename "$config" .toml)
+  jobs=2
+  case $groups in *mutants*) jobs=5 ;; esac
+  step_background "bench-$name" signoff run "$config" -j $jobs --only "$groups" --out "build/ci/bench-$name"
+done
 wait_steps
+
+# then every level's flow and early sign-off side by side, with the model and the kit's SRAMs
+for level in "${levels[@]}"; do
+  read -r grade config input groups <<< "$level"
+  name=$(basename "$config" .toml)
+  mkdir -p build/ci
+  level_checks "$grade" "$config" "$input" "$name" > "build/ci/level-$name.log" 2>&1 &
+  background+=("level-$name:$!")
+done
 step model make model-check
 step bench-kit-srams make bench-kit-srams
-step flow make flow-ci
-step early make early
-step floorplan make check-floorplan
+wait_steps
 
 echo "failed steps: ${failures[*]:-none}"
 echo "ci: $passed passed, $failed failed"
