@@ -395,7 +395,7 @@ command `signoff`, which is the project's sign-off: only its SIGNOFF PASS signs 
 
 | command | what it does |
 |---|---|
-| `make ci` | the tests that CI runs (`.ci/run` calls it): sign-off's lock, design, bench, coverage and mutant checks of release 1.0, the lock, design and bench of releases 1.1, 2.1, 2.2, 3.0 and 3.1 (side by side), the model check, the bench on the kit's SRAM models, the flow through global placement with its gate and equivalence, the early sign-off and the floorplan check |
+| `make ci` | the tests that CI runs (`.ci/run` calls it), one level to an entry of the list in scripts/ci.sh. Every release gets its sources and sign-off's lock, design and bench checks, side by side, and release 1.0 also its coverage and mutants. Releases 1.0, 2.1, 2.2 and 3.0 are placed through global placement with the flow's gate and equivalence, and the early sign-off judges that placement with the release's own configuration. Releases 1.1 and 3.1, whose layouts are their base releases' routed ones, get the early sign-off on their synthesized netlists. The floorplan and scan check runs on release 3.0's placement, which release 3.1 keeps. The model check and the bench on the kit's SRAM models run beside the levels |
 | `make gds` | release 1.0: RTL to the final GDS with pad ring, seal ring and fill (`build/flow/octa_chip.gds`) |
 | `make eco1`, `make eco1-gds` | release 1.1: ECO 1 on release 1.0's final database, and its GDS (`build/eco1/flow/octa_chip.gds`) |
 | `make g133-gds` | release 2.1: ECO 1's sources to the grade's final GDS (`build/g133/flow/octa_chip.gds`); any stage target runs on the grade with `GRADE=133` |
