@@ -62,10 +62,8 @@ for tool in signoff make python3; do
   command -v $tool >/dev/null || { echo "ci: $tool is missing"; exit 1; }
 done
 
-# every level: the GRADE that builds it, its sign-off configuration, what its early sign-off reads, and the
-# sign-off groups of its bench. CI places a level that has a layout of its own, runs the flow's gate and
-# equivalence on it and the early sign-off on its global placement; an ECO's layout is the routed one of its base,
-# so its early sign-off reads its synthesized netlist
+# each level: the GRADE that builds it, its configuration, what its early sign-off reads and its bench's groups.
+# An ECO's layout is its base level's routed one, which CI cannot build, so its early sign-off reads its netlist
 levels=(
   "GRADE=      signoff/octa_chip.toml          placed  lock,design,bench,coverage,mutants"
   "GRADE=      signoff/octa_chip_eco1.toml     netlist lock,design,bench"
