@@ -4,7 +4,8 @@ RUNS_DIR := runs
 
 # the design that the synthesis and layout rules build: releases 1.0 and 1.1 with GRADE empty, the 133 MHz
 # speed grade with GRADE=133, from ECO 1's patched sources, its own core clock setting and its own build folder,
-# and the grade's low-power revision with GRADE=133lp, from those sources with the patches in lowpower/
+# the grade's low-power revision with GRADE=133lp, from those sources with the patches in lowpower/, the wide-capture
+# derivative with GRADE=l17 (release 3.0) and its new layout on repaired sources with GRADE=l17r (release 3.2)
 GRADE ?=
 BASE_FLOW_DIR := $(BUILD)/flow
 ECO1_DIR := $(BUILD)/eco1
@@ -21,6 +22,11 @@ G133LP_NAME := $(TOP)_133lp
 L17_DIR := $(BUILD)/l17
 L17_SRC := $(L17_DIR)/src
 L17_NAME := $(TOP)_l17
+L17_FLOW_CONFIG := flow/config.tcl flow/grade_133.tcl flow/grade_133lp.tcl flow/grade_l17.tcl flow/grid_l17.tcl \
+  flow/place_l17.tcl flow/cts_l17.tcl flow/arms_l17.tcl flow/reroute_l17.tcl scripts/open_nets.tcl scripts/open_nets.py
+L17R_DIR := $(BUILD)/l17r
+L17R_SRC := $(L17R_DIR)/src
+L17R_NAME := $(TOP)_l17r
 TEST_SDCS := constraints/shift.sdc constraints/capture.sdc
 ifeq ($(GRADE),)
 SYNTH_DIR := $(BUILD)/synth
@@ -56,13 +62,22 @@ FLOW_DIR := $(L17_DIR)/flow
 RTL := $(addprefix $(L17_SRC)/,$(BASE_RTL))
 CORE_CLOCK_SDC := constraints/core_clock_133.sdc
 SDC := constraints/func_133lp.sdc
-FLOW_CONFIG := flow/config.tcl flow/grade_133.tcl flow/grade_133lp.tcl flow/grade_l17.tcl flow/grid_l17.tcl flow/place_l17.tcl \
-  flow/cts_l17.tcl flow/arms_l17.tcl flow/reroute_l17.tcl scripts/open_nets.tcl scripts/open_nets.py
+FLOW_CONFIG := $(L17_FLOW_CONFIG)
 DESIGN_JSON := $(L17_DIR)/design.json
 GRADE_NAME := $(L17_NAME)
 TEST_SDCS := constraints/shift_133lp.sdc constraints/capture_133lp.sdc constraints/shift.sdc constraints/capture.sdc
+else ifeq ($(GRADE),l17r)
+SYNTH_DIR := $(L17R_DIR)/synth
+FLOW_DIR := $(L17R_DIR)/flow
+RTL := $(addprefix $(L17R_SRC)/,$(BASE_RTL))
+CORE_CLOCK_SDC := constraints/core_clock_133.sdc
+SDC := constraints/func_133lp.sdc
+FLOW_CONFIG := $(L17_FLOW_CONFIG) flow/grade_l17r.tcl
+DESIGN_JSON := $(L17R_DIR)/design.json
+GRADE_NAME := $(L17R_NAME)
+TEST_SDCS := constraints/shift_133lp.sdc constraints/capture_133lp.sdc constraints/shift.sdc constraints/capture.sdc
 else
-$(error GRADE is empty, 133, 133lp or l17, not $(GRADE))
+$(error GRADE is empty, 133, 133lp, l17 or l17r, not $(GRADE))
 endif
 # the functional constraints with the files that they source, for the steps' input sums
 SDC_FILES := $(SDC) $(CORE_CLOCK_SDC) constraints/modes/func.sdc
@@ -74,22 +89,33 @@ SDC_HELPER_DIR := /opt/signoff
 PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 TECH_LEF := $(PLATFORM)/lef/sg13g2_tech.lef
+# the 512x64 SRAM's LEF and Liberty: release 3.2 reads the kit's. The flow platform's copy of the Liberty gives A_DOUT a
+# max_capacitance of "6.4e-14" where the kit's gives 0.064 (pF), and the older releases keep that copy so that their
+# layouts stay as they were built
+SRAM64 := RM_IHPSG13_1P_512x64_c2_bm_bist
+ifeq ($(GRADE),l17r)
+SRAM64_LEF := $(KIT)/sg13g2_sram/lef/$(SRAM64).lef
+SRAM64_LIB := $(KIT)/sg13g2_sram/lib/$(SRAM64)
+else
+SRAM64_LEF := $(PLATFORM)/lef/$(SRAM64).lef
+SRAM64_LIB := $(PLATFORM)/lib/$(SRAM64)
+endif
 LEFS := $(TECH_LEF) \
   $(PLATFORM)/lef/sg13g2_stdcell.lef \
   $(PLATFORM)/lef/sg13g2_io.lef \
   $(PLATFORM)/lef/bondpad_70x70.lef \
-  $(PLATFORM)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef \
+  $(SRAM64_LEF) \
   $(KIT)/sg13g2_sram/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef
 SLOW_LIBS := $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(KIT)/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
-  $(PLATFORM)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib \
+  $(SRAM64_LIB)_slow_1p08V_125C.lib \
   $(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib
 SYNTH_DONT_USE := sg13g2_IOPad*
 
 # fast corner, for hold; the SRAMs have no view at -40 C, so their -55 C view stands in
 FAST_LIBS := $(PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
   $(KIT)/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
-  $(PLATFORM)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib \
+  $(SRAM64_LIB)_fast_1p32V_m55C.lib \
   $(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_fast_1p32V_m55C.lib
 
 # layouts of the cells, pads and macros for the merge
@@ -106,7 +132,7 @@ export FLOW_NETLIST := $(NETLIST)
 export FLOW_LEFS := $(LEFS)
 export FLOW_LIBS := $(SLOW_LIBS)
 export FLOW_FAST_LIBS := $(FAST_LIBS)
-export FLOW_TEST_SDCS := $(filter-out $(if $(filter 133lp l17,$(GRADE)),constraints/shift.sdc constraints/capture.sdc),$(TEST_SDCS))
+export FLOW_TEST_SDCS := $(filter-out $(if $(filter 133lp l17 l17r,$(GRADE)),constraints/shift.sdc constraints/capture.sdc),$(TEST_SDCS))
 export FLOW_SDC := $(SDC)
 export FLOW_PLATFORM := $(PLATFORM)
 export FLOW_GRADE := $(GRADE)
@@ -162,7 +188,7 @@ $(FLOW_DIR)/%.odb: $(FLOW_DIR)/%.sum
 
 # the derivative's grid and placement stages run the common script and then add and release the correlator's region,
 # and its tree stage then mends the long arms of the test pins' nets and the clock tree
-ifeq ($(GRADE),l17)
+ifneq ($(filter l17 l17r,$(GRADE)),)
 $(FLOW_DIR)/grid.odb $(FLOW_DIR)/place.odb $(FLOW_DIR)/cts.odb: $(FLOW_DIR)/%.odb: $(FLOW_DIR)/%.sum
 	$(PNR) flow/$*_l17.tcl > $(FLOW_DIR)/$*.log 2>&1 || { tail -30 $(FLOW_DIR)/$*.log; exit 1; }
 	@grep -E "^(timing|region|global route|lifted nets|clock tree)" $(FLOW_DIR)/$*.log || true
@@ -388,7 +414,7 @@ TRANS_DIR ?= $(FLOW_DIR)
 TRANS_SPEF ?= $(BUILD)/signoff/$(WINDOW_NAME)/parasitics/slow_1p08V_125C.spef
 TRANS_STAGES := place cts groute final
 .PHONY: transitions
-ifneq ($(filter 133lp l17,$(GRADE)),)
+ifneq ($(filter 133lp l17 l17r,$(GRADE)),)
 # the low-power revision: every mode against the limits that its own constraints set, untimed pins included
 # (scripts/transitions.sh, one log a stage and mode in TRANS_DIR/transitions)
 TRANS_SDCS := constraints/func_133lp.sdc constraints/bist_133lp.sdc constraints/shift_133lp.sdc \
@@ -651,6 +677,36 @@ eco2-patched-slack:
 	    || { tail -5 $(ECO2_DIR)/slack/$${mode}_$$corner.log; exit 1; }; \
 	  grep "^endpoint_slack" $(ECO2_DIR)/slack/$${mode}_$$corner.log; \
 	done; done
+
+# release 3.2, a new layout of the wide-capture derivative: release 3.1's sources (ECO 2's patched copy), copied, with
+# the patches in l17r/ applied to the copy in name order; built with GRADE=l17r in build/l17r, with release 3.0's
+# constraints, outline, settings and stage scripts
+L17R_PATCHES := $(sort $(wildcard l17r/*.patch))
+L17R := $(MAKE) --no-print-directory GRADE=l17r
+L17R_RTL := $(addprefix $(L17R_SRC)/,$(BASE_RTL))
+ECO2_SOURCES := $(ECO2_RTL) $(addprefix $(ECO2_SRC)/,model/octa_model_pkg.sv tb/octa_tb_pkg.sv tb/octa_tb.sv \
+  tb/octa_tb_runs.svh tb/sram_512x64_model.v tb/sram_512x32_model.v)
+.PHONY: l17r-src l17r-synth l17r-place l17r l17r-gds
+l17r-src: $(L17R_DIR)/design.json
+$(L17R_DIR)/src.sum: $(ECO2_SOURCES) $(L17R_PATCHES) $(G133LP_DIR)/design.json scripts/l17_design.py
+$(L17R_DIR)/design.json: $(L17R_DIR)/src.sum
+	rm -rf $(L17R_SRC)
+	mkdir -p $(L17R_SRC)
+	cp -r $(ECO2_SRC)/rtl $(ECO2_SRC)/tb $(ECO2_SRC)/model $(L17R_SRC)/
+	@for patch in $(L17R_PATCHES); do \
+	  echo "patch $$patch"; patch -d $(L17R_SRC) -p1 -s --no-backup-if-mismatch < $$patch || exit 1; \
+	done
+	python3 scripts/l17_design.py $(G133LP_DIR)/design.json $(L17R_SRC) > $@
+$(L17R_RTL): $(L17R_DIR)/design.json
+$(filter-out $(ECO2_RTL),$(ECO2_SOURCES)): $(ECO2_DIR)/design.json
+l17r-synth: l17r-src
+	$(L17R) synth
+l17r-place: l17r-src
+	$(L17R) place
+l17r: l17r-src
+	$(L17R) final
+l17r-gds: l17r-src
+	$(L17R) gds
 
 # the wide-capture derivative's link run away from its own period, from its patched copy, outside CI: at 7.5 ns,
 # at 8.503 ns, around its highest passing period and at the interface's bound of 12.4 ns, and the workload run at
@@ -1068,7 +1124,7 @@ VIEWS_WORK := $(BUILD)/views_work
 VIEWS_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 TYP_LIBS := $(PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
   $(KIT)/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
-  $(PLATFORM)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib \
+  $(SRAM64_LIB)_typ_1p20V_25C.lib \
   $(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_typ_1p20V_25C.lib
 CDLS := $(PLATFORM)/cdl/sg13g2_stdcell.cdl $(PLATFORM)/cdl/sg13g2_io.cdl \
   $(PLATFORM)/cdl/RM_IHPSG13_1P_512x64_c2_bm_bist.cdl $(KIT)/sg13g2_sram/cdl/RM_IHPSG13_1P_512x32_c2_bm_bist.cdl
