@@ -106,6 +106,8 @@ LEFS := $(TECH_LEF) \
   $(PLATFORM)/lef/bondpad_70x70.lef \
   $(SRAM64_LEF) \
   $(KIT)/sg13g2_sram/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef
+# release 3.2's LEFs, for the steps that read its layout from another level
+L17R_LEFS := $(patsubst $(PLATFORM)/lef/$(SRAM64).lef,$(KIT)/sg13g2_sram/lef/$(SRAM64).lef,$(LEFS))
 SLOW_LIBS := $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(KIT)/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
   $(SRAM64_LIB)_slow_1p08V_125C.lib \
@@ -930,13 +932,14 @@ bench-periods: $(BENCH_PERIOD_LOGS)
 $(BENCH_PERIOD_LOGS): $(ECO1_DIR)/design.json
 
 # the whole sign-off of each release on its final GDS, followed by the project's own checks on its final design:
-# make signoff for release 3.1 (ECO 2 on the wide-capture derivative, octa_chip_l17-eco2), make signoff-3.0 for the
+# make signoff for release 3.2 (the wide-capture derivative laid out anew on repaired sources, octa_chip_l17r),
+# make signoff-3.1 for ECO 2 on the wide-capture derivative (octa_chip_l17-eco2), make signoff-3.0 for the
 # wide-capture derivative (octa_chip_l17), make signoff-2.2 for the 133 MHz grade's low-power revision
 # (octa_chip_133lp), make signoff-2.1 for the 133 MHz grade (octa_chip_133), make signoff-1.0 and make signoff-1.1 for
 # the 117.6 MHz releases. Every step runs even when another fails, and the target fails at its end if one did; a
 # check that fails and stands in signoff/pending as CONFIGURATION/TARGET is reported as open.
-# SIGNOFF_ARGS=--release runs the sign-off of release 3.1 (or 3.0) with the release bars, under which nothing may be
-# open.
+# SIGNOFF_ARGS=--release runs the sign-off of release 3.2 (or 3.1 or 3.0) with the release bars, under which nothing
+# may be open.
 SIGNOFF_ARGS ?=
 ECO1_NAME := $(TOP)-eco1
 BASE_CHECK_SETTINGS := CHECK_DEF=$(BASE_FLOW_DIR)/final.def CHECK_STAGE=final SIM_NETLIST=$(BASE_FLOW_DIR)/final.v \
@@ -968,6 +971,12 @@ ECO2_CHECK_SETTINGS := CHECK_DEF=$(ECO2_FLOW_DIR)/final.def CHECK_STAGE=final \
   CHECK_GDS=$(ECO2_FLOW_DIR)/$(TOP).gds RESET_RTL="$(ECO2_RTL)" CHECK_SPARES_ONE_OUT=1 \
   CHECKS_DIR=$(BUILD)/checks_l17eco2 CURRENT_DEF=$(BUILD)/signoff/$(ECO2_NAME)/layout/final.def \
   CURRENT_DIR=$(BUILD)/signoff/$(ECO2_NAME)/ir
+L17R_FLOW_DIR := $(L17R_DIR)/flow
+L17R_CHECK_SETTINGS := GRADE=l17r CHECK_DEF=$(L17R_FLOW_DIR)/final.def CHECK_STAGE=final \
+  SIM_NETLIST=$(L17R_FLOW_DIR)/final.v SCAN_NETLIST=$(L17R_FLOW_DIR)/final.v STITCH_LOG=$(L17R_FLOW_DIR)/global.log \
+  CHECK_GDS=$(L17R_FLOW_DIR)/$(TOP).gds RESET_RTL="$(L17R_RTL)" CHECK_SPARES_ONE_OUT=1 \
+  CHECKS_DIR=$(BUILD)/checks_l17r CURRENT_DEF=$(BUILD)/signoff/$(L17R_NAME)/layout/final.def \
+  CURRENT_DIR=$(BUILD)/signoff/$(L17R_NAME)/ir
 
 # $(1) the configuration's name, $(2) the checks' settings, $(3) the file that marks a failure
 define run_checks
@@ -1006,6 +1015,14 @@ define eco2_transitions
 	else echo "$(ECO2_NAME)/transitions: FAILED"; touch $(1); fi
 endef
 
+# release 3.2's, in the same way; $(1) the file that marks a failure
+define l17r_transitions
+	@if $(L17R) transitions; then :; \
+	elif grep -q "^$(L17R_NAME)/transitions[[:space:]]" signoff/pending 2>/dev/null; then \
+	  echo "$(L17R_NAME)/transitions: failed, listed as open in signoff/pending"; \
+	else echo "$(L17R_NAME)/transitions: FAILED"; touch $(1); fi
+endef
+
 # the correlator's registers in the middle of the compute region, clear of the buffer channels' east mouths, on
 # release 3.0's final layout (scripts/unit_place.tcl); $(1) the file that marks a failure
 CORRELATOR_MOUTH_CLEARANCE := 100
@@ -1032,6 +1049,18 @@ define eco2_correlator_place
 	  else echo "$(ECO2_NAME)/correlator-place: FAILED"; touch $(1); fi; fi
 endef
 
+# and on release 3.2's; $(1) the file that marks a failure
+define l17r_correlator_place
+	@mkdir -p $(BUILD)/checks_l17r
+	@if UNIT_LEFS="$(L17R_LEFS)" UNIT_DEF=$(L17R_FLOW_DIR)/final.def UNIT_PREFIX=u_core.u_corr. \
+	  UNIT_MOUTH_CLEARANCE=$(CORRELATOR_MOUTH_CLEARANCE) openroad -exit -no_init scripts/unit_place.tcl \
+	  > $(BUILD)/checks_l17r/correlator_place.log 2>&1; then grep "^unit_place" $(BUILD)/checks_l17r/correlator_place.log; \
+	else grep "^unit_place\|rror" $(BUILD)/checks_l17r/correlator_place.log; \
+	  if grep -q "^$(L17R_NAME)/correlator-place[[:space:]]" signoff/pending 2>/dev/null; then \
+	    echo "$(L17R_NAME)/correlator-place: failed, listed as open in signoff/pending"; \
+	  else echo "$(L17R_NAME)/correlator-place: FAILED"; touch $(1); fi; fi
+endef
+
 # $(1) the release, $(2) the file that marks a failure
 define signoff_verdict
 	@if [ -e $(2) ]; then echo "make signoff: release $(1) FAILED"; exit 1; fi
@@ -1039,7 +1068,13 @@ define signoff_verdict
 endef
 
 # the project's checks alone on each release's final design, after its sign-off run
-.PHONY: checks-3.1 checks-3.0 checks-2.2 checks-2.1 checks-1.0 checks-1.1
+.PHONY: checks-3.2 checks-3.1 checks-3.0 checks-2.2 checks-2.1 checks-1.0 checks-1.1
+checks-3.2:
+	@rm -f $(BUILD)/checks-3.2.failed
+	$(call run_checks,$(L17R_NAME),$(L17R_CHECK_SETTINGS),$(BUILD)/checks-3.2.failed)
+	$(call l17r_transitions,$(BUILD)/checks-3.2.failed)
+	$(call l17r_correlator_place,$(BUILD)/checks-3.2.failed)
+	$(call signoff_verdict,3.2 (project checks),$(BUILD)/checks-3.2.failed)
 checks-3.1:
 	@rm -f $(BUILD)/checks-3.1.failed
 	$(call run_checks,$(ECO2_NAME),$(ECO2_CHECK_SETTINGS),$(BUILD)/checks-3.1.failed)
@@ -1070,8 +1105,17 @@ checks-1.1:
 	$(call run_checks,$(ECO1_NAME),$(ECO1_CHECK_SETTINGS),$(BUILD)/checks-1.1.failed)
 	$(call signoff_verdict,1.1 (project checks),$(BUILD)/checks-1.1.failed)
 
-.PHONY: signoff signoff-3.0 signoff-2.2 signoff-2.1 signoff-1.0 signoff-1.1
-signoff: eco2-src
+.PHONY: signoff signoff-3.1 signoff-3.0 signoff-2.2 signoff-2.1 signoff-1.0 signoff-1.1
+signoff: l17r-src
+	@rm -f $(BUILD)/signoff-3.2.failed
+	$(L17R) gds synth
+	signoff run signoff/$(L17R_NAME).toml $(SIGNOFF_ARGS) || touch $(BUILD)/signoff-3.2.failed
+	$(call run_checks,$(L17R_NAME),$(L17R_CHECK_SETTINGS),$(BUILD)/signoff-3.2.failed)
+	$(call l17r_transitions,$(BUILD)/signoff-3.2.failed)
+	$(call l17r_correlator_place,$(BUILD)/signoff-3.2.failed)
+	$(call signoff_verdict,3.2,$(BUILD)/signoff-3.2.failed)
+
+signoff-3.1: eco2-src
 	@rm -f $(BUILD)/signoff-3.1.failed
 	$(L17) final
 	$(MAKE) --no-print-directory eco2-gds eco2-synth
@@ -1169,8 +1213,10 @@ endef
 
 # release 1.0's views in build/views, release 1.1's (ECO 1) in build/eco1/views, release 2.1's (the 133 MHz
 # grade) in build/g133/views, release 2.2's (its low-power revision) in build/g133lp/views, release 3.0's (the
-# wide-capture derivative, with release 2.2's constraints) in build/l17/views and release 3.1's (ECO 2 on it, with the
-# same constraints) in build/l17eco2/views, each with the constraints of its modes
+# wide-capture derivative, with release 2.2's constraints) in build/l17/views, release 3.1's (ECO 2 on it, with the
+# same constraints) in build/l17eco2/views and release 3.2's (the derivative's new layout, with the same constraints)
+# in build/l17r/views, each with the constraints of its modes. Release 3.2's are made with GRADE=l17r, whose timing
+# models come from the kit's 512x64 views
 RELEASE1_SDCS := func.sdc bist.sdc core_clock.sdc shift.sdc capture.sdc modes/func.sdc modes/bist.sdc
 G133_SDCS := func_133.sdc bist_133.sdc core_clock_133.sdc shift.sdc capture.sdc modes/func.sdc modes/bist.sdc
 G133_VIEWS_DIR := $(G133_DIR)/views
@@ -1192,6 +1238,7 @@ views:
 	$(call make_views,$(G133LP_DIR)/flow,$(G133LP_VIEWS_DIR),$(G133LP_DIR)/views_work,$(G133LP_SDCS),constraints/func_133lp.sdc)
 	$(call make_views,$(L17_DIR)/flow,$(L17_VIEWS_DIR),$(L17_DIR)/views_work,$(G133LP_SDCS),constraints/func_133lp.sdc)
 	$(call make_views,$(ECO2_FLOW_DIR),$(ECO2_VIEWS_DIR),$(ECO2_DIR)/views_work,$(G133LP_SDCS),constraints/func_133lp.sdc)
+	$(L17R) l17r-views
 
 views-check:
 	$(call check_views,$(BASE_FLOW_DIR),$(VIEWS_DIR),$(VIEWS_WORK),$(RELEASE1_MODES))
@@ -1200,3 +1247,18 @@ views-check:
 	$(call check_views,$(G133LP_DIR)/flow,$(G133LP_VIEWS_DIR),$(G133LP_DIR)/views_work,$(G133LP_MODES))
 	$(call check_views,$(L17_DIR)/flow,$(L17_VIEWS_DIR),$(L17_DIR)/views_work,$(G133LP_MODES))
 	$(call check_views,$(ECO2_FLOW_DIR),$(ECO2_VIEWS_DIR),$(ECO2_DIR)/views_work,$(G133LP_MODES))
+	$(L17R) l17r-views-check
+
+L17R_VIEWS_DIR := $(L17R_DIR)/views
+.PHONY: l17r-views l17r-views-check
+ifeq ($(GRADE),l17r)
+l17r-views: TOOL_THREADS = 2
+l17r-views:
+	$(call make_views,$(L17R_FLOW_DIR),$(L17R_VIEWS_DIR),$(L17R_DIR)/views_work,$(G133LP_SDCS),constraints/func_133lp.sdc)
+
+l17r-views-check:
+	$(call check_views,$(L17R_FLOW_DIR),$(L17R_VIEWS_DIR),$(L17R_DIR)/views_work,$(G133LP_MODES))
+else
+l17r-views l17r-views-check:
+	$(L17R) $@
+endif
