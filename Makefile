@@ -797,6 +797,31 @@ start-slack:
 	  openroad -exit -no_init -threads 4 scripts/start_slack.tcl > $(FLOW_DIR)/digest/start_slack_$(START_STAGE).log 2>&1; \
 	status=$$?; grep "^start_slack" $(FLOW_DIR)/digest/start_slack_$(START_STAGE).log; exit $$status
 
+# the load on every SRAM read data output (A_DOUT) at the layout stages, against the kit's limit of 64 fF
+# (scripts/sram_loads.tcl): the placement and tree stages on wires estimated from the placement, the routed and final
+# stages on the flow's own extraction, or the final stage on a sign-off run's slow parasitics with LOADS_SPEF. The target
+# fails if a pin is over the limit at any stage. LOADS_DIR reads another build's stages:
+# make sram-loads GRADE=l17 LOADS_DIR=build/l17eco2/flow LOADS_STAGES=final
+SRAM_LOAD_LIMIT_FF := 64
+LOADS_DIR ?= $(FLOW_DIR)
+LOADS_STAGES ?= place cts route final
+LOADS_SPEF ?=
+LOADS_LIST ?= 10
+.PHONY: sram-loads
+sram-loads:
+	@mkdir -p $(LOADS_DIR)/loads
+	@failed=0; for stage in $(LOADS_STAGES); do \
+	  extract=0; spef=; case $$stage in route|final) extract=1;; esac; \
+	  [ $$stage = final ] && spef=$(LOADS_SPEF); \
+	  LOADS_LEFS="$(LEFS)" LOADS_LIBS="$(SLOW_LIBS)" LOADS_DEF=$(LOADS_DIR)/$$stage.def LOADS_SDC=$(SDC) LOADS_SPEF=$$spef \
+	    LOADS_EXTRACT=$$extract LOADS_PLATFORM=$(PLATFORM) LOADS_TAG=$$stage LOADS_LIMIT_FF=$(SRAM_LOAD_LIMIT_FF) \
+	    LOADS_LIST=$(LOADS_LIST) openroad -exit -no_init -threads 4 scripts/sram_loads.tcl > $(LOADS_DIR)/loads/$$stage.log 2>&1 \
+	    || { tail -5 $(LOADS_DIR)/loads/$$stage.log; exit 1; }; \
+	  grep "^sram_loads" $(LOADS_DIR)/loads/$$stage.log; \
+	  grep -q "^sram_loads $$stage: .*, 0 over" $(LOADS_DIR)/loads/$$stage.log || failed=1; \
+	done; \
+	if [ $$failed = 1 ]; then echo "sram-loads: A_DOUT pins over $(SRAM_LOAD_LIMIT_FF) fF"; exit 1; fi
+
 # global routing of a layout's tree stage again, with the flow's capacity and with a share of every layer's capacity
 # more kept back, and the gcell edges over capacity counted near the buffer channels' east mouths and elsewhere; the
 # tighter case is drawn in runs/ (scripts/mouth_headroom.tcl, scripts/congestion_picture.tcl)
