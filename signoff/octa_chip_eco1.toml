@@ -80,10 +80,6 @@ sdc = ["constraints/capture.sdc"]
 name = ["u_pad_map_data_*/pad", "u_pad_map_valid/pad", "u_pad_link_stall/pad", "u_pad_ring_out/pad"]
 reason = "the 5 pF board load is above the pad's Liberty maximum of 2.1 pF but inside its delay tables of 1 to 15 pF"
 
-[[timing.macro_pin]]
-name = ["u_core.*.u_macro/A_DOUT*"]
-reason = "the SRAM views give A_DOUT a maximum capacitance of 6.4e-14 pF, which no wire meets; each output drives one capture register placed at the pin edge"
-
 # crossings
 [[crossing]]
 scheme = "synchroniser"
