@@ -17,9 +17,44 @@ proc driver_of {net} {
   return ""
 }
 
+# far loads that lie farther apart than half the reach from their centre are halved at the median of their wider
+# spread until each part keeps within it, so that a repeater's chain toward a part's centre ends
+proc split_spread {loads reach} {
+  global units
+  set sum_x 0
+  set sum_y 0
+  foreach load $loads {
+    lassign $load pin x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set cx [expr {$sum_x / double([llength $loads])}]
+  set cy [expr {$sum_y / double([llength $loads])}]
+  set spread 0.0
+  set xs {}
+  set ys {}
+  foreach load $loads {
+    lassign $load pin x y
+    set spread [expr {max($spread, (abs($x - $cx) + abs($y - $cy)) / double($units))}]
+    lappend xs $x
+    lappend ys $y
+  }
+  if {[llength $loads] < 2 || $spread <= $reach / 2.0} {
+    return [list $loads]
+  }
+  set xs [lsort -integer $xs]
+  set ys [lsort -integer $ys]
+  set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
+  set sorted [lsort -integer -index $axis $loads]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_spread [lrange $sorted 0 [expr {$half - 1}]] $reach] \
+    [split_spread [lrange $sorted $half end] $reach]]
+}
+
 # the test pins' distribution, held constant in every mode and so never timed: from each pad through the buffers and
 # inverters of the repairs, the loads of a net that lie farther from its driver than the reach share one repeater,
-# placed half way to their centre, and the repeater's own net is measured in turn
+# placed half way to their centre, and the repeater's own net is measured in turn. With lifted_arm_split the far loads
+# are first split by split_spread, one repeater each part
 set repeaters 0
 foreach port $repair_lifted_ports {
   set nets [list [$block findNet [get_full_name [get_nets -of_objects [get_pins u_pad_$port/p2c]]]]]
@@ -29,8 +64,6 @@ foreach port $repair_lifted_ports {
     set driver [driver_of $net]
     lassign [centre [$driver getInst]] dx dy
     set far {}
-    set sum_x 0
-    set sum_y 0
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
       if {![$iterm isInputSignal]} {
@@ -38,9 +71,7 @@ foreach port $repair_lifted_ports {
       }
       lassign [centre $inst] lx ly
       if {(abs($lx - $dx) + abs($ly - $dy)) / double($units) > $lifted_arm_reach} {
-        lappend far "[$inst getName]/[[$iterm getMTerm] getName]"
-        incr sum_x $lx
-        incr sum_y $ly
+        lappend far [list "[$inst getName]/[[$iterm getMTerm] getName]" $lx $ly]
         continue
       }
       set master [[$inst getMaster] getName]
@@ -55,15 +86,34 @@ foreach port $repair_lifted_ports {
     if {[llength $far] == 0} {
       continue
     }
-    set mx [expr {($dx + $sum_x / double([llength $far])) / 2.0 / $units}]
-    set my [expr {($dy + $sum_y / double([llength $far])) / 2.0 / $units}]
-    set repeater [insert_buffer -buffer_cell $lifted_repeater -load_pins [get_pins $far] -location [list $mx $my] \
-      -buffer_name ${port}_repeater -net_name ${port}_arm]
-    set repeater_inst [$block findInst [get_full_name $repeater]]
-    puts [format "lifted nets: a repeater at (%.0f, %.0f) for %d loads of %s beyond %.0f um" $mx $my [llength $far] \
-      [$net getName] $lifted_arm_reach]
-    lappend nets [[$repeater_inst findITerm X] getNet]
-    incr repeaters
+    set parts [list $far]
+    if {$lifted_arm_split} {
+      set parts [split_spread $far $lifted_arm_reach]
+    }
+    if {[llength $parts] > 1} {
+      puts "lifted nets: [llength $far] loads of [$net getName] beyond $lifted_arm_reach um split in [llength $parts] parts"
+    }
+    set net_name [$net getName]
+    foreach part $parts {
+      set pins {}
+      set sum_x 0
+      set sum_y 0
+      foreach load $part {
+        lassign $load pin lx ly
+        lappend pins $pin
+        incr sum_x $lx
+        incr sum_y $ly
+      }
+      set mx [expr {($dx + $sum_x / double([llength $part])) / 2.0 / $units}]
+      set my [expr {($dy + $sum_y / double([llength $part])) / 2.0 / $units}]
+      set repeater [insert_buffer -buffer_cell $lifted_repeater -load_pins [get_pins $pins] -location [list $mx $my] \
+        -buffer_name ${port}_repeater -net_name ${port}_arm]
+      set repeater_inst [$block findInst [get_full_name $repeater]]
+      puts [format "lifted nets: a repeater at (%.0f, %.0f) for %d loads of %s beyond %.0f um" $mx $my [llength $part] \
+        $net_name $lifted_arm_reach]
+      lappend nets [[$repeater_inst findITerm X] getNet]
+      incr repeaters
+    }
   }
 }
 puts "lifted nets: $repeaters repeaters on the arms of [join $repair_lifted_ports {, }] over $lifted_arm_reach um"
