@@ -6,3 +6,8 @@ source flow/grade_l17.tcl
 # closed on the centre without end (486,000 repeaters in 11 minutes). Such loads are split until each part lies within
 # half the reach of its centre, with a repeater for each part
 set lifted_arm_split 1
+
+# global routing: after the hold and slew repairs three vertical gcell edges came out over the adjusted capacity by three
+# tracks in all, with free tracks left (GRT-9010), two east of the buffer column at (1321, 997) and (1321, 1436) um and
+# one at (1991, 1624) um, as releases 2.1 to 3.0 met in their trials. Metal2 keeps back less again
+set layer_adjustments {Metal2 0.2 Metal3 0.15 Metal4 0.05 Metal5 0.0}
