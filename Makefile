@@ -811,12 +811,13 @@ LOADS_LIST ?= 10
 sram-loads:
 	@mkdir -p $(LOADS_DIR)/loads
 	@failed=0; for stage in $(LOADS_STAGES); do \
-	  extract=0; spef=; case $$stage in route|final) extract=1;; esac; \
+	  extract=; spef=; case $$stage in route|final) extract=$(LOADS_DIR)/loads/$$stage.spef;; esac; \
 	  [ $$stage = final ] && spef=$(LOADS_SPEF); \
 	  LOADS_LEFS="$(LEFS)" LOADS_LIBS="$(SLOW_LIBS)" LOADS_DEF=$(LOADS_DIR)/$$stage.def LOADS_SDC=$(SDC) LOADS_SPEF=$$spef \
 	    LOADS_EXTRACT=$$extract LOADS_PLATFORM=$(PLATFORM) LOADS_TAG=$$stage LOADS_LIMIT_FF=$(SRAM_LOAD_LIMIT_FF) \
 	    LOADS_LIST=$(LOADS_LIST) openroad -exit -no_init -threads 4 scripts/sram_loads.tcl > $(LOADS_DIR)/loads/$$stage.log 2>&1 \
 	    || { tail -5 $(LOADS_DIR)/loads/$$stage.log; exit 1; }; \
+	  rm -f $(LOADS_DIR)/loads/$$stage.spef; \
 	  grep "^sram_loads" $(LOADS_DIR)/loads/$$stage.log; \
 	  grep -q "^sram_loads $$stage: .*, 0 over" $(LOADS_DIR)/loads/$$stage.log || failed=1; \
 	done; \

@@ -1,7 +1,3 @@
-# The load on every SRAM read data output (A_DOUT) of one layout stage at the slow corner: pin and wire capacitance,
-# the wire's length and the distance to each load, against LOADS_LIMIT_FF. Wires come from LOADS_SPEF, from the
-# flow's own extraction with LOADS_EXTRACT=1 (a routed DEF), or else from the placement.
-# LOADS_LEFS, LOADS_LIBS, LOADS_DEF, LOADS_SDC, LOADS_PLATFORM, LOADS_TAG, LOADS_LIST (worst pins printed).
 foreach lef $::env(LOADS_LEFS) {
   read_lef $lef
 }
@@ -13,13 +9,16 @@ read_sdc $::env(LOADS_SDC)
 set tag $::env(LOADS_TAG)
 set limit $::env(LOADS_LIMIT_FF)
 
-# wires
+# wires from LOADS_SPEF, from the flow's own extraction into the SPEF that LOADS_EXTRACT names, or from the placement
 source $::env(LOADS_PLATFORM)/setRC.tcl
 if {[info exists ::env(LOADS_SPEF)] && $::env(LOADS_SPEF) ne ""} {
   read_spef $::env(LOADS_SPEF)
   set wires "extracted by sign-off"
-} elseif {[info exists ::env(LOADS_EXTRACT)] && $::env(LOADS_EXTRACT)} {
+} elseif {[info exists ::env(LOADS_EXTRACT)] && $::env(LOADS_EXTRACT) ne ""} {
+  # the timer sees extracted wires only once they are read back from a SPEF
   extract_parasitics -ext_model_file $::env(LOADS_PLATFORM)/IHP_rcx_patterns.rules
+  write_spef $::env(LOADS_EXTRACT)
+  read_spef $::env(LOADS_EXTRACT)
   set wires "extracted by the flow"
 } else {
   estimate_parasitics -placement
@@ -38,12 +37,8 @@ foreach pin [get_pins *u_macro/A_DOUT*] {
   set load_ff [expr {[$net capacitance $scene max] * 1e15}]
   set wire_ff [expr {[$net wire_capacitance $scene max] * 1e15}]
 
-  # routed length, and the farthest load from the pin
+  # the farthest load from the pin
   set db_net [$block findNet [get_full_name $net]]
-  set length 0.0
-  if {[$db_net getWire] ne "NULL"} {
-    set length [expr {[[$db_net getWire] getLength] / double($dbu)}]
-  }
   set driver [$block findITerm [get_full_name $pin]]
   lassign [$driver getAvgXY] found pin_x pin_y
   set farthest 0.0
@@ -60,7 +55,7 @@ foreach pin [get_pins *u_macro/A_DOUT*] {
     }
   }
   set loads [expr {[llength [$db_net getITerms]] - 1}]
-  lappend rows [list [get_full_name $pin] $load_ff $wire_ff $loads $length $farthest $far_load]
+  lappend rows [list [get_full_name $pin] $load_ff $wire_ff $loads $farthest $far_load]
 }
 
 if {$rows eq ""} {
@@ -77,7 +72,7 @@ lassign [lindex $rows 0] worst_pin worst_ff
 puts [format "sram_loads %s: %d A_DOUT pins, wires %s, worst %.1f fF (%s), %d over %.1f fF" $tag [llength $rows] \
   $wires $worst_ff $worst_pin $over $limit]
 foreach row [lrange $rows 0 [expr {$::env(LOADS_LIST) - 1}]] {
-  lassign $row name load_ff wire_ff loads length farthest far_load
-  puts [format "sram_loads %s: %-44s %6.1f fF (wire %6.1f), %d load(s), wire %7.1f um, farthest load %7.1f um %s" $tag \
-    $name $load_ff $wire_ff $loads $length $farthest $far_load]
+  lassign $row name load_ff wire_ff loads farthest far_load
+  puts [format "sram_loads %s: %-44s %6.1f fF (wire %6.1f), %d load(s), farthest %7.1f um away, %s" $tag \
+    $name $load_ff $wire_ff $loads $farthest $far_load]
 }
