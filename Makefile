@@ -4,7 +4,8 @@ RUNS_DIR := runs
 
 # the design that the synthesis and layout rules build: releases 1.0 and 1.1 with GRADE empty, the 133 MHz
 # speed grade with GRADE=133, from ECO 1's patched sources, its own core clock setting and its own build folder,
-# and the grade's low-power revision with GRADE=133lp, from those sources with the patches in lowpower/
+# the grade's low-power revision with GRADE=133lp, from those sources with the patches in lowpower/, the wide-capture
+# derivative with GRADE=l17 (release 3.0) and its new layout on repaired sources with GRADE=l17r (release 3.2)
 GRADE ?=
 BASE_FLOW_DIR := $(BUILD)/flow
 ECO1_DIR := $(BUILD)/eco1
@@ -21,6 +22,11 @@ G133LP_NAME := $(TOP)_133lp
 L17_DIR := $(BUILD)/l17
 L17_SRC := $(L17_DIR)/src
 L17_NAME := $(TOP)_l17
+L17_FLOW_CONFIG := flow/config.tcl flow/grade_133.tcl flow/grade_133lp.tcl flow/grade_l17.tcl flow/grid_l17.tcl \
+  flow/place_l17.tcl flow/cts_l17.tcl flow/arms_l17.tcl flow/reroute_l17.tcl scripts/open_nets.tcl scripts/open_nets.py
+L17R_DIR := $(BUILD)/l17r
+L17R_SRC := $(L17R_DIR)/src
+L17R_NAME := $(TOP)_l17r
 TEST_SDCS := constraints/shift.sdc constraints/capture.sdc
 ifeq ($(GRADE),)
 SYNTH_DIR := $(BUILD)/synth
@@ -56,13 +62,22 @@ FLOW_DIR := $(L17_DIR)/flow
 RTL := $(addprefix $(L17_SRC)/,$(BASE_RTL))
 CORE_CLOCK_SDC := constraints/core_clock_133.sdc
 SDC := constraints/func_133lp.sdc
-FLOW_CONFIG := flow/config.tcl flow/grade_133.tcl flow/grade_133lp.tcl flow/grade_l17.tcl flow/grid_l17.tcl flow/place_l17.tcl \
-  flow/cts_l17.tcl flow/arms_l17.tcl flow/reroute_l17.tcl scripts/open_nets.tcl scripts/open_nets.py
+FLOW_CONFIG := $(L17_FLOW_CONFIG)
 DESIGN_JSON := $(L17_DIR)/design.json
 GRADE_NAME := $(L17_NAME)
 TEST_SDCS := constraints/shift_133lp.sdc constraints/capture_133lp.sdc constraints/shift.sdc constraints/capture.sdc
+else ifeq ($(GRADE),l17r)
+SYNTH_DIR := $(L17R_DIR)/synth
+FLOW_DIR := $(L17R_DIR)/flow
+RTL := $(addprefix $(L17R_SRC)/,$(BASE_RTL))
+CORE_CLOCK_SDC := constraints/core_clock_133.sdc
+SDC := constraints/func_133lp.sdc
+FLOW_CONFIG := $(L17_FLOW_CONFIG) flow/grade_l17r.tcl
+DESIGN_JSON := $(L17R_DIR)/design.json
+GRADE_NAME := $(L17R_NAME)
+TEST_SDCS := constraints/shift_133lp.sdc constraints/capture_133lp.sdc constraints/shift.sdc constraints/capture.sdc
 else
-$(error GRADE is empty, 133, 133lp or l17, not $(GRADE))
+$(error GRADE is empty, 133, 133lp, l17 or l17r, not $(GRADE))
 endif
 # the functional constraints with the files that they source, for the steps' input sums
 SDC_FILES := $(SDC) $(CORE_CLOCK_SDC) constraints/modes/func.sdc
@@ -74,22 +89,35 @@ SDC_HELPER_DIR := /opt/signoff
 PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 TECH_LEF := $(PLATFORM)/lef/sg13g2_tech.lef
+# the 512x64 SRAM's LEF and Liberty: release 3.2 reads the kit's. The flow platform's copy of the Liberty gives A_DOUT a
+# max_capacitance of "6.4e-14" where the kit's gives 0.064 (pF), and the older releases keep that copy so that their
+# layouts stay as they were built
+SRAM64 := RM_IHPSG13_1P_512x64_c2_bm_bist
+ifeq ($(GRADE),l17r)
+SRAM64_LEF := $(KIT)/sg13g2_sram/lef/$(SRAM64).lef
+SRAM64_LIB := $(KIT)/sg13g2_sram/lib/$(SRAM64)
+else
+SRAM64_LEF := $(PLATFORM)/lef/$(SRAM64).lef
+SRAM64_LIB := $(PLATFORM)/lib/$(SRAM64)
+endif
 LEFS := $(TECH_LEF) \
   $(PLATFORM)/lef/sg13g2_stdcell.lef \
   $(PLATFORM)/lef/sg13g2_io.lef \
   $(PLATFORM)/lef/bondpad_70x70.lef \
-  $(PLATFORM)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef \
+  $(SRAM64_LEF) \
   $(KIT)/sg13g2_sram/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef
+# release 3.2's LEFs, for the steps that read its layout from another level
+L17R_LEFS := $(patsubst $(PLATFORM)/lef/$(SRAM64).lef,$(KIT)/sg13g2_sram/lef/$(SRAM64).lef,$(LEFS))
 SLOW_LIBS := $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(KIT)/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
-  $(PLATFORM)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib \
+  $(SRAM64_LIB)_slow_1p08V_125C.lib \
   $(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib
 SYNTH_DONT_USE := sg13g2_IOPad*
 
 # fast corner, for hold; the SRAMs have no view at -40 C, so their -55 C view stands in
 FAST_LIBS := $(PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
   $(KIT)/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
-  $(PLATFORM)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib \
+  $(SRAM64_LIB)_fast_1p32V_m55C.lib \
   $(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_fast_1p32V_m55C.lib
 
 # layouts of the cells, pads and macros for the merge
@@ -106,7 +134,7 @@ export FLOW_NETLIST := $(NETLIST)
 export FLOW_LEFS := $(LEFS)
 export FLOW_LIBS := $(SLOW_LIBS)
 export FLOW_FAST_LIBS := $(FAST_LIBS)
-export FLOW_TEST_SDCS := $(filter-out $(if $(filter 133lp l17,$(GRADE)),constraints/shift.sdc constraints/capture.sdc),$(TEST_SDCS))
+export FLOW_TEST_SDCS := $(filter-out $(if $(filter 133lp l17 l17r,$(GRADE)),constraints/shift.sdc constraints/capture.sdc),$(TEST_SDCS))
 export FLOW_SDC := $(SDC)
 export FLOW_PLATFORM := $(PLATFORM)
 export FLOW_GRADE := $(GRADE)
@@ -162,7 +190,7 @@ $(FLOW_DIR)/%.odb: $(FLOW_DIR)/%.sum
 
 # the derivative's grid and placement stages run the common script and then add and release the correlator's region,
 # and its tree stage then mends the long arms of the test pins' nets and the clock tree
-ifeq ($(GRADE),l17)
+ifneq ($(filter l17 l17r,$(GRADE)),)
 $(FLOW_DIR)/grid.odb $(FLOW_DIR)/place.odb $(FLOW_DIR)/cts.odb: $(FLOW_DIR)/%.odb: $(FLOW_DIR)/%.sum
 	$(PNR) flow/$*_l17.tcl > $(FLOW_DIR)/$*.log 2>&1 || { tail -30 $(FLOW_DIR)/$*.log; exit 1; }
 	@grep -E "^(timing|region|global route|lifted nets|clock tree)" $(FLOW_DIR)/$*.log || true
@@ -398,7 +426,7 @@ TRANS_DIR ?= $(FLOW_DIR)
 TRANS_SPEF ?= $(BUILD)/signoff/$(WINDOW_NAME)/parasitics/slow_1p08V_125C.spef
 TRANS_STAGES := place cts groute final
 .PHONY: transitions
-ifneq ($(filter 133lp l17,$(GRADE)),)
+ifneq ($(filter 133lp l17 l17r,$(GRADE)),)
 # the low-power revision: every mode against the limits that its own constraints set, untimed pins included
 # (scripts/transitions.sh, one log a stage and mode in TRANS_DIR/transitions)
 TRANS_SDCS := constraints/func_133lp.sdc constraints/bist_133lp.sdc constraints/shift_133lp.sdc \
@@ -695,6 +723,36 @@ eco2-patched-slack:
 	  grep "^endpoint_slack" $(ECO2_DIR)/slack/$${mode}_$$corner.log; \
 	done; done
 
+# release 3.2, a new layout of the wide-capture derivative: release 3.1's sources (ECO 2's patched copy), copied, with
+# the patches in l17r/ applied to the copy in name order; built with GRADE=l17r in build/l17r, with release 3.0's
+# constraints, outline, settings and stage scripts
+L17R_PATCHES := $(sort $(wildcard l17r/*.patch))
+L17R := $(MAKE) --no-print-directory GRADE=l17r
+L17R_RTL := $(addprefix $(L17R_SRC)/,$(BASE_RTL))
+ECO2_SOURCES := $(ECO2_RTL) $(addprefix $(ECO2_SRC)/,model/octa_model_pkg.sv tb/octa_tb_pkg.sv tb/octa_tb.sv \
+  tb/octa_tb_runs.svh tb/sram_512x64_model.v tb/sram_512x32_model.v)
+.PHONY: l17r-src l17r-synth l17r-place l17r l17r-gds
+l17r-src: $(L17R_DIR)/design.json
+$(L17R_DIR)/src.sum: $(ECO2_SOURCES) $(L17R_PATCHES) $(G133LP_DIR)/design.json scripts/l17_design.py
+$(L17R_DIR)/design.json: $(L17R_DIR)/src.sum
+	rm -rf $(L17R_SRC)
+	mkdir -p $(L17R_SRC)
+	cp -r $(ECO2_SRC)/rtl $(ECO2_SRC)/tb $(ECO2_SRC)/model $(L17R_SRC)/
+	@for patch in $(L17R_PATCHES); do \
+	  echo "patch $$patch"; patch -d $(L17R_SRC) -p1 -s --no-backup-if-mismatch < $$patch || exit 1; \
+	done
+	python3 scripts/l17_design.py $(G133LP_DIR)/design.json $(L17R_SRC) > $@
+$(L17R_RTL): $(L17R_DIR)/design.json
+$(filter-out $(ECO2_RTL),$(ECO2_SOURCES)): $(ECO2_DIR)/design.json
+l17r-synth: l17r-src
+	$(L17R) synth
+l17r-place: l17r-src
+	$(L17R) place
+l17r: l17r-src
+	$(L17R) final
+l17r-gds: l17r-src
+	$(L17R) gds
+
 # the wide-capture derivative's link run away from its own period, from its patched copy, outside CI: at 7.5 ns,
 # at 8.503 ns, around its highest passing period and at the interface's bound of 12.4 ns, and the workload run at
 # that bound. Each run has its own
@@ -781,6 +839,32 @@ start-slack:
 	  START_SDC=$(SDC) START_PLATFORM=$(PLATFORM) START_TAG="$(GRADE_NAME) $(START_STAGE) slow" START_GROUPS="$(START_GROUPS)" \
 	  openroad -exit -no_init -threads 4 scripts/start_slack.tcl > $(FLOW_DIR)/digest/start_slack_$(START_STAGE).log 2>&1; \
 	status=$$?; grep "^start_slack" $(FLOW_DIR)/digest/start_slack_$(START_STAGE).log; exit $$status
+
+# the load on every SRAM read data output (A_DOUT) at the layout stages, against the kit's limit of 64 fF
+# (scripts/sram_loads.tcl): the placement and tree stages on wires estimated from the placement, the routed and final
+# stages on the flow's own extraction, or the final stage on a sign-off run's slow parasitics with LOADS_SPEF. The target
+# fails if a pin is over the limit at any stage. LOADS_DIR reads another build's stages:
+# make sram-loads GRADE=l17 LOADS_DIR=build/l17eco2/flow LOADS_STAGES=final
+SRAM_LOAD_LIMIT_FF := 64
+LOADS_DIR ?= $(FLOW_DIR)
+LOADS_STAGES ?= place cts route final
+LOADS_SPEF ?=
+LOADS_LIST ?= 10
+.PHONY: sram-loads
+sram-loads:
+	@mkdir -p $(LOADS_DIR)/loads
+	@failed=0; for stage in $(LOADS_STAGES); do \
+	  extract=; spef=; case $$stage in route|final) extract=$(LOADS_DIR)/loads/$$stage.spef;; esac; \
+	  [ $$stage = final ] && spef=$(LOADS_SPEF); \
+	  LOADS_LEFS="$(LEFS)" LOADS_LIBS="$(SLOW_LIBS)" LOADS_DEF=$(LOADS_DIR)/$$stage.def LOADS_SDC=$(SDC) LOADS_SPEF=$$spef \
+	    LOADS_EXTRACT=$$extract LOADS_PLATFORM=$(PLATFORM) LOADS_TAG=$$stage LOADS_LIMIT_FF=$(SRAM_LOAD_LIMIT_FF) \
+	    LOADS_LIST=$(LOADS_LIST) openroad -exit -no_init -threads 4 scripts/sram_loads.tcl > $(LOADS_DIR)/loads/$$stage.log 2>&1 \
+	    || { tail -5 $(LOADS_DIR)/loads/$$stage.log; exit 1; }; \
+	  rm -f $(LOADS_DIR)/loads/$$stage.spef; \
+	  grep "^sram_loads" $(LOADS_DIR)/loads/$$stage.log; \
+	  grep -q "^sram_loads $$stage: .*, 0 over" $(LOADS_DIR)/loads/$$stage.log || failed=1; \
+	done; \
+	if [ $$failed = 1 ]; then echo "sram-loads: A_DOUT pins over $(SRAM_LOAD_LIMIT_FF) fF"; exit 1; fi
 
 # global routing of a layout's tree stage again, with the flow's capacity and with a share of every layer's capacity
 # more kept back, and the gcell edges over capacity counted near the buffer channels' east mouths and elsewhere; the
@@ -917,13 +1001,14 @@ bench-periods: $(BENCH_PERIOD_LOGS)
 $(BENCH_PERIOD_LOGS): $(ECO1_DIR)/design.json
 
 # the whole sign-off of each release on its final GDS, followed by the project's own checks on its final design:
-# make signoff for release 3.1 (ECO 2 on the wide-capture derivative, octa_chip_l17-eco2), make signoff-3.0 for the
+# make signoff for release 3.2 (the wide-capture derivative laid out anew on repaired sources, octa_chip_l17r),
+# make signoff-3.1 for ECO 2 on the wide-capture derivative (octa_chip_l17-eco2), make signoff-3.0 for the
 # wide-capture derivative (octa_chip_l17), make signoff-2.2 for the 133 MHz grade's low-power revision
 # (octa_chip_133lp), make signoff-2.1 for the 133 MHz grade (octa_chip_133), make signoff-1.0 and make signoff-1.1 for
 # the 117.6 MHz releases. Every step runs even when another fails, and the target fails at its end if one did; a
 # check that fails and stands in signoff/pending as CONFIGURATION/TARGET is reported as open.
-# SIGNOFF_ARGS=--release runs the sign-off of release 3.1 (or 3.0) with the release bars, under which nothing may be
-# open.
+# SIGNOFF_ARGS=--release runs the sign-off of release 3.2 (or 3.1 or 3.0) with the release bars, under which nothing
+# may be open.
 SIGNOFF_ARGS ?=
 ECO1_NAME := $(TOP)-eco1
 BASE_CHECK_SETTINGS := CHECK_DEF=$(BASE_FLOW_DIR)/final.def CHECK_STAGE=final SIM_NETLIST=$(BASE_FLOW_DIR)/final.v \
@@ -955,6 +1040,12 @@ ECO2_CHECK_SETTINGS := CHECK_DEF=$(ECO2_FLOW_DIR)/final.def CHECK_STAGE=final \
   CHECK_GDS=$(ECO2_FLOW_DIR)/$(TOP).gds RESET_RTL="$(ECO2_RTL)" CHECK_SPARES_ONE_OUT=1 \
   CHECKS_DIR=$(BUILD)/checks_l17eco2 CURRENT_DEF=$(BUILD)/signoff/$(ECO2_NAME)/layout/final.def \
   CURRENT_DIR=$(BUILD)/signoff/$(ECO2_NAME)/ir
+L17R_FLOW_DIR := $(L17R_DIR)/flow
+L17R_CHECK_SETTINGS := GRADE=l17r CHECK_DEF=$(L17R_FLOW_DIR)/final.def CHECK_STAGE=final \
+  SIM_NETLIST=$(L17R_FLOW_DIR)/final.v SCAN_NETLIST=$(L17R_FLOW_DIR)/final.v STITCH_LOG=$(L17R_FLOW_DIR)/global.log \
+  CHECK_GDS=$(L17R_FLOW_DIR)/$(TOP).gds RESET_RTL="$(L17R_RTL)" CHECK_SPARES_ONE_OUT=1 \
+  CHECKS_DIR=$(BUILD)/checks_l17r CURRENT_DEF=$(BUILD)/signoff/$(L17R_NAME)/layout/final.def \
+  CURRENT_DIR=$(BUILD)/signoff/$(L17R_NAME)/ir
 
 # $(1) the configuration's name, $(2) the checks' settings, $(3) the file that marks a failure
 define run_checks
@@ -993,6 +1084,14 @@ define eco2_transitions
 	else echo "$(ECO2_NAME)/transitions: FAILED"; touch $(1); fi
 endef
 
+# release 3.2's, in the same way; $(1) the file that marks a failure
+define l17r_transitions
+	@if $(L17R) transitions; then :; \
+	elif grep -q "^$(L17R_NAME)/transitions[[:space:]]" signoff/pending 2>/dev/null; then \
+	  echo "$(L17R_NAME)/transitions: failed, listed as open in signoff/pending"; \
+	else echo "$(L17R_NAME)/transitions: FAILED"; touch $(1); fi
+endef
+
 # the correlator's registers in the middle of the compute region, clear of the buffer channels' east mouths by the
 # flow's own clearance, on release 3.0's final layout (scripts/unit_place.tcl); $(1) the file that marks a failure
 CORRELATOR_MOUTH_CLEARANCE = $(shell printf 'source flow/config.tcl\nputs $$correlator_mouth_clearance\n' \
@@ -1020,6 +1119,18 @@ define eco2_correlator_place
 	  else echo "$(ECO2_NAME)/correlator-place: FAILED"; touch $(1); fi; fi
 endef
 
+# and on release 3.2's; $(1) the file that marks a failure
+define l17r_correlator_place
+	@mkdir -p $(BUILD)/checks_l17r
+	@if UNIT_LEFS="$(L17R_LEFS)" UNIT_DEF=$(L17R_FLOW_DIR)/final.def UNIT_PREFIX=u_core.u_corr. \
+	  UNIT_MOUTH_CLEARANCE=$(CORRELATOR_MOUTH_CLEARANCE) openroad -exit -no_init scripts/unit_place.tcl \
+	  > $(BUILD)/checks_l17r/correlator_place.log 2>&1; then grep "^unit_place" $(BUILD)/checks_l17r/correlator_place.log; \
+	else grep "^unit_place\|rror" $(BUILD)/checks_l17r/correlator_place.log; \
+	  if grep -q "^$(L17R_NAME)/correlator-place[[:space:]]" signoff/pending 2>/dev/null; then \
+	    echo "$(L17R_NAME)/correlator-place: failed, listed as open in signoff/pending"; \
+	  else echo "$(L17R_NAME)/correlator-place: FAILED"; touch $(1); fi; fi
+endef
+
 # $(1) the release, $(2) the file that marks a failure
 define signoff_verdict
 	@if [ -e $(2) ]; then echo "make signoff: release $(1) FAILED"; exit 1; fi
@@ -1027,7 +1138,13 @@ define signoff_verdict
 endef
 
 # the project's checks alone on each release's final design, after its sign-off run
-.PHONY: checks-3.1 checks-3.0 checks-2.2 checks-2.1 checks-1.0 checks-1.1
+.PHONY: checks-3.2 checks-3.1 checks-3.0 checks-2.2 checks-2.1 checks-1.0 checks-1.1
+checks-3.2:
+	@rm -f $(BUILD)/checks-3.2.failed
+	$(call run_checks,$(L17R_NAME),$(L17R_CHECK_SETTINGS),$(BUILD)/checks-3.2.failed)
+	$(call l17r_transitions,$(BUILD)/checks-3.2.failed)
+	$(call l17r_correlator_place,$(BUILD)/checks-3.2.failed)
+	$(call signoff_verdict,3.2 (project checks),$(BUILD)/checks-3.2.failed)
 checks-3.1:
 	@rm -f $(BUILD)/checks-3.1.failed
 	$(call run_checks,$(ECO2_NAME),$(ECO2_CHECK_SETTINGS),$(BUILD)/checks-3.1.failed)
@@ -1058,8 +1175,17 @@ checks-1.1:
 	$(call run_checks,$(ECO1_NAME),$(ECO1_CHECK_SETTINGS),$(BUILD)/checks-1.1.failed)
 	$(call signoff_verdict,1.1 (project checks),$(BUILD)/checks-1.1.failed)
 
-.PHONY: signoff signoff-3.0 signoff-2.2 signoff-2.1 signoff-1.0 signoff-1.1
-signoff: eco2-src
+.PHONY: signoff signoff-3.1 signoff-3.0 signoff-2.2 signoff-2.1 signoff-1.0 signoff-1.1
+signoff: l17r-src
+	@rm -f $(BUILD)/signoff-3.2.failed
+	$(L17R) gds synth
+	signoff run signoff/$(L17R_NAME).toml $(SIGNOFF_ARGS) || touch $(BUILD)/signoff-3.2.failed
+	$(call run_checks,$(L17R_NAME),$(L17R_CHECK_SETTINGS),$(BUILD)/signoff-3.2.failed)
+	$(call l17r_transitions,$(BUILD)/signoff-3.2.failed)
+	$(call l17r_correlator_place,$(BUILD)/signoff-3.2.failed)
+	$(call signoff_verdict,3.2,$(BUILD)/signoff-3.2.failed)
+
+signoff-3.1: eco2-src
 	@rm -f $(BUILD)/signoff-3.1.failed
 	$(L17) final
 	$(MAKE) --no-print-directory eco2-gds eco2-synth
@@ -1112,7 +1238,7 @@ VIEWS_WORK := $(BUILD)/views_work
 VIEWS_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 TYP_LIBS := $(PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
   $(KIT)/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
-  $(PLATFORM)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib \
+  $(SRAM64_LIB)_typ_1p20V_25C.lib \
   $(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_typ_1p20V_25C.lib
 CDLS := $(PLATFORM)/cdl/sg13g2_stdcell.cdl $(PLATFORM)/cdl/sg13g2_io.cdl \
   $(PLATFORM)/cdl/RM_IHPSG13_1P_512x64_c2_bm_bist.cdl $(KIT)/sg13g2_sram/cdl/RM_IHPSG13_1P_512x32_c2_bm_bist.cdl
@@ -1157,8 +1283,10 @@ endef
 
 # release 1.0's views in build/views, release 1.1's (ECO 1) in build/eco1/views, release 2.1's (the 133 MHz
 # grade) in build/g133/views, release 2.2's (its low-power revision) in build/g133lp/views, release 3.0's (the
-# wide-capture derivative, with release 2.2's constraints) in build/l17/views and release 3.1's (ECO 2 on it, with the
-# same constraints) in build/l17eco2/views, each with the constraints of its modes
+# wide-capture derivative, with release 2.2's constraints) in build/l17/views, release 3.1's (ECO 2 on it, with the
+# same constraints) in build/l17eco2/views and release 3.2's (the derivative's new layout, with the same constraints)
+# in build/l17r/views, each with the constraints of its modes. Release 3.2's are made with GRADE=l17r, whose timing
+# models come from the kit's 512x64 views
 RELEASE1_SDCS := func.sdc bist.sdc core_clock.sdc shift.sdc capture.sdc modes/func.sdc modes/bist.sdc
 G133_SDCS := func_133.sdc bist_133.sdc core_clock_133.sdc shift.sdc capture.sdc modes/func.sdc modes/bist.sdc
 G133_VIEWS_DIR := $(G133_DIR)/views
@@ -1180,6 +1308,7 @@ views:
 	$(call make_views,$(G133LP_DIR)/flow,$(G133LP_VIEWS_DIR),$(G133LP_DIR)/views_work,$(G133LP_SDCS),constraints/func_133lp.sdc)
 	$(call make_views,$(L17_DIR)/flow,$(L17_VIEWS_DIR),$(L17_DIR)/views_work,$(G133LP_SDCS),constraints/func_133lp.sdc)
 	$(call make_views,$(ECO2_FLOW_DIR),$(ECO2_VIEWS_DIR),$(ECO2_DIR)/views_work,$(G133LP_SDCS),constraints/func_133lp.sdc)
+	$(L17R) l17r-views
 
 views-check:
 	$(call check_views,$(BASE_FLOW_DIR),$(VIEWS_DIR),$(VIEWS_WORK),$(RELEASE1_MODES))
@@ -1188,3 +1317,18 @@ views-check:
 	$(call check_views,$(G133LP_DIR)/flow,$(G133LP_VIEWS_DIR),$(G133LP_DIR)/views_work,$(G133LP_MODES))
 	$(call check_views,$(L17_DIR)/flow,$(L17_VIEWS_DIR),$(L17_DIR)/views_work,$(G133LP_MODES))
 	$(call check_views,$(ECO2_FLOW_DIR),$(ECO2_VIEWS_DIR),$(ECO2_DIR)/views_work,$(G133LP_MODES))
+	$(L17R) l17r-views-check
+
+L17R_VIEWS_DIR := $(L17R_DIR)/views
+.PHONY: l17r-views l17r-views-check
+ifeq ($(GRADE),l17r)
+l17r-views: TOOL_THREADS = 2
+l17r-views:
+	$(call make_views,$(L17R_FLOW_DIR),$(L17R_VIEWS_DIR),$(L17R_DIR)/views_work,$(G133LP_SDCS),constraints/func_133lp.sdc)
+
+l17r-views-check:
+	$(call check_views,$(L17R_FLOW_DIR),$(L17R_VIEWS_DIR),$(L17R_DIR)/views_work,$(G133LP_MODES))
+else
+l17r-views l17r-views-check:
+	$(L17R) $@
+endif
