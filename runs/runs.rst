@@ -320,3 +320,13 @@ decap; utilization counts cells and macros over the core.
      - 0 (main rules and density)
      - 1,082,045
      - 52.24%
+   * - release 3.2 layout on release 3.1's sources, development (runs/layout-3.2.rst)
+     - 045844f
+     - GDS, sign-off's timing group: electrical failed on the output bond pads' slew alone
+     - +0.734 (sign-off)
+     - 0
+     - +0.119 (sign-off)
+     - 0
+     - 0 (router; sign-off's DRC not run)
+     - 1,077,494
+     - 52.13%
