@@ -9,5 +9,7 @@ set lifted_arm_split 1
 
 # global routing: after the hold and slew repairs three vertical gcell edges came out over the adjusted capacity by three
 # tracks in all, with free tracks left (GRT-9010), two east of the buffer column at (1321, 997) and (1321, 1436) um and
-# one at (1991, 1624) um, as releases 2.1 to 3.0 met in their trials. Metal2 keeps back less again
-set layer_adjustments {Metal2 0.2 Metal3 0.15 Metal4 0.05 Metal5 0.0}
+# one at (1991, 1624) um, as releases 2.1 to 3.0 met in their trials. With the repaired pass controller the first
+# global route left one more, a vertical edge at (1991, 1156) um on the correlator region's east side, over by one
+# track with free tracks left. Metal2 keeps back less again
+set layer_adjustments {Metal2 0.15 Metal3 0.15 Metal4 0.05 Metal5 0.0}
