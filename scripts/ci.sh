@@ -71,9 +71,10 @@ levels=(
   "GRADE=133lp signoff/octa_chip_133lp.toml    placed  lock,design,bench"
   "GRADE=l17   signoff/octa_chip_l17.toml      placed  lock,design,bench"
   "GRADE=l17   signoff/octa_chip_l17_eco2.toml netlist lock,design,bench"
+  "GRADE=l17r  signoff/octa_chip_l17r.toml     placed  lock,design,bench"
 )
 # the delivered release's layout, which the floorplan check holds to the floorplan and scan targets
-floorplan_grade=l17
+floorplan_grade=l17r
 
 design_of() {
   python3 -c 'import sys, tomllib; print(tomllib.load(open(sys.argv[1], "rb"))["design"])' "$1"
