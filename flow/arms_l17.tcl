@@ -134,6 +134,13 @@ for {set round 1} {$round <= 3} {incr round} {
   detailed_route -output_drc $build/route_drc.rpt -verbose 1
 }
 
+# with arms_slew_eco the route stage's transition ECO runs once more here. A net that it read under its target can
+# come out over it once the ECO's and the arms' nets are routed again round it
+if {$arms_slew_eco} {
+  source flow/slew_eco.tcl
+  slew_eco $route_slew_limit $route_slew_margin $::env(FLOW_PLATFORM)/IHP_rcx_patterns.rules $build/route_drc.rpt
+}
+
 set violations [route_violations $build/route_drc.rpt]
 set antennas [check_antennas -report_file $build/route_antennas.rpt]
 puts "route: $violations violations, $antennas antenna nets after the long arms"

@@ -21,6 +21,9 @@ set correlator_density 0.45
 set lifted_arm_reach 500.0
 set lifted_repeater sg13g2_buf_4
 set lifted_arm_split 0
+
+# after the long arms, no second transition ECO (flow/arms_l17.tcl)
+set arms_slew_eco 0
 set clock_arm_upsize_reach 1000.0
 # the repairs after the tree add more of these nets, and a net whose loads lie in the buffer column's channels is
 # routed round the SRAMs at up to three times its span (1.7 mm for a span of 0.58 mm, read at 0.774 ns against the flow's

@@ -13,3 +13,9 @@ set lifted_arm_split 1
 # global route left one more, a vertical edge at (1991, 1156) um on the correlator region's east side, over by one
 # track with free tracks left. Metal2 keeps back less again
 set layer_adjustments {Metal2 0.15 Metal3 0.15 Metal4 0.05 Metal5 0.0}
+
+# transitions: the first layout on the repaired sources had a scan net out of a buffer capture register, rdata[55]
+# of u_buf1_lo, routed 524 um, which the route stage's ECO read under its target of 0.637 ns and the flow read at
+# 0.708 ns after the long arms (sign-off: 0.790 ns at its driver and 0.802 ns at its far load, over 0.75 ns). The
+# transition ECO runs once more after the long arms
+set arms_slew_eco 1

@@ -4,8 +4,10 @@ Release 3.2 layout
 Release 3.2 (configuration ``octa_chip_l17r``) is a new layout of the wide-capture derivative, with release
 3.0's constraints, outline, pinout, floorplan, settings and stage scripts, on repaired sources. ``make
 l17r-src`` copies release 3.1's patched sources (``build/l17eco2/src``) to ``build/l17r/src`` and applies the
-patches in l17r/ in name order. The folder was not in the tree for the run below, so its sources are release
-3.1's. ``make l17r-gds`` then builds the level with ``GRADE=l17r`` in ``build/l17r``.
+patches in l17r/ in name order. ``make l17r-gds`` then builds the level with ``GRADE=l17r`` in ``build/l17r``.
+The first run below was made before the patches were in the tree, on release 3.1's sources, and found the two
+flow changes of this level. The release's layout is the second run, on the repaired sources (section Run on the
+repaired sources).
 
 SRAM views
 ----------
@@ -54,10 +56,10 @@ The global route after the hold and slew repairs then left three vertical gcell 
 capacity by three tracks in all, with free tracks left (GRT-9010), at (1321, 997), (1321, 1436) and
 (1991, 1624) um. Metal2 keeps back 0.2 of its capacity in this level instead of 0.25, and no edge is over.
 
-Stages
-------
+Stages of the first run
+-----------------------
 
-Figures from the stage logs of the run of 9f01771's settings (flow, wires estimated or extracted by the flow),
+Figures from the stage logs of the run of 9f01771's settings on release 3.1's sources (flow, wires estimated or extracted by the flow),
 func mode. Cells and utilization from ``make check-util`` on each stage's DEF (without fill and decap).
 
 .. list-table::
@@ -151,8 +153,60 @@ reads the same -49.792 ns. The final stage reads the constraints again. Decap to
 of the free row space (110,356 cells). The final stage found every net whole in its extraction, and the spares
 keep 175.1 um, 230.3 um with one group out of service.
 
-SRAM read data loads
---------------------
+Run on the repaired sources
+---------------------------
+
+The run on the repaired sources (commit afe2535's settings, ``make l17r-gds`` with 6 threads) stopped at its
+first global route: one vertical gcell edge at (1991, 1156) um, on the correlator region's east side, was over
+its adjusted capacity by one track with free tracks left::
+
+  [INFO GRT-9010] 1 gcell edges exceed the adjusted capacity by 1 tracks; all have free tracks.
+  Error: groute.tcl, 21 global route: overflow, see build/l17r/flow/groute_congestion.rpt
+
+Metal2 now keeps back 0.15 of its capacity (flow/grade_l17r.tcl), and the run reached the final GDS with no
+overflow, no router violation, antenna or wiring fault, and every net whole in the extraction.
+
+.. list-table:: Stage figures of the run on the repaired sources (flow), func mode
+   :header-rows: 1
+
+   * - stage
+     - setup slow (ns)
+     - setup fast (ns)
+     - hold slow (ns)
+     - hold fast (ns)
+   * - placement
+     - +0.187
+     - +4.353
+     - -0.695
+     - -0.289
+   * - tree, repaired
+     - +0.751
+     - +4.404
+     - +0.169
+     - +0.100
+   * - tree, long arms
+     - +0.751
+     - +4.404
+     - +0.121
+     - +0.100
+   * - global route, repaired
+     - +0.665
+     - +4.424
+     - +0.213
+     - +0.100
+   * - final
+     - +0.479
+     - +4.371
+     - +0.323
+     - +0.133
+
+Synthesis gave 53,367 cells. Decap took 70.0% of the free row space (109,558 cells), and the spares keep
+179.8 um, 231.6 um with one group out of service. ``make sram-loads GRADE=l17r`` on this run: 448 ``A_DOUT``
+pins, worst 6.1 fF at placement and the tree, 6.8 fF at route and final (``u_buf0_hi`` ``A_DOUT[61]``), none over
+64 fF. The sign-off figures of this layout are in runs/release-3.2.rst.
+
+SRAM read data loads of the first run
+-------------------------------------
 
 ``make sram-loads GRADE=l17r`` gives every ``A_DOUT`` pin's load at the slow corner. Each of the 448 pins drives
 one capture register placed at its macro's pin edge, 15 to 20 um away.

@@ -2,27 +2,30 @@
 
 The OCTA chip registers and decorrelates OCT angiography B-scans. An acquisition FPGA streams
 four repeats of each block of four A-lines over a 24-bit link. The chip aligns each repeat axially
-to the one before it with a 13-lag correlator (17 lags in releases 3.0 and 3.1) and a parabolic subpixel fit,
+to the one before it with a 13-lag correlator (17 lags in releases 3.0 to 3.2) and a parabolic subpixel fit,
 computes split-spectrum amplitude decorrelation over four sub-bands, accumulates three repeat pairs
 per pixel and returns an 8-bit map on the same link clock. It is a full chip in IHP SG13G2: eight
 single-port SRAMs, about 60,000 to 69,000 standard cells after layout and a 65-pad ring, in two speed
 grades with a 117.6 MHz or a 133.3 MHz core clock, a low-power revision of the faster grade, a
-wide-capture derivative of that revision with a capture range of plus or minus 8 pixels, and a
-functional ECO of the derivative that keeps a repeat out of a buffer that a pass still reads.
+wide-capture derivative of that revision with a capture range of plus or minus 8 pixels, a
+functional ECO of the derivative that keeps a repeat out of a buffer that a pass still reads, and
+release 3.2, the derivative laid out anew with that rule repaired and with a pass schedule that
+reads out one map for every block.
 
-![layout](runs/octa_chip_l17_final.png)
+![layout](runs/octa_chip_l17r_final.png)
 
-The picture shows the routed layout of release 3.0, the wide-capture derivative, in its larger
-outline: the three buffer pairs in the west column, the map pair at the east edge and the pad ring.
+The picture shows the routed layout of release 3.2, the delivered release, in the wide-capture
+derivative's outline: the three buffer pairs in the west column, the map pair at the east edge and
+the pad ring. Release 3.0's layout (runs/octa_chip_l17_final.png) has the same arrangement.
 Release 2.2's layout (runs/octa_chip_133lp_final.png) and release 2.1's
 (runs/octa_chip_133_final.png) have the same arrangement in the smaller outline of release 1.0
 (runs/octa_chip_final.png), release 1.1 is release 1.0 but for the wires of one metal-only change
 (runs/eco1.rst), and release 3.1 is release 3.0 with 23 cells added beside the pass controller's
 registers (runs/octa_chip_l17_eco2_area.png).
 
-There are seven releases, and each has its own GDS. Release 2.0 is superseded by release 2.1 and was
+There are eight releases, and each has its own GDS. Release 2.0 is superseded by release 2.1 and was
 never signed off; its commit (9e1e2e2) still builds it, and this commit builds releases 1.0, 1.1,
-2.1, 2.2, 3.0 and 3.1.
+2.1, 2.2, 3.0, 3.1 and 3.2. Release 3.2 is the delivered one, which `make signoff` builds.
 
 | release | what it is | core clock | GDS | sign-off configuration |
 |---|---|---|---|---|
@@ -33,6 +36,7 @@ never signed off; its commit (9e1e2e2) still builds it, and this commit builds r
 | 2.2 | the grade's low-power revision: register clock gates on release 2.1's sources, laid out anew, with transition limits on every clock in every mode | 133.3 MHz (7.5 ns) | `build/g133lp/flow/octa_chip.gds`, `build/g133lp/views/octa_chip.gds` | signoff/octa_chip_133lp.toml (`octa_chip_133lp`) |
 | 3.0 | the wide-capture derivative: release 2.2 at 17 lags (capture range plus or minus 8 pixels) in an outline of its own, 2787 um square (commit e9559ad) | 133.3 MHz (7.5 ns) | `build/l17/flow/octa_chip.gds`, `build/l17/views/octa_chip.gds` | signoff/octa_chip_l17.toml (`octa_chip_l17`) |
 | 3.1 | release 3.0 with ECO 2: a word whose repeat buffer a pass still reads is not written and sets `overrun`, in 23 cells added to release 3.0's routed layout | 133.3 MHz (7.5 ns) | `build/l17eco2/flow/octa_chip.gds`, `build/l17eco2/views/octa_chip.gds` | signoff/octa_chip_l17_eco2.toml (`octa_chip_l17-eco2`) |
+| 3.2 | release 3.1's sources with the pass schedule, the busy-buffer rule and the BIST end repaired, laid out anew in release 3.0's outline, pinout and floorplan | 133.3 MHz (7.5 ns) | `build/l17r/flow/octa_chip.gds`, `build/l17r/views/octa_chip.gds` | signoff/octa_chip_l17r.toml (`octa_chip_l17r`) |
 
 ECO 1 is a metal-only change on release 1.0's routed database. Its RTL, model, bench and plan changes
 are the patches in eco/, which make applies to a copy in `build/eco1/src`, and its layout is
@@ -80,6 +84,20 @@ correct and the short block is flagged (plan, section Busy repeat buffers; inter
 section Core clock). The rule needs no register, but more gates than the spare groups within reach
 hold, so flow/eco2_l17.tcl places its 23 cells in free row space beside the pass controller's
 registers, keeps every other cell in place and routes only the 50 touched nets again (runs/eco2.rst).
+
+Release 3.2 (`make l17r-src`, `make l17r-gds`, `GRADE=l17r`) applies the patches in l17r/ to a copy of
+release 3.1's sources in `build/l17r/src` and runs the derivative's whole flow on them, with release
+3.0's outline, pinout, floorplan, constraints and stage scripts and its own settings in
+flow/grade_l17r.tcl. Its pass controller skips a pair that falls due while another pass runs or waits,
+in place of letting it replace the waiting pair, and still reads out that block's map, so one map
+leaves for every block, in block order, and no pass writes the map under a readout. Its busy-buffer
+rule keeps a pass's buffers only while the pass's block is valid, so a block of full A-lines after a
+short block is written again. Its BIST drops `A_BIST_EN` one core clock edge after `rst_n` cuts a run
+short, not with it. The flow and sign-off hold the SRAM read outputs to their 64 fF limit, which every
+configuration had exempted for a reason that was not true (plan, sections Pass schedule, Busy repeat
+buffers and Memory BIST; interface specification, sections Core clock and Map port; runs/repairs-3.2.rst,
+runs/layout-3.2.rst). ECO 2's layout stage (flow/eco2_l17.tcl) is not part of release 3.2's build; it
+builds release 3.1, which ran at commit 408bd59 and runs here with `make signoff-3.1`.
 
 ## What is signed off
 
@@ -201,7 +219,13 @@ copies and controls that the design review allowed for (DR-13) was not needed, s
 their margin at the first placement (runs/wide-capture.rst). Release 3.1 adds the busy-buffer rule to
 the pass controller (eco/l17-eco2/1-busy-buffer-rtl.patch), with the reason from the stimulus that
 found the short-repeat fault for mutant 93 and from the design review's findings DR-16 to DR-19; it is
-a patch on a copy of release 3.0's sources, which stay as they are.
+a patch on a copy of release 3.0's sources, which stay as they are. Release 3.2 changes `pass_ctrl` and
+`mem_bist` (l17r/1-pair-schedule-rtl.patch, l17r/2-bist-enable-rtl.patch), with the reasons from a test
+of release 3.1 at its ports against the specifications: two blocks of one-pixel A-lines gave one map
+for two blocks, a short block's pair ran under the previous block's readout, a block of full A-lines
+after a short block lost its words to the busy-buffer rule, and `rst_n` during a BIST run dropped
+`A_BIST_EN` right after an SRAM access. Each has a bench case that fails on release 3.1's RTL (`make
+l17r-bench-on-3.1`, runs/repairs-3.2.rst); it is a patch on a copy of release 3.1's sources.
 
 Closed:
 
@@ -257,6 +281,28 @@ Closed:
   on the ECO's layout: setup +0.905 ns, hold +0.128 ns, the patched registers +1.093 ns of setup, SRAM
   read +1.174 ns, the link window, transitions, 22.63 mW, IR drop, current density, decap, spares
   (174.3 um, 232.5 um with one group out), DRC, LVS, antennas, BIST, scan and reset simulations.
+
+Open in releases 1.0, 1.1, 2.1, 2.2, 3.0 and 3.1, repaired in release 3.2 and kept in these releases,
+whose RTL stays as it is:
+
+- A pair that falls due while another pair waits replaces it. With blocks of very short A-lines
+  (two blocks of 16 one-pixel A-lines at full rate) a block's pair 2 is lost and its map never
+  leaves, so every later map goes to the wrong block until a restart; and a short block's pair 1 or 2
+  can start while the previous block's map is read out and change that map. The bench cases were run
+  on release 3.1's RTL; the older releases have the same lines of `pass_ctrl` and were not run.
+- `rst_n` during a BIST run drops `A_BIST_EN` in the same instant as the march's requests, so an SRAM
+  access falls at the core edge before the change, which the SRAM datasheet forbids (SRAM datasheets,
+  Operation Tables). No data that the chip reads later is lost, since every SRAM word is written
+  before it is read after a reset. Shown on release 3.1's RTL by the SRAM models; the older releases
+  have the same line of `mem_bist`.
+- In release 3.1 only: a block of full A-lines after a block with short A-lines can lose words to the
+  short block's late passes, which the busy-buffer rule protects, and its map is then wrong
+  (`overrun` rises); release 3.1's own backlog case held the short block's map to the model instead.
+- Every configuration exempted the SRAM read outputs (`A_DOUT`) from their 64 fF limit, because the
+  flow platform's copy of the 512x64 views gives it as 6.4e-14 pF; the kit's views give 64 fF. The
+  entry is gone from every configuration. The older releases' layouts, rebuilt byte for byte, keep
+  every `A_DOUT` load at 7.6 fF or less, and each configuration's timing group without the entry
+  passed as before, the electrical rows of releases 2.2 to 3.1 aside (runs/layout-3.2.rst).
 
 Open in release 3.1:
 
@@ -395,21 +441,25 @@ command `signoff`, which is the project's sign-off: only its SIGNOFF PASS signs 
 
 | command | what it does |
 |---|---|
-| `make ci` | the tests that CI runs (`.ci/run` calls it), one level to an entry of the list in scripts/ci.sh. Every release gets its sources and sign-off's lock, design and bench checks, side by side, and release 1.0 also its coverage and mutants. Releases 1.0, 2.1, 2.2 and 3.0 are placed through global placement with the flow's gate and equivalence, and the early sign-off judges that placement with the release's own configuration. Releases 1.1 and 3.1, whose layouts are their base releases' routed ones, get the early sign-off on their synthesized netlists. The floorplan and scan check runs on release 3.0's placement, which release 3.1 keeps. The model check and the bench on the kit's SRAM models run beside the levels |
+| `make ci` | the tests that CI runs (`.ci/run` calls it), one level to an entry of the list in scripts/ci.sh. Every release gets its sources and sign-off's lock, design and bench checks, side by side, and release 1.0 also its coverage and mutants. Releases 1.0, 2.1, 2.2, 3.0 and 3.2 are placed through global placement with the flow's gate and equivalence, and the early sign-off judges that placement with the release's own configuration. Releases 1.1 and 3.1, whose layouts are their base releases' routed ones, get the early sign-off on their synthesized netlists. The floorplan and scan check runs on release 3.2's placement, the delivered one. The model check and the bench on the kit's SRAM models run beside the levels |
 | `make gds` | release 1.0: RTL to the final GDS with pad ring, seal ring and fill (`build/flow/octa_chip.gds`) |
 | `make eco1`, `make eco1-gds` | release 1.1: ECO 1 on release 1.0's final database, and its GDS (`build/eco1/flow/octa_chip.gds`) |
 | `make g133-gds` | release 2.1: ECO 1's sources to the grade's final GDS (`build/g133/flow/octa_chip.gds`); any stage target runs on the grade with `GRADE=133` |
 | `make g133lp-gds` | release 2.2: the low-power patch on a copy of the grade's sources, to its final GDS (`build/g133lp/flow/octa_chip.gds`); any stage target runs on it with `GRADE=133lp` |
 | `make l17-gds` | release 3.0: release 2.2's sources and ECO 1's bench with the patches in l17/, to the derivative's final GDS (`build/l17/flow/octa_chip.gds`); any stage target runs on it with `GRADE=l17` |
-| `make signoff` | release 3.1: release 3.0's layout, the ECO's GDS and reference netlist, the whole sign-off run of `octa_chip_l17-eco2`, then every project check, the transitions of every mode and the correlator's place on its final design; `SIGNOFF_ARGS=--release` runs the sign-off with the release bars |
+| `make l17r-gds` | release 3.2: release 3.1's sources with the patches in l17r/, to its final GDS (`build/l17r/flow/octa_chip.gds`); any stage target runs on it with `GRADE=l17r` |
+| `make signoff` | release 3.2: its GDS and netlist, the whole sign-off run of `octa_chip_l17r`, then every project check, the transitions of every mode and the correlator's place on its final design; `SIGNOFF_ARGS=--release` runs the sign-off with the release bars |
+| `make signoff-3.1` | release 3.1: release 3.0's layout, the ECO's GDS and reference netlist, the whole sign-off run of `octa_chip_l17-eco2`, then every project check, the transitions of every mode and the correlator's place |
 | `make signoff-3.0` | release 3.0: its GDS, the whole sign-off run of `octa_chip_l17`, then every project check, `make transitions GRADE=l17` and the correlator's place |
 | `make signoff-2.2` | release 2.2: its GDS, the whole sign-off run of `octa_chip_133lp`, then every project check and `make transitions GRADE=133lp` |
 | `make signoff-2.1`, `make signoff-1.0`, `make signoff-1.1` | the same for releases 2.1, 1.0 and 1.1 |
-| `make checks-3.1`, `make checks-3.0`, `make checks-2.2`, `make checks-2.1`, `make checks-1.0`, `make checks-1.1` | the project checks alone on a release's final design |
+| `make checks-3.2`, `make checks-3.1`, `make checks-3.0`, `make checks-2.2`, `make checks-2.1`, `make checks-1.0`, `make checks-1.1` | the project checks alone on a release's final design |
 | `make checks` | the project's own checks: utilization, decap share, spare distance, pads, current density, metal density, the reset, BIST and scan simulations on netlists |
 | `make eco1-bit0-slack` | slack of ECO 1's new bit in func and capture at each corner, after `make signoff-1.1` |
 | `make eco2`, `make eco2-gds`, `make image-eco2` | release 3.1: ECO 2 on release 3.0's final database with the extraction read back, its GDS, and a picture of its area in runs/ |
 | `make eco2-patched-slack` | slack of the three registers that ECO 2's cells drive, in every mode at each corner, after `make signoff` |
+| `make l17r-bench-on-3.1` | outside CI: release 3.2's added bench cases on release 3.1's RTL, where each must fail with the lines of l17r/errors_on_3.1.txt |
+| `make sram-loads GRADE=l17r` | the load on every SRAM `A_DOUT` pin at each layout stage against its 64 fF limit |
 | `make eco2-bench-on-3.0`, `make eco2-bench-8503`, `make eco2-bench-periods` | outside CI: ECO 2's bench on release 3.0's RTL, where the cases must fail, every run of it at 8.503 ns, and its link run around 9.62 ns and at 12.4 ns with its workload run at 12.4 ns (fails past 9.62 ns, as listed) |
 | `make timing-digest`, `make link-window` | the worst endpoints by unit and the SRAM paths of a stage, and the link inputs' chains and slack at each corner (`GRADE=133` for release 2.1) |
 | `make transitions GRADE=133` | the transitions of the grade's layout stages against its limits, with the board side and the untimed pins apart; fails if a pin inside the pad ring is over a limit at the final stage (needs a sign-off run's parasitics) |
@@ -417,7 +467,7 @@ command `signoff`, which is the project's sign-off: only its SIGNOFF PASS signs 
 | `make start-slack GRADE=l17`, `make congestion GRADE=l17` | release 3.0's paths from the correlator's copies and controls (DR-13), and its global route's headroom at the buffer channels' mouths with a picture in runs/ (DR-11) |
 | `make l17-bench-periods`, `make l17-bench-8503`, `make drift-error`, `make survivor-proof` | outside CI: release 3.0's link run swept in core period and its workload run at 12.4 ns (fails past 9.62 ns, as listed), every bench run at 8.503 ns, the fit's error against the true drift on the model, and the unit proof of mutant survivor 12 |
 | `make bench-periods` | outside CI: the grade's link run at 7.5, 8.503 and 12.4 ns and its workload run at 12.4 ns; fails while the link run fails at 12.4 ns (Status) |
-| `make views` | the hand-off views of the six final databases, in `build/views/`, `build/eco1/views/`, `build/g133/views/`, `build/g133lp/views/`, `build/l17/views/` and `build/l17eco2/views/` (below) |
+| `make views` | the hand-off views of the seven final databases, in `build/views/`, `build/eco1/views/`, `build/g133/views/`, `build/g133lp/views/`, `build/l17/views/`, `build/l17eco2/views/` and `build/l17r/views/` (below) |
 | `make views-check` | each view read back by the tool that takes it (KLayout: GDS and CDL; the timer: abstract, timing models, parasitics and each mode's constraints, compared with the signed-off ones; Yosys: the netlist with supply pins), and a damaged copy of each refused |
 | `make clock-report` | insertion delay and skew of each clock tree |
 
@@ -427,12 +477,12 @@ files.
 ## Hand-off views
 
 `make views` writes them from each final database after `make gds`, `make eco1-gds`,
-`make g133-gds`, `make g133lp-gds`, `make l17-gds` and `make eco2-gds`; none is committed. Release 1.0's are in `build/views/` as
+`make g133-gds`, `make g133lp-gds`, `make l17-gds`, `make eco2-gds` and `make l17r-gds`; none is committed. Release 1.0's are in `build/views/` as
 below, release 1.1's have the same names in `build/eco1/views/`, release 2.1's in `build/g133/views/`,
 where the functional and BIST constraints are `func_133.sdc` and `bist_133.sdc`, release 2.2's in
 `build/g133lp/views/`, whose modes are `func_133lp.sdc`, `shift_133lp.sdc`, `bist_133lp.sdc` and
-`capture_133lp.sdc`, release 3.0's in `build/l17/views/` and release 3.1's in `build/l17eco2/views/`,
-both with release 2.2's constraints.
+`capture_133lp.sdc`, release 3.0's in `build/l17/views/`, release 3.1's in `build/l17eco2/views/` and
+release 3.2's in `build/l17r/views/`, all three with release 2.2's constraints.
 
 | view | path |
 |---|---|
@@ -454,6 +504,7 @@ both with release 2.2's constraints.
 | tb/ | the self-checking testbench and its SRAM models |
 | tests/ | the model check, netlist benches, and in tests/cases the project's own bad inputs of its checks |
 | eco/ | ECO 1's patches to the RTL, model, bench and plan, applied by make to a copy, and in eco/l17-eco2/ ECO 2's patches to release 3.0's RTL and bench with the errors that its cases give on release 3.0 |
+| l17r/ | release 3.2's patches to release 3.1's RTL and bench, applied by make to a copy, with the errors that its cases give on release 3.1 |
 | lowpower/ | release 2.2's register clock gates, a patch applied by make to a copy of the grade's sources |
 | constraints/ | one SDC per timing mode and release (func and bist for releases 1.x, func_133 and bist_133 for the 133 MHz grade, func_133lp, bist_133lp, shift_133lp and capture_133lp for its low-power revision, shift, capture), the core clock setting of each, and the shared func and bist body in modes/ |
 | flow/ | the layout stages, their settings and the views |
