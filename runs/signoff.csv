@@ -91,3 +91,19 @@ octa_chip_l17-eco2,setup_slack_ns,0.905184
 octa_chip_l17-eco2,synth_cells,53000
 octa_chip_l17-eco2,timed_endpoints,74563
 octa_chip_l17-eco2,wire_length_um,4.44459e+06
+octa_chip_l17r,bench_edge_shift_error,0.25
+octa_chip_l17r,bench_repeat_cycles,3184
+octa_chip_l17r,bench_stall_cycles,0
+octa_chip_l17r,cell_area_um2,1.09574e+06
+octa_chip_l17r,core_area_um2,4.10014e+06
+octa_chip_l17r,die_area_um2,7.76737e+06
+octa_chip_l17r,excepted_endpoints,2284
+octa_chip_l17r,exceptions,39
+octa_chip_l17r,hold_slack_ns,0.111327
+octa_chip_l17r,max_delays_ns,127.5
+octa_chip_l17r,period_ns,7.5
+octa_chip_l17r,power_mw,22.5846
+octa_chip_l17r,setup_slack_ns,0.752178
+octa_chip_l17r,synth_cells,53339
+octa_chip_l17r,timed_endpoints,74841
+octa_chip_l17r,wire_length_um,4.46784e+06
