@@ -153,6 +153,14 @@ builds release 3.1, which ran at commit 408bd59 and runs here with `make signoff
   transitions of every mode and the correlator's place, and the final DEFs of releases 1.0, 1.1, 2.1,
   2.2 and 3.0 rebuilt in the same checkout equal their records (runs/release-3.1.rst).
 
+- Release 3.2 (`octa_chip_l17r`), the delivered release, is not signed off. Its development sign-off
+  with `--record`, on its first layout, ended in SIGNOFF FAIL with 27 items passed (equivalence, bench,
+  coverage, gate-level simulation, power, IR drop, DRC with 863 rules and density, LVS among them) and
+  failed on mutants (25 of 30 against 26, release 3.0's five survivors) and on the electrical check,
+  over the bond pads that signoff/pending lists and over three pins of one net inside the ring (0.802
+  ns). The layout of this commit mends that net (a second transition ECO after the long arms), and its
+  timing run reads only the bond pads (runs/layout-3.2.rst, runs/release-3.2.rst).
+
 ## Targets and results
 
 Figures of release 1.0 come from the sign-off run of `make signoff` in its release checkout (commit
@@ -167,34 +175,37 @@ differs from the release layout of e9559ad in the wires of one spare tie net, an
 with the link window, transitions and power by unit from the runs that runs/wide-capture.rst names,
 and those of release 3.1 from the development sign-off run of its layout and the project checks after
 it (runs/eco2.rst, section Closure runs), whose figures its release run in the clean checkout of
-408bd59 repeated on the same final DEF (runs/release-3.1.rst), unless a row names another run. The slow corner is 1.08 V and 125 C, the typical 1.20 V and 25 C, the fast 1.32 V
+408bd59 repeated on the same final DEF (runs/release-3.1.rst), and those of release 3.2 from the timing
+run of its final layout (setup, hold, transitions) and the development sign-off of its first layout,
+which differs from it in one resized register and ten rerouted nets (runs/layout-3.2.rst), unless a row
+names another run. The slow corner is 1.08 V and 125 C, the typical 1.20 V and 25 C, the fast 1.32 V
 and -40 C, each with 5% on-chip variation.
 
-| target | required | release 1.0 | release 1.1 | release 2.1 | release 2.2 | release 3.0 | release 3.1 | status |
-|---|---|---|---|---|---|---|---|---|
-| core clock, setup at the slow corner | 8.503 ns (1.0, 1.1), 7.5 ns (2.1, 2.2, 3.0, 3.1), slack at least 0 | +1.025 ns (func, bist); +26.68 ns (shift, capture) | +1.000 ns (func, bist), on the ECO's new bit 0; +26.68 ns (shift, capture) | +0.981 ns (func, bist); +24.05 ns (shift, capture) | +0.991 ns (func, bist); +28.95 ns (shift, capture) | +0.905 ns (func, bist), on `u_corr.start_half_q` to the accumulators; +29.34 ns (shift, capture) | +0.905 ns (func, bist), release 3.0's worst path unchanged; the registers that the ECO's cells drive +1.093 ns; +29.34 ns (shift, capture) | met |
-| transition limits: 2.1 on the core clock's paths, 2.2, 3.0 and 3.1 on every clock in every mode | data 0.75 ns, clock 0.375 ns | no limit but the library's (2.51 ns) | the same | worst timed data pin 0.739 ns, clock pin 0.296 ns, none over (make transitions, sign-off's slow parasitics); sign-off's electrical check passes | on every clock in every mode (constraints of 2.2): worst clock pin 0.318 ns, timed data 0.588 ns, untimed 0.707 ns in every mode (make transitions GRADE=133lp); sign-off's electrical check fails on the 11 output bond pads on the board net (1.563 ns), **open** (signoff/pending) | every clock in every mode (constraints of 2.2): worst clock pin 0.299 ns, timed data 0.678 ns, untimed 0.700 ns (make transitions GRADE=l17); sign-off's electrical check fails on the same 11 bond pads (1.563 ns), **open** (signoff/pending) | every clock in every mode: worst clock pin 0.299 ns, timed data 0.678 ns, untimed 0.700 ns (the transitions of `make signoff`); sign-off's electrical check fails on the same 11 bond pads (1.563 ns), **open** (signoff/pending) | closed in 2.1; **open in 2.2, 3.0 and 3.1** (sign-off electrical, signoff/pending) |
-| hold at every corner, every mode | slack at least 0 | +0.131 ns fast (estimate, see below); +0.240 ns typical; +0.408 ns slow | the same | +0.113 ns fast (estimate); +0.241 ns typical; +0.395 ns slow | +0.119 ns fast (estimate); +0.226 ns typical; +0.380 ns slow | +0.128 ns fast (estimate); +0.226 ns typical; +0.385 ns slow | +0.128 ns fast (estimate); +0.226 ns typical; +0.384 ns slow | met |
-| port budgets of the link, map, stall, ring and scan ports | the locked limits | met (sign-off sdc, slack, clocks) | met | met | met | met | met | closed |
-| throughput, one repeat pair | at most 3,300 core cycles | 3,166 (bench workload, measured at the ports) | 3,166 | 3,168 | 3,168 | 3,184 | 3,184 | closed |
-| full-rate link, stalls after the first A-line | 0 link cycles | 0 (bench workload) | 0 | 0 | 0 | 0 | 0 | closed |
-| die area | at most 7,452,900 um2; 3.0 and 3.1 their own outline at 52% | 7,452,900 um2 (2730 x 2730 um) | the same | the same | the same | 7,767,369 um2 (2787 x 2787 um), the level's own goal, derived from its first placement | 7,767,369 um2, release 3.0's outline (frozen check) | closed |
-| cells | about 31,000 planned | 46,448 logic cells at synthesis with LAGS 13 (runs/lags.rst) | 46,631 in the resynthesized reference; the layout keeps release 1.0's cells | 47,312 logic cells at synthesis, 62,153 placed | 45,211 logic cells at synthesis, 60,207 placed | 51,089 logic cells at synthesis with LAGS 17, 68,744 placed | 51,052 logic cells in the resynthesized reference; the layout keeps release 3.0's 68,744 cells and adds 23 | over the plan, within the locked size limit |
-| square core at 52% utilization | 52% | 52.08% (scripts/utilization.tcl, final design) | 52.08% | 52.57% (check's band 51 to 53%) | 52.35% | 52.24% (2023.5 um core) | 52.24% | closed |
-| pads | 45 signal, 6 VDD, 6 VSS, 4 I/O supply pairs, sides per the architecture | as required (scripts/pad_check.tcl) | as required | as required | as required | as required, the same order re-spaced | as release 3.0 (frozen check) | closed |
-| signals on Metal2 to Metal5, grid on TopMetal1 and TopMetal2 with Metal5 over the SRAMs | as required | as built; sign-off routing passes | ECO wires on Metal1 to Metal5, top metals unchanged (frozen check) | as release 1.0; sign-off routing passes | as release 1.0; sign-off routing passes | as release 1.0; sign-off routing passes | ECO wires on Metal2 to Metal5, top metals unchanged (frozen check) | closed |
-| ECO: cells added, moved, resized or removed | 1.1: 0 each; 3.1: none moved or resized, added within the level's goal | | 0, 0, 0, 0; 21 nets rerouted | | |  | 23 added (the level's goal, at most 23), 0 moved, 0 resized, 0 removed; 63 nets rerouted | closed |
-| static IR drop at the workload's power | 1.6% of 1.2 V per rail | VDD 0.38% (4.55 mV), VSS 0.34% (4.07 mV) at 35.1 mW | VDD 0.38% (4.55 mV), VSS 0.34% (4.07 mV) at 35.0 mW | VDD 0.38% (4.59 mV), VSS 0.36% (4.38 mV) at 35.9 mW | VDD 0.30% (3.57 mV), VSS 0.24% (2.89 mV) at 20.2 mW | VDD 0.22% (2.66 mV), VSS 0.21% (2.56 mV) at 22.6 mW | VDD 0.22% (2.66 mV), VSS 0.21% (2.57 mV) at 22.6 mW | closed |
-| power of the full-rate workload, typical corner | at most 30.5 mW (2.2, 3.0, 3.1) | 35.1 mW | 35.0 mW | 35.86 mW | 20.16 mW (runs/power-recovery.rst) | 22.63 mW (runs/wide-capture.rst) | 22.63 mW | closed |
-| grid current density | under 70% of the DC limit | 40.2%, a Metal1 rail of VDD at (485.1, 785.6) um, 0.402 of 1 mA (scripts/current_density.tcl) | 40.2%, the same rail | 53.4%, a Metal1 rail of VDD at (527.5, 785.9) um | 24.9%, a Metal1 finger of VDD at (1326.2, 1277.6) um | 24.4%, a Metal1 finger of VDD at (434.6, 802.0) um | 24.4%, the same finger as release 3.0 | closed |
-| decap in the free row space | at least 60% | 69.99% (scripts/decap_share.tcl) | 69.99% | 70.00% | 70.00% | 69.99% | 70.01% | closed |
-| spare groups, distance from any cell | about 1% of cell area, 250 um; for 2.1 also with any one group out of service | 52 groups, 1.0% of cell area, farthest cell 203.3 um | 51 unused groups, farthest cell 311.2 um | 98 groups, 1.0%, farthest cell 164.2 um, and 231.9 um with the worst group out of service | 98 groups, 1.0%, farthest cell 167.3 um, and 230.0 um with the worst group out of service | 102 groups, farthest cell 174.3 um, and 232.5 um with the worst group out of service | 102 groups, none used by the ECO, farthest cell 174.3 um, and 232.5 um with the worst group out of service | **open in release 1.1** (signoff/pending) |
-| antennas | clean | no violation | no violation | no violation | no violation | no violation | no violation | closed |
-| DRC and LVS without waivers, with fill and seal ring | clean | both pass, 863 rules and density | both pass, 863 rules and density | both pass: the release run's main rules and density, and the kit's extra rules in a run of their own, which a release run over 10,000 cells leaves out (runs/release-2.1.rst) | both pass, 863 rules and density (development run) | both pass (release run: main rules and density) | both pass, 863 rules and density (development run) | closed |
-| metal density, lowest 800 um window (scripts/density_windows.py) | at least 25% | Metal1 37.0%, Metal2 37.4%, Metal3 37.6%, Metal4 41.2%, Metal5 30.8% | Metal1 37.0%, Metal2 37.4%, Metal3 37.6%, Metal4 41.2%, Metal5 30.8% | Metal1 37.0%, Metal2 37.3%, Metal3 37.4%, Metal4 40.6%, Metal5 31.0% | Metal1 37.0%, Metal2 37.5%, Metal3 38.0%, Metal4 41.1%, Metal5 31.3% | Metal1 36.8%, Metal2 36.0%, Metal3 37.4%, Metal4 39.5%, Metal5 30.1% | Metal1 36.8%, Metal2 36.0%, Metal3 37.4%, Metal4 39.5%, Metal5 30.1% | closed |
-| bench, coverage, mutants | every run passes; 90% lines and branches; 85% and 70% of mutants | 12 of 12 runs; lines 98.8%, branches 98.4%; mutants 90% and 90% | 12 of 12 runs of the patched bench; lines 98.8%, branches 98.4%; mutants 90% and 90% | 12 of 12 runs; lines 98.8%, branches 98.5%; mutants 90% and 90% | 12 of 12 runs; lines 98.9%, branches 98.1%; mutants 83.3% (25 of 30, **open**) and 90% (18 of 20) | 12 of 12 runs of the patched bench at 7.5 and 8.503 ns; lines 98.9%, branches 98.1%; mutants 83.3% (25 of 30, **open**) and 95% (19 of 20) | 12 of 12 runs of the ECO's bench, whose added cases fail on release 3.0; lines 98.9%, branches 98.1%; mutants 83.3% (25 of 30, **open**) and 90% (18 of 20) | closed in 1.0 to 2.1; **open in 2.2, 3.0 and 3.1** (mutants, signoff/pending) |
-| gate-level simulation of the final netlist | every bench run | passes (sign-off gatesim) | passes | 24 of 24 items on both netlists | 24 of 24 items on both netlists | 24 of 24 items on both netlists | 24 of 24 items on both netlists | closed |
-| scan, BIST and reset simulations on the final netlist | pass | 4 chains of 1,800, 1,801, 1,800 and 1,801 flushed; all 8 signatures equal the model's, and a planted stuck bit is reported as a fail; no control output unknown after rst_n | the same on the ECO's netlist | 4 chains of 1,800, 1,801, 1,800 and 1,801 flushed; all 8 signatures equal the model's; no control output unknown after rst_n | 4 chains of 1,804 flushed through every new gate; all 8 signatures equal the model's; no control output unknown after rst_n | 4 chains of 1,936, 1,937, 1,937 and 1,937 flushed; all 8 signatures equal the model's; no control output unknown after rst_n | the same chains, signatures and reset results on the ECO's netlist | closed |
+| target | required | release 1.0 | release 1.1 | release 2.1 | release 2.2 | release 3.0 | release 3.1 | release 3.2 | status |
+|---|---|---|---|---|---|---|---|---|---|
+| core clock, setup at the slow corner | 8.503 ns (1.0, 1.1), 7.5 ns (2.1, 2.2, 3.0, 3.1, 3.2), slack at least 0 | +1.025 ns (func, bist); +26.68 ns (shift, capture) | +1.000 ns (func, bist), on the ECO's new bit 0; +26.68 ns (shift, capture) | +0.981 ns (func, bist); +24.05 ns (shift, capture) | +0.991 ns (func, bist); +28.95 ns (shift, capture) | +0.905 ns (func, bist), on `u_corr.start_half_q` to the accumulators; +29.34 ns (shift, capture) | +0.905 ns (func, bist), release 3.0's worst path unchanged; the registers that the ECO's cells drive +1.093 ns; +29.34 ns (shift, capture) | +0.753 ns (func, bist); +27.20 ns (shift, capture) | met |
+| transition limits: 2.1 on the core clock's paths, 2.2 to 3.2 on every clock in every mode | data 0.75 ns, clock 0.375 ns | no limit but the library's (2.51 ns) | the same | worst timed data pin 0.739 ns, clock pin 0.296 ns, none over (make transitions, sign-off's slow parasitics); sign-off's electrical check passes | on every clock in every mode (constraints of 2.2): worst clock pin 0.318 ns, timed data 0.588 ns, untimed 0.707 ns in every mode (make transitions GRADE=133lp); sign-off's electrical check fails on the 11 output bond pads on the board net (1.563 ns), **open** (signoff/pending) | every clock in every mode (constraints of 2.2): worst clock pin 0.299 ns, timed data 0.678 ns, untimed 0.700 ns (make transitions GRADE=l17); sign-off's electrical check fails on the same 11 bond pads (1.563 ns), **open** (signoff/pending) | every clock in every mode: worst clock pin 0.299 ns, timed data 0.678 ns, untimed 0.700 ns (the transitions of `make signoff`); sign-off's electrical check fails on the same 11 bond pads (1.563 ns), **open** (signoff/pending) | every clock in every mode: worst clock pin 0.315 ns, timed data 0.711 ns, untimed 0.709 ns (make transitions GRADE=l17r); sign-off's electrical check fails on the same 11 bond pads (1.563 ns), **open** (signoff/pending) | closed in 2.1; **open in 2.2, 3.0, 3.1 and 3.2** (sign-off electrical, signoff/pending) |
+| hold at every corner, every mode | slack at least 0 | +0.131 ns fast (estimate, see below); +0.240 ns typical; +0.408 ns slow | the same | +0.113 ns fast (estimate); +0.241 ns typical; +0.395 ns slow | +0.119 ns fast (estimate); +0.226 ns typical; +0.380 ns slow | +0.128 ns fast (estimate); +0.226 ns typical; +0.385 ns slow | +0.128 ns fast (estimate); +0.226 ns typical; +0.384 ns slow | +0.112 ns fast (estimate); +0.188 ns typical; +0.308 ns slow | met |
+| port budgets of the link, map, stall, ring and scan ports | the locked limits | met (sign-off sdc, slack, clocks) | met | met | met | met | met | met | closed |
+| throughput, one repeat pair | at most 3,300 core cycles | 3,166 (bench workload, measured at the ports) | 3,166 | 3,168 | 3,168 | 3,184 | 3,184 | 3,184 | closed |
+| full-rate link, stalls after the first A-line | 0 link cycles | 0 (bench workload) | 0 | 0 | 0 | 0 | 0 | 0 | closed |
+| die area | at most 7,452,900 um2; 3.0 to 3.2 their own outline at 52% | 7,452,900 um2 (2730 x 2730 um) | the same | the same | the same | 7,767,369 um2 (2787 x 2787 um), the level's own goal, derived from its first placement | 7,767,369 um2, release 3.0's outline (frozen check) | 7,767,369 um2, release 3.0's outline | closed |
+| cells | about 31,000 planned | 46,448 logic cells at synthesis with LAGS 13 (runs/lags.rst) | 46,631 in the resynthesized reference; the layout keeps release 1.0's cells | 47,312 logic cells at synthesis, 62,153 placed | 45,211 logic cells at synthesis, 60,207 placed | 51,089 logic cells at synthesis with LAGS 17, 68,744 placed | 51,052 logic cells in the resynthesized reference; the layout keeps release 3.0's 68,744 cells and adds 23 | 51,388 logic cells at synthesis with LAGS 17, 69,913 placed (sign-off's count) | over the plan, within the locked size limit |
+| square core at 52% utilization | 52% | 52.08% (scripts/utilization.tcl, final design) | 52.08% | 52.57% (check's band 51 to 53%) | 52.35% | 52.24% (2023.5 um core) | 52.24% | 52.58% (sign-off's count with decap left out differs; see runs/release-3.2.rst) | closed |
+| pads | 45 signal, 6 VDD, 6 VSS, 4 I/O supply pairs, sides per the architecture | as required (scripts/pad_check.tcl) | as required | as required | as required | as required, the same order re-spaced | as release 3.0 (frozen check) | as release 3.0 | closed |
+| signals on Metal2 to Metal5, grid on TopMetal1 and TopMetal2 with Metal5 over the SRAMs | as required | as built; sign-off routing passes | ECO wires on Metal1 to Metal5, top metals unchanged (frozen check) | as release 1.0; sign-off routing passes | as release 1.0; sign-off routing passes | as release 1.0; sign-off routing passes | ECO wires on Metal2 to Metal5, top metals unchanged (frozen check) | as release 1.0; sign-off routing passes | closed |
+| ECO: cells added, moved, resized or removed | 1.1: 0 each; 3.1: none moved or resized, added within the level's goal | | 0, 0, 0, 0; 21 nets rerouted | | |  | 23 added (the level's goal, at most 23), 0 moved, 0 resized, 0 removed; 63 nets rerouted | a new layout | closed |
+| static IR drop at the workload's power | 1.6% of 1.2 V per rail | VDD 0.38% (4.55 mV), VSS 0.34% (4.07 mV) at 35.1 mW | VDD 0.38% (4.55 mV), VSS 0.34% (4.07 mV) at 35.0 mW | VDD 0.38% (4.59 mV), VSS 0.36% (4.38 mV) at 35.9 mW | VDD 0.30% (3.57 mV), VSS 0.24% (2.89 mV) at 20.2 mW | VDD 0.22% (2.66 mV), VSS 0.21% (2.56 mV) at 22.6 mW | VDD 0.22% (2.66 mV), VSS 0.21% (2.57 mV) at 22.6 mW | 0.23% (2.77 mV) at 22.6 mW | closed |
+| power of the full-rate workload, typical corner | at most 30.5 mW (2.2 to 3.2) | 35.1 mW | 35.0 mW | 35.86 mW | 20.16 mW (runs/power-recovery.rst) | 22.63 mW (runs/wide-capture.rst) | 22.63 mW | 22.58 mW | closed |
+| grid current density | under 70% of the DC limit | 40.2%, a Metal1 rail of VDD at (485.1, 785.6) um, 0.402 of 1 mA (scripts/current_density.tcl) | 40.2%, the same rail | 53.4%, a Metal1 rail of VDD at (527.5, 785.9) um | 24.9%, a Metal1 finger of VDD at (1326.2, 1277.6) um | 24.4%, a Metal1 finger of VDD at (434.6, 802.0) um | 24.4%, the same finger as release 3.0 | see runs/release-3.2.rst | closed |
+| decap in the free row space | at least 60% | 69.99% (scripts/decap_share.tcl) | 69.99% | 70.00% | 70.00% | 69.99% | 70.01% | 70.0% (flow) | closed |
+| spare groups, distance from any cell | about 1% of cell area, 250 um; for 2.1 also with any one group out of service | 52 groups, 1.0% of cell area, farthest cell 203.3 um | 51 unused groups, farthest cell 311.2 um | 98 groups, 1.0%, farthest cell 164.2 um, and 231.9 um with the worst group out of service | 98 groups, 1.0%, farthest cell 167.3 um, and 230.0 um with the worst group out of service | 102 groups, farthest cell 174.3 um, and 232.5 um with the worst group out of service | 102 groups, none used by the ECO, farthest cell 174.3 um, and 232.5 um with the worst group out of service | farthest cell 179.8 um, and 231.6 um with the worst group out of service (flow) | **open in release 1.1** (signoff/pending) |
+| antennas | clean | no violation | no violation | no violation | no violation | no violation | no violation | no violation | closed |
+| DRC and LVS without waivers, with fill and seal ring | clean | both pass, 863 rules and density | both pass, 863 rules and density | both pass: the release run's main rules and density, and the kit's extra rules in a run of their own, which a release run over 10,000 cells leaves out (runs/release-2.1.rst) | both pass, 863 rules and density (development run) | both pass (release run: main rules and density) | both pass, 863 rules and density (development run) | both pass, 863 rules and density (development run) | closed |
+| metal density, lowest 800 um window (scripts/density_windows.py) | at least 25% | Metal1 37.0%, Metal2 37.4%, Metal3 37.6%, Metal4 41.2%, Metal5 30.8% | Metal1 37.0%, Metal2 37.4%, Metal3 37.6%, Metal4 41.2%, Metal5 30.8% | Metal1 37.0%, Metal2 37.3%, Metal3 37.4%, Metal4 40.6%, Metal5 31.0% | Metal1 37.0%, Metal2 37.5%, Metal3 38.0%, Metal4 41.1%, Metal5 31.3% | Metal1 36.8%, Metal2 36.0%, Metal3 37.4%, Metal4 39.5%, Metal5 30.1% | Metal1 36.8%, Metal2 36.0%, Metal3 37.4%, Metal4 39.5%, Metal5 30.1% | see runs/release-3.2.rst | closed |
+| bench, coverage, mutants | every run passes; 90% lines and branches; 85% and 70% of mutants | 12 of 12 runs; lines 98.8%, branches 98.4%; mutants 90% and 90% | 12 of 12 runs of the patched bench; lines 98.8%, branches 98.4%; mutants 90% and 90% | 12 of 12 runs; lines 98.8%, branches 98.5%; mutants 90% and 90% | 12 of 12 runs; lines 98.9%, branches 98.1%; mutants 83.3% (25 of 30, **open**) and 90% (18 of 20) | 12 of 12 runs of the patched bench at 7.5 and 8.503 ns; lines 98.9%, branches 98.1%; mutants 83.3% (25 of 30, **open**) and 95% (19 of 20) | 12 of 12 runs of the ECO's bench, whose added cases fail on release 3.0; lines 98.9%, branches 98.1%; mutants 83.3% (25 of 30, **open**) and 90% (18 of 20) | 12 of 12 runs of the repaired bench, whose added cases fail on release 3.1; lines 98.6%, branches 97.5%; mutants 83.3% (25 of 30, **open**) and 90% (18 of 20) | closed in 1.0 to 2.1; **open in 2.2, 3.0, 3.1 and 3.2** (mutants, signoff/pending) |
+| gate-level simulation of the final netlist | every bench run | passes (sign-off gatesim) | passes | 24 of 24 items on both netlists | 24 of 24 items on both netlists | 24 of 24 items on both netlists | 24 of 24 items on both netlists | 24 of 24 items on both netlists | closed |
+| scan, BIST and reset simulations on the final netlist | pass | 4 chains of 1,800, 1,801, 1,800 and 1,801 flushed; all 8 signatures equal the model's, and a planted stuck bit is reported as a fail; no control output unknown after rst_n | the same on the ECO's netlist | 4 chains of 1,800, 1,801, 1,800 and 1,801 flushed; all 8 signatures equal the model's; no control output unknown after rst_n | 4 chains of 1,804 flushed through every new gate; all 8 signatures equal the model's; no control output unknown after rst_n | 4 chains of 1,936, 1,937, 1,937 and 1,937 flushed; all 8 signatures equal the model's; no control output unknown after rst_n | the same chains, signatures and reset results on the ECO's netlist | see runs/release-3.2.rst | closed |
 
 Each corner times the SRAMs with their own views: `slow_1p08V_125C` at the slow corner,
 `typ_1p20V_25C` at the typical one and `fast_1p32V_m55C` at the fast one, since the kit has no
@@ -281,6 +292,36 @@ Closed:
   on the ECO's layout: setup +0.905 ns, hold +0.128 ns, the patched registers +1.093 ns of setup, SRAM
   read +1.174 ns, the link window, transitions, 22.63 mW, IR drop, current density, decap, spares
   (174.3 um, 232.5 um with one group out), DRC, LVS, antennas, BIST, scan and reset simulations.
+
+- Release 3.2's repairs (runs/repairs-3.2.rst): one map for every block, in block order, with no pass
+  under a readout; the busy-buffer rule for valid blocks only, so a block of full A-lines after a short
+  block is correct again; `A_BIST_EN` one edge after the last access when `rst_n` cuts a BIST run short;
+  each with a bench case that fails on release 3.1's RTL (`make l17r-bench-on-3.1`) and passes on the
+  repaired RTL at 7.5 and 8.503 ns. The SRAM read outputs are held to their 64 fF limit in the flow and
+  in every configuration (worst 7.7 fF in any release's layout, `make sram-loads`). Release 3.2's new
+  layout in release 3.0's outline meets setup (+0.753 ns), hold (+0.112 ns), the port budgets, the
+  transitions of every mode, power (22.58 mW), IR drop, equivalence, gate-level simulation, DRC and LVS;
+  release 3.0's final DEF, rebuilt after the flow changes of release 3.2, equals its record.
+
+Open in release 3.2:
+
+- Mutants: 25 of 30 caught against 26 (signoff/pending), release 3.0's five survivors, none in the
+  repaired logic. The control draw reaches 18 of 20, with survivors 93 (as in release 3.1) and 111
+  (`hold_count != 4` stuck at 1, argued below).
+- Sign-off's electrical check fails on the 11 output bond pads (1.563 ns slow), the same fault of the
+  check as in releases 2.2 to 3.1 (signoff/pending, 'tool:'). Tried again on this layout with sign-off
+  1.6d and the bond pads listed, the configuration was refused with "matches no macro or pad pin". The
+  transitions of every mode stand in and pass.
+- A block of full A-lines right after a short block that ends within the last pass of the block
+  before it can still lose words to that pass, which is valid and keeps its buffers; it is then flagged
+  by `overrun`. With three buffers the two blocks cannot both keep their data.
+- The readout counts stop at 255, so blocks shorter than their own 1,024-cycle readout, sent back to
+  back for more than 255 blocks, make the chip lose the count of maps (interface specification, section
+  Map port). A pair skipped while its block is no longer the one being stored does not make that block
+  invalid for the busy test. The copy of `A_BIST_EN` is unknown from power-up to the first core clock
+  edge, while every request is held in reset.
+- The link run's sweep in core period, made for releases 3.0 and 3.1, was not run on release 3.2, and
+  the new bench cases were run on release 3.1's RTL only, not on the older releases'.
 
 Open in releases 1.0, 1.1, 2.1, 2.2, 3.0 and 3.1, repaired in release 3.2 and kept in these releases,
 whose RTL stays as it is:
