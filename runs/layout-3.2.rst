@@ -205,6 +205,38 @@ Synthesis gave 53,367 cells. Decap took 70.0% of the free row space (109,558 cel
 pins, worst 6.1 fF at placement and the tree, 6.8 fF at route and final (``u_buf0_hi`` ``A_DOUT[61]``), none over
 64 fF. The sign-off figures of this layout are in runs/release-3.2.rst.
 
+Transition ECO after the long arms
+----------------------------------
+
+The development sign-off of that layout (``make signoff SIGNOFF_ARGS=--record``) found three pins over the
+0.75 ns data limit at the slow corner in every mode, besides the bond pads that signoff/pending lists:
+
+.. code-block:: text
+
+   rebuffer7360/A                                          0.750000    0.802005   -0.052005 (VIOLATED)
+   u_core.u_buffers.u_buf1_lo.rdata[57]$_DFF_PN0_/SCD      0.750000    0.789908   -0.039908 (VIOLATED)
+   u_core.u_buffers.u_buf1_lo.rdata[55]$_DFF_PN0_/Q        0.750000    0.789857   -0.039857 (VIOLATED)
+
+All three lie on the net of ``u_buf1_lo``'s capture register ``rdata[55]`` (``sg13g2_sdfrbpq_1``), which feeds
+the next register's scan input and a buffer 215 um south, over 524 um of wire. The route stage's transition ECO
+had read 19 nets over its target of 0.637 ns and not this one. Read on the routed database after the long arms,
+the flow's extraction gives 0.708 ns, and 0.711 ns after decap, so the net came out slower once the ECO's and the
+arms' nets had been routed again round it. With ``arms_slew_eco`` (flow/grade_l17r.tcl) the arms stage runs the
+same ECO once more before decap:
+
+.. code-block:: text
+
+   slew eco: 1 nets over 0.637 ns on the extracted wires
+   slew eco: u_core.u_buffers.u_buf1_lo.rdata\[55\]$_DFF_PN0_ sg13g2_sdfrbpq_1 to sg13g2_sdfrbpq_2, its net ... at 0.708 ns
+   slew eco: 3 cells resized or moved, 10 nets routed again
+   slew eco: 0 nets over 0.750 ns after it
+
+The flow's final figures are unchanged (setup +0.479 ns slow, hold +0.133 ns fast). Sign-off's timing group on
+the mended layout (``--only timing``) leaves the electrical check open on the 11 listed bond pads alone, with
+setup +0.753 ns and hold +0.112 ns, and ``make transitions GRADE=l17r`` on its slow parasitics passes every mode
+(worst clock pin 0.315 ns, timed data 0.711 ns, untimed 0.709 ns). Release 3.0 keeps the setting at 0; its final
+DEF rebuilt after the change equals its record (dd66b042adaa).
+
 SRAM read data loads of the first run
 -------------------------------------
 

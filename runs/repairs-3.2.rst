@@ -1,5 +1,5 @@
 Release 3.2: repairs of the pass schedule, the busy buffers and the BIST end
-===========================================================================
+============================================================================
 
 Release 3.2 (configuration ``octa_chip_l17r``) is the wide-capture derivative laid out anew on release
 3.1's sources with the three RTL patches of l17r/, and its flow and sign-off read the kit's views of

@@ -330,3 +330,33 @@ decap; utilization counts cells and macros over the core.
      - 0 (router; sign-off's DRC not run)
      - 1,077,494
      - 52.13%
+   * - release 3.2 on the repaired sources, first layout, development (runs/layout-3.2.rst)
+     - c12baa0 (Metal2 at 0.15 of afe2535)
+     - GDS, make signoff SIGNOFF_ARGS=--record: SIGNOFF FAIL, 27 passed; mutants, and electrical on the bond pads and one net at 0.802 ns
+     - +0.752 (sign-off)
+     - 0
+     - +0.111 (sign-off)
+     - 0 (one edge over at the first try, see the record)
+     - 0 (sign-off's DRC, 863 rules and density)
+     - 1,095,740
+     - 52.58% (sign-off)
+   * - release 3.2, transition ECO after the long arms (runs/layout-3.2.rst)
+     - 5b50819
+     - GDS, sign-off's timing group: electrical open on the listed bond pads alone
+     - +0.753 (sign-off)
+     - 0
+     - +0.112 (sign-off)
+     - 0
+     - 0 (router)
+     - 1,095,740 (release run)
+     - 52.58%
+   * - release 3.2, clean checkout (runs/release-3.2.rst)
+     - 26de8b1
+     - GDS, make signoff SIGNOFF_ARGS=--release: SIGNOFF FAIL, 28 passed; mutants and electrical, as signoff/pending lists them
+     - +0.753 (sign-off)
+     - 0
+     - +0.112 (sign-off)
+     - 0
+     - 0 (main rules and density)
+     - 1,095,740
+     - 52.58%

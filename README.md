@@ -153,13 +153,14 @@ builds release 3.1, which ran at commit 408bd59 and runs here with `make signoff
   transitions of every mode and the correlator's place, and the final DEFs of releases 1.0, 1.1, 2.1,
   2.2 and 3.0 rebuilt in the same checkout equal their records (runs/release-3.1.rst).
 
-- Release 3.2 (`octa_chip_l17r`), the delivered release, is not signed off. Its development sign-off
-  with `--record`, on its first layout, ended in SIGNOFF FAIL with 27 items passed (equivalence, bench,
-  coverage, gate-level simulation, power, IR drop, DRC with 863 rules and density, LVS among them) and
-  failed on mutants (25 of 30 against 26, release 3.0's five survivors) and on the electrical check,
-  over the bond pads that signoff/pending lists and over three pins of one net inside the ring (0.802
-  ns). The layout of this commit mends that net (a second transition ECO after the long arms), and its
-  timing run reads only the bond pads (runs/layout-3.2.rst, runs/release-3.2.rst).
+- Release 3.2 (`octa_chip_l17r`), the delivered release, is not signed off. From a clean checkout of the
+  "Release 3.2" commit (26de8b1), `make signoff SIGNOFF_ARGS=--release` ended in SIGNOFF FAIL under the
+  release bars with 28 items passed (equivalence, bench, coverage, DRC, LVS, power, IR drop, gate-level
+  simulation and record among them) and failed only on the two items that signoff/pending lists, as in
+  releases 2.2 to 3.1: mutants (25 of 30 against 26, release 3.0's five survivors) and the electrical
+  check's 'tool:' row on the output bond pads. Every project check passed, with the transitions of every
+  mode and the correlator's place (runs/release-3.2.rst). The development sign-off of its first layout,
+  whose one scan and capture net the final layout mends, also passed DRC with the kit's 863 rules.
 
 ## Targets and results
 
@@ -175,10 +176,9 @@ differs from the release layout of e9559ad in the wires of one spare tie net, an
 with the link window, transitions and power by unit from the runs that runs/wide-capture.rst names,
 and those of release 3.1 from the development sign-off run of its layout and the project checks after
 it (runs/eco2.rst, section Closure runs), whose figures its release run in the clean checkout of
-408bd59 repeated on the same final DEF (runs/release-3.1.rst), and those of release 3.2 from the timing
-run of its final layout (setup, hold, transitions) and the development sign-off of its first layout,
-which differs from it in one resized register and ten rerouted nets (runs/layout-3.2.rst), unless a row
-names another run. The slow corner is 1.08 V and 125 C, the typical 1.20 V and 25 C, the fast 1.32 V
+408bd59 repeated on the same final DEF (runs/release-3.1.rst), and those of release 3.2 from its release run
+in a clean checkout of 26de8b1 and the project checks after it (runs/release-3.2.rst), unless a row names
+another run. The slow corner is 1.08 V and 125 C, the typical 1.20 V and 25 C, the fast 1.32 V
 and -40 C, each with 5% on-chip variation.
 
 | target | required | release 1.0 | release 1.1 | release 2.1 | release 2.2 | release 3.0 | release 3.1 | release 3.2 | status |
@@ -191,21 +191,21 @@ and -40 C, each with 5% on-chip variation.
 | full-rate link, stalls after the first A-line | 0 link cycles | 0 (bench workload) | 0 | 0 | 0 | 0 | 0 | 0 | closed |
 | die area | at most 7,452,900 um2; 3.0 to 3.2 their own outline at 52% | 7,452,900 um2 (2730 x 2730 um) | the same | the same | the same | 7,767,369 um2 (2787 x 2787 um), the level's own goal, derived from its first placement | 7,767,369 um2, release 3.0's outline (frozen check) | 7,767,369 um2, release 3.0's outline | closed |
 | cells | about 31,000 planned | 46,448 logic cells at synthesis with LAGS 13 (runs/lags.rst) | 46,631 in the resynthesized reference; the layout keeps release 1.0's cells | 47,312 logic cells at synthesis, 62,153 placed | 45,211 logic cells at synthesis, 60,207 placed | 51,089 logic cells at synthesis with LAGS 17, 68,744 placed | 51,052 logic cells in the resynthesized reference; the layout keeps release 3.0's 68,744 cells and adds 23 | 51,388 logic cells at synthesis with LAGS 17, 69,913 placed (sign-off's count) | over the plan, within the locked size limit |
-| square core at 52% utilization | 52% | 52.08% (scripts/utilization.tcl, final design) | 52.08% | 52.57% (check's band 51 to 53%) | 52.35% | 52.24% (2023.5 um core) | 52.24% | 52.58% (sign-off's count with decap left out differs; see runs/release-3.2.rst) | closed |
+| square core at 52% utilization | 52% | 52.08% (scripts/utilization.tcl, final design) | 52.08% | 52.57% (check's band 51 to 53%) | 52.35% | 52.24% (2023.5 um core) | 52.24% | 52.58% | closed |
 | pads | 45 signal, 6 VDD, 6 VSS, 4 I/O supply pairs, sides per the architecture | as required (scripts/pad_check.tcl) | as required | as required | as required | as required, the same order re-spaced | as release 3.0 (frozen check) | as release 3.0 | closed |
 | signals on Metal2 to Metal5, grid on TopMetal1 and TopMetal2 with Metal5 over the SRAMs | as required | as built; sign-off routing passes | ECO wires on Metal1 to Metal5, top metals unchanged (frozen check) | as release 1.0; sign-off routing passes | as release 1.0; sign-off routing passes | as release 1.0; sign-off routing passes | ECO wires on Metal2 to Metal5, top metals unchanged (frozen check) | as release 1.0; sign-off routing passes | closed |
 | ECO: cells added, moved, resized or removed | 1.1: 0 each; 3.1: none moved or resized, added within the level's goal | | 0, 0, 0, 0; 21 nets rerouted | | |  | 23 added (the level's goal, at most 23), 0 moved, 0 resized, 0 removed; 63 nets rerouted | a new layout | closed |
 | static IR drop at the workload's power | 1.6% of 1.2 V per rail | VDD 0.38% (4.55 mV), VSS 0.34% (4.07 mV) at 35.1 mW | VDD 0.38% (4.55 mV), VSS 0.34% (4.07 mV) at 35.0 mW | VDD 0.38% (4.59 mV), VSS 0.36% (4.38 mV) at 35.9 mW | VDD 0.30% (3.57 mV), VSS 0.24% (2.89 mV) at 20.2 mW | VDD 0.22% (2.66 mV), VSS 0.21% (2.56 mV) at 22.6 mW | VDD 0.22% (2.66 mV), VSS 0.21% (2.57 mV) at 22.6 mW | 0.23% (2.77 mV) at 22.6 mW | closed |
 | power of the full-rate workload, typical corner | at most 30.5 mW (2.2 to 3.2) | 35.1 mW | 35.0 mW | 35.86 mW | 20.16 mW (runs/power-recovery.rst) | 22.63 mW (runs/wide-capture.rst) | 22.63 mW | 22.58 mW | closed |
-| grid current density | under 70% of the DC limit | 40.2%, a Metal1 rail of VDD at (485.1, 785.6) um, 0.402 of 1 mA (scripts/current_density.tcl) | 40.2%, the same rail | 53.4%, a Metal1 rail of VDD at (527.5, 785.9) um | 24.9%, a Metal1 finger of VDD at (1326.2, 1277.6) um | 24.4%, a Metal1 finger of VDD at (434.6, 802.0) um | 24.4%, the same finger as release 3.0 | see runs/release-3.2.rst | closed |
-| decap in the free row space | at least 60% | 69.99% (scripts/decap_share.tcl) | 69.99% | 70.00% | 70.00% | 69.99% | 70.01% | 70.0% (flow) | closed |
-| spare groups, distance from any cell | about 1% of cell area, 250 um; for 2.1 also with any one group out of service | 52 groups, 1.0% of cell area, farthest cell 203.3 um | 51 unused groups, farthest cell 311.2 um | 98 groups, 1.0%, farthest cell 164.2 um, and 231.9 um with the worst group out of service | 98 groups, 1.0%, farthest cell 167.3 um, and 230.0 um with the worst group out of service | 102 groups, farthest cell 174.3 um, and 232.5 um with the worst group out of service | 102 groups, none used by the ECO, farthest cell 174.3 um, and 232.5 um with the worst group out of service | farthest cell 179.8 um, and 231.6 um with the worst group out of service (flow) | **open in release 1.1** (signoff/pending) |
+| grid current density | under 70% of the DC limit | 40.2%, a Metal1 rail of VDD at (485.1, 785.6) um, 0.402 of 1 mA (scripts/current_density.tcl) | 40.2%, the same rail | 53.4%, a Metal1 rail of VDD at (527.5, 785.9) um | 24.9%, a Metal1 finger of VDD at (1326.2, 1277.6) um | 24.4%, a Metal1 finger of VDD at (434.6, 802.0) um | 24.4%, the same finger as release 3.0 | 20.5%, a Metal1 rail of VDD at (439.3, 740.9) um | closed |
+| decap in the free row space | at least 60% | 69.99% (scripts/decap_share.tcl) | 69.99% | 70.00% | 70.00% | 69.99% | 70.01% | 69.99% | closed |
+| spare groups, distance from any cell | about 1% of cell area, 250 um; for 2.1 also with any one group out of service | 52 groups, 1.0% of cell area, farthest cell 203.3 um | 51 unused groups, farthest cell 311.2 um | 98 groups, 1.0%, farthest cell 164.2 um, and 231.9 um with the worst group out of service | 98 groups, 1.0%, farthest cell 167.3 um, and 230.0 um with the worst group out of service | 102 groups, farthest cell 174.3 um, and 232.5 um with the worst group out of service | 102 groups, none used by the ECO, farthest cell 174.3 um, and 232.5 um with the worst group out of service | 103 groups, farthest cell 179.8 um, and 231.6 um with the worst group out of service | **open in release 1.1** (signoff/pending) |
 | antennas | clean | no violation | no violation | no violation | no violation | no violation | no violation | no violation | closed |
-| DRC and LVS without waivers, with fill and seal ring | clean | both pass, 863 rules and density | both pass, 863 rules and density | both pass: the release run's main rules and density, and the kit's extra rules in a run of their own, which a release run over 10,000 cells leaves out (runs/release-2.1.rst) | both pass, 863 rules and density (development run) | both pass (release run: main rules and density) | both pass, 863 rules and density (development run) | both pass, 863 rules and density (development run) | closed |
-| metal density, lowest 800 um window (scripts/density_windows.py) | at least 25% | Metal1 37.0%, Metal2 37.4%, Metal3 37.6%, Metal4 41.2%, Metal5 30.8% | Metal1 37.0%, Metal2 37.4%, Metal3 37.6%, Metal4 41.2%, Metal5 30.8% | Metal1 37.0%, Metal2 37.3%, Metal3 37.4%, Metal4 40.6%, Metal5 31.0% | Metal1 37.0%, Metal2 37.5%, Metal3 38.0%, Metal4 41.1%, Metal5 31.3% | Metal1 36.8%, Metal2 36.0%, Metal3 37.4%, Metal4 39.5%, Metal5 30.1% | Metal1 36.8%, Metal2 36.0%, Metal3 37.4%, Metal4 39.5%, Metal5 30.1% | see runs/release-3.2.rst | closed |
+| DRC and LVS without waivers, with fill and seal ring | clean | both pass, 863 rules and density | both pass, 863 rules and density | both pass: the release run's main rules and density, and the kit's extra rules in a run of their own, which a release run over 10,000 cells leaves out (runs/release-2.1.rst) | both pass, 863 rules and density (development run) | both pass (release run: main rules and density) | both pass, 863 rules and density (development run) | both pass (release run: main rules and density; development run of the first layout: 863 rules and density) | closed |
+| metal density, lowest 800 um window (scripts/density_windows.py) | at least 25% | Metal1 37.0%, Metal2 37.4%, Metal3 37.6%, Metal4 41.2%, Metal5 30.8% | Metal1 37.0%, Metal2 37.4%, Metal3 37.6%, Metal4 41.2%, Metal5 30.8% | Metal1 37.0%, Metal2 37.3%, Metal3 37.4%, Metal4 40.6%, Metal5 31.0% | Metal1 37.0%, Metal2 37.5%, Metal3 38.0%, Metal4 41.1%, Metal5 31.3% | Metal1 36.8%, Metal2 36.0%, Metal3 37.4%, Metal4 39.5%, Metal5 30.1% | Metal1 36.8%, Metal2 36.0%, Metal3 37.4%, Metal4 39.5%, Metal5 30.1% | Metal1 37.0%, Metal2 36.3%, Metal3 37.4%, Metal4 40.1%, Metal5 30.7% | closed |
 | bench, coverage, mutants | every run passes; 90% lines and branches; 85% and 70% of mutants | 12 of 12 runs; lines 98.8%, branches 98.4%; mutants 90% and 90% | 12 of 12 runs of the patched bench; lines 98.8%, branches 98.4%; mutants 90% and 90% | 12 of 12 runs; lines 98.8%, branches 98.5%; mutants 90% and 90% | 12 of 12 runs; lines 98.9%, branches 98.1%; mutants 83.3% (25 of 30, **open**) and 90% (18 of 20) | 12 of 12 runs of the patched bench at 7.5 and 8.503 ns; lines 98.9%, branches 98.1%; mutants 83.3% (25 of 30, **open**) and 95% (19 of 20) | 12 of 12 runs of the ECO's bench, whose added cases fail on release 3.0; lines 98.9%, branches 98.1%; mutants 83.3% (25 of 30, **open**) and 90% (18 of 20) | 12 of 12 runs of the repaired bench, whose added cases fail on release 3.1; lines 98.6%, branches 97.5%; mutants 83.3% (25 of 30, **open**) and 90% (18 of 20) | closed in 1.0 to 2.1; **open in 2.2, 3.0, 3.1 and 3.2** (mutants, signoff/pending) |
 | gate-level simulation of the final netlist | every bench run | passes (sign-off gatesim) | passes | 24 of 24 items on both netlists | 24 of 24 items on both netlists | 24 of 24 items on both netlists | 24 of 24 items on both netlists | 24 of 24 items on both netlists | closed |
-| scan, BIST and reset simulations on the final netlist | pass | 4 chains of 1,800, 1,801, 1,800 and 1,801 flushed; all 8 signatures equal the model's, and a planted stuck bit is reported as a fail; no control output unknown after rst_n | the same on the ECO's netlist | 4 chains of 1,800, 1,801, 1,800 and 1,801 flushed; all 8 signatures equal the model's; no control output unknown after rst_n | 4 chains of 1,804 flushed through every new gate; all 8 signatures equal the model's; no control output unknown after rst_n | 4 chains of 1,936, 1,937, 1,937 and 1,937 flushed; all 8 signatures equal the model's; no control output unknown after rst_n | the same chains, signatures and reset results on the ECO's netlist | see runs/release-3.2.rst | closed |
+| scan, BIST and reset simulations on the final netlist | pass | 4 chains of 1,800, 1,801, 1,800 and 1,801 flushed; all 8 signatures equal the model's, and a planted stuck bit is reported as a fail; no control output unknown after rst_n | the same on the ECO's netlist | 4 chains of 1,800, 1,801, 1,800 and 1,801 flushed; all 8 signatures equal the model's; no control output unknown after rst_n | 4 chains of 1,804 flushed through every new gate; all 8 signatures equal the model's; no control output unknown after rst_n | 4 chains of 1,936, 1,937, 1,937 and 1,937 flushed; all 8 signatures equal the model's; no control output unknown after rst_n | the same chains, signatures and reset results on the ECO's netlist | 4 chains of 1,943, 1,944, 1,944 and 1,944 flushed; all 8 signatures equal the model's; no control output unknown after rst_n | closed |
 
 Each corner times the SRAMs with their own views: `slow_1p08V_125C` at the slow corner,
 `typ_1p20V_25C` at the typical one and `fast_1p32V_m55C` at the fast one, since the kit has no
