@@ -58,8 +58,9 @@ release run: 29 steps passed, none failed, in 1,199 s. It ran the sources, sign-
 bench checks of all seven levels (with release 1.0's coverage and mutants), the flow through global
 placement with the gate and equivalence checks and the early sign-off on releases 1.0, 2.1, 2.2, 3.0 and
 3.2, the early sign-off on the netlists of releases 1.1 and 3.1, the floorplan and scan check on release
-3.2's placement, the model check and the bench on the kit's SRAM models. On the whole machine it would
-take less; that was not measured.
+3.2's placement, the model check and the bench on the kit's SRAM models. A third clean clone, of the
+records commit fbb9861 (documents and run records on top of 26de8b1), ran it alone on all 15 cores: 29
+steps passed in 1,020 s, within the 20-minute aim.
 
 Older releases
 --------------
