@@ -136,6 +136,8 @@ set route_slew_margin 0
 set route_slew_lift 0
 # rounds of the ECO while a net is left over the limit
 set route_slew_rounds 1
+# whether the cut layers keep the technology LEF's resistance in estimates and extraction (read_wire_rc)
+set cut_resistance_from_lef 0
 # ports whose case analysis the slew repair lifts: a net that every mode holds constant gets no estimated wire, so
 # repair_design never sees its slew; the grade lists test_mode and scan_en
 set repair_lifted_ports {}

@@ -4,7 +4,7 @@ source flow/timing.tcl
 read_corners
 read_db $build/spares.odb
 read_sdc -mode func $::env(FLOW_SDC)
-source $::env(FLOW_PLATFORM)/setRC.tcl
+read_wire_rc
 set_routing_layers -signal $signal_layers
 set_dont_use $dont_use
 set_dont_touch [get_nets -of_objects [get_pins *u_macro/A_DOUT*]]

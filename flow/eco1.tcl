@@ -8,7 +8,7 @@ read_corners
 read_db $build/final.odb
 set ::clock_tree_built 1
 read_modes
-source $::env(FLOW_PLATFORM)/setRC.tcl
+read_wire_rc
 set_routing_layers -signal $signal_layers
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment

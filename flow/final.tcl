@@ -7,7 +7,7 @@ read_corners
 read_db $build/decap.odb
 set ::clock_tree_built 1
 read_modes
-source $::env(FLOW_PLATFORM)/setRC.tcl
+read_wire_rc
 set_routing_layers -signal $signal_layers
 
 # plain fill cells in every gap left, since decap cells beside some cells break the kit's rule M1.b

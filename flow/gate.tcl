@@ -1,4 +1,5 @@
 source flow/config.tcl
+source flow/timing.tcl
 
 read_db $build/global.odb
 foreach lib $::env(FLOW_LIBS) {
@@ -22,7 +23,7 @@ foreach line [split $sdc_log "\n"] {
 }
 
 # every endpoint is constrained
-source $::env(FLOW_PLATFORM)/setRC.tcl
+read_wire_rc
 estimate_parasitics -placement
 utl::redirectStringBegin
 check_setup -verbose -unconstrained_endpoints -no_clock -generated_clocks -loops

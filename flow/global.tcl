@@ -6,7 +6,7 @@ foreach lib $::env(FLOW_LIBS) {
   read_liberty $lib
 }
 read_sdc $::env(FLOW_SDC)
-source $::env(FLOW_PLATFORM)/setRC.tcl
+read_wire_rc
 set_routing_layers -signal $signal_layers
 
 # sram read data must reach its capture register with no cell between, so repairs leave these nets alone

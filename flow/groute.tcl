@@ -5,7 +5,7 @@ read_corners
 read_db $build/cts.odb
 set ::clock_tree_built 1
 read_modes
-source $::env(FLOW_PLATFORM)/setRC.tcl
+read_wire_rc
 set_routing_layers -signal $signal_layers
 set_dont_use $dont_use
 set_dont_touch [get_nets -of_objects [get_pins *u_macro/A_DOUT*]]

@@ -1,4 +1,5 @@
 source flow/config.tcl
+source flow/timing.tcl
 
 read_db $build/global.odb
 foreach lib $::env(FLOW_LIBS) {
@@ -7,7 +8,7 @@ foreach lib $::env(FLOW_LIBS) {
 set_timing_derate -early [expr {1.0 - $derate}]
 set_timing_derate -late [expr {1.0 + $derate}]
 read_sdc $::env(FLOW_SDC)
-source $::env(FLOW_PLATFORM)/setRC.tcl
+read_wire_rc
 set_routing_layers -signal $signal_layers
 
 detailed_placement

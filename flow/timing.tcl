@@ -1,3 +1,21 @@
+# the platform's wire and via values for estimates and extraction. With cut_resistance_from_lef the cut layers keep
+# the technology LEF's resistance, which the platform's values replace by a tenth of it
+proc read_wire_rc {} {
+  global cut_resistance_from_lef
+  set saved {}
+  foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer getType] eq "CUT"} {
+      lappend saved $layer [$layer getResistance]
+    }
+  }
+  source $::env(FLOW_PLATFORM)/setRC.tcl
+  if {$cut_resistance_from_lef} {
+    foreach {layer ohms} $saved {
+      $layer setResistance $ohms
+    }
+  }
+}
+
 # the functional corners are the scenes slow and fast; the test modes add their own
 proc read_corners {} {
   define_corners slow fast
