@@ -656,38 +656,56 @@ $(ECO2_DIR)/bench_periods/%.log: $(ECO2_DIR)/design.json
 	  $(BENCH_FILES),+test=$(word 1,$(subst -, ,$*)) +period_ns=$(word 2,$(subst -, ,$*))) > $(abspath $@).new 2>&1; \
 	  mv $(abspath $@).new $(abspath $@)
 
-# the repairs' bench cases on release 3.1's RTL, outside CI: release 3.1's bench with the bench patches in l17r/
-# applied to a copy. Each run that l17r/errors_on_3.1.txt names must fail and show every error listed for it. A run
-# fails on BENCH FAIL or on a nonzero exit status, which an error of the SRAM models gives, as it fails sign-off's
-# bench item. With L17R_ON_RTL=build/l17r/src/rtl the target runs the repaired RTL, and fails.
+# the repairs' bench cases on an earlier release's RTL, outside CI: release 3.1's RTL (L17R_ON_RTL) with the RTL
+# patches in $(2), and release 3.1's bench with every bench patch in l17r/, applied to a copy in $(3). Each run that
+# the errors file $(4) names must fail and show every error listed for it. A run fails on BENCH FAIL or on a nonzero
+# exit status, which an error of the SRAM models gives, as it fails sign-off's bench item. $(1) is the target's name
+# in its messages, $(5) the RTL's in the last one.
+define l17r_bench_on
+	@rm -rf $(3)
+	@mkdir -p $(3)/src
+	cp -r $(L17R_ON_RTL)/. $(3)/src/rtl
+	cp -r $(ECO2_SRC)/tb $(ECO2_SRC)/model $(3)/src/
+	@for patch in $(2) $(L17R_BENCH_PATCHES); do \
+	  echo "patch $$patch"; patch -d $(3)/src -p1 -s --no-backup-if-mismatch < $$patch || exit 1; \
+	done
+	@failed=0; for run in $$(cut -f1 $(4) | sort -u); do \
+	  log=$(abspath $(3))/$$run.log; \
+	  (cd $(3)/src && $(call SIMULATE,octa_tb,$(SIM_CELLS) tb/sram_512x64_model.v tb/sram_512x32_model.v \
+	    $(BASE_RTL) $(BENCH_FILES),+test=$$run +period_ns=7.5)) > $$log 2>&1; status=$$?; \
+	  verdict=$$(grep -E '^BENCH (PASS|FAIL)' $$log); \
+	  if [ $$status = 0 ] && [ "$$verdict" = "BENCH PASS" ]; then \
+	    echo "$(1): $$run passed, see $$log"; failed=1; continue; fi; \
+	  echo "$$run: $${verdict:-no verdict}, exit status $$status"; \
+	  while IFS="$$(printf '\t')" read -r name pattern; do \
+	    [ "$$name" = "$$run" ] || continue; \
+	    if line=$$(grep -m1 -e "$$pattern" $$log); then echo "$$run: $$line"; \
+	    else echo "$(1): $$run lacks '$$pattern'"; failed=1; fi; \
+	  done < $(4); \
+	done; \
+	[ $$failed = 0 ] && echo "$(1): every case fails on $(5)"; exit $$failed
+endef
+
+# release 3.2's bench cases on release 3.1's RTL. With L17R_ON_RTL=build/l17r/src/rtl the target runs the repaired
+# RTL, and fails.
 L17R_BENCH_PATCHES := $(sort $(wildcard l17r/*-bench.patch))
 L17R_ON_RTL ?= $(ECO2_SRC)/rtl
 L17R_ON_DIR := $(BUILD)/l17r_bench_on_rtl
 L17R_ON_ERRORS := l17r/errors_on_3.1.txt
 .PHONY: l17r-bench-on-3.1
 l17r-bench-on-3.1: $(ECO2_DIR)/design.json $(L17R_BENCH_PATCHES) $(L17R_ON_ERRORS)
-	@rm -rf $(L17R_ON_DIR)
-	@mkdir -p $(L17R_ON_DIR)/src
-	cp -r $(L17R_ON_RTL)/. $(L17R_ON_DIR)/src/rtl
-	cp -r $(ECO2_SRC)/tb $(ECO2_SRC)/model $(L17R_ON_DIR)/src/
-	@for patch in $(L17R_BENCH_PATCHES); do \
-	  echo "patch $$patch"; patch -d $(L17R_ON_DIR)/src -p1 -s --no-backup-if-mismatch < $$patch || exit 1; \
-	done
-	@failed=0; for run in $$(cut -f1 $(L17R_ON_ERRORS) | sort -u); do \
-	  log=$(abspath $(L17R_ON_DIR))/$$run.log; \
-	  (cd $(L17R_ON_DIR)/src && $(call SIMULATE,octa_tb,$(SIM_CELLS) tb/sram_512x64_model.v tb/sram_512x32_model.v \
-	    $(BASE_RTL) $(BENCH_FILES),+test=$$run +period_ns=7.5)) > $$log 2>&1; status=$$?; \
-	  verdict=$$(grep -E '^BENCH (PASS|FAIL)' $$log); \
-	  if [ $$status = 0 ] && [ "$$verdict" = "BENCH PASS" ]; then \
-	    echo "l17r-bench-on-3.1: $$run passed, see $$log"; failed=1; continue; fi; \
-	  echo "$$run: $${verdict:-no verdict}, exit status $$status"; \
-	  while IFS="$$(printf '\t')" read -r name pattern; do \
-	    [ "$$name" = "$$run" ] || continue; \
-	    if line=$$(grep -m1 -e "$$pattern" $$log); then echo "$$run: $$line"; \
-	    else echo "l17r-bench-on-3.1: $$run lacks '$$pattern'"; failed=1; fi; \
-	  done < $(L17R_ON_ERRORS); \
-	done; \
-	[ $$failed = 0 ] && echo "l17r-bench-on-3.1: every case fails on $(L17R_ON_RTL)"; exit $$failed
+	$(call l17r_bench_on,l17r-bench-on-3.1,,$(L17R_ON_DIR),$(L17R_ON_ERRORS),$(L17R_ON_RTL))
+
+# the bench cases of the repairs made after release 3.2 on release 3.2's RTL: release 3.1's RTL with the two RTL
+# patches of release 3.2 alone. With L17R_32_RTL_PATCHES set to those and the later RTL patches, the target runs the
+# repaired RTL, and fails.
+L17R_32_RTL_PATCHES ?= l17r/1-pair-schedule-rtl.patch l17r/2-bist-enable-rtl.patch
+L17R_ON_32_DIR := $(BUILD)/l17r_bench_on_3.2
+L17R_ON_32_ERRORS := l17r/errors_on_3.2.txt
+L17R_32_RTL = $(L17R_ON_RTL) with $(L17R_32_RTL_PATCHES)
+.PHONY: l17r-bench-on-3.2
+l17r-bench-on-3.2: $(ECO2_DIR)/design.json $(L17R_32_RTL_PATCHES) $(L17R_BENCH_PATCHES) $(L17R_ON_32_ERRORS)
+	$(call l17r_bench_on,l17r-bench-on-3.2,$(L17R_32_RTL_PATCHES),$(L17R_ON_32_DIR),$(L17R_ON_32_ERRORS),$(L17R_32_RTL))
 
 # ECO 2's area in release 3.0 and after the ECO, with only the wires of the nets that it touched
 ECO2_AREA := 1290 400 1690 800

@@ -500,6 +500,7 @@ command `signoff`, which is the project's sign-off: only its SIGNOFF PASS signs 
 | `make eco2`, `make eco2-gds`, `make image-eco2` | release 3.1: ECO 2 on release 3.0's final database with the extraction read back, its GDS, and a picture of its area in runs/ |
 | `make eco2-patched-slack` | slack of the three registers that ECO 2's cells drive, in every mode at each corner, after `make signoff` |
 | `make l17r-bench-on-3.1` | outside CI: release 3.2's added bench cases on release 3.1's RTL, where each must fail with the lines of l17r/errors_on_3.1.txt |
+| `make l17r-bench-on-3.2` | outside CI: the bench cases of the repairs after release 3.2 on release 3.2's RTL (release 3.1's with l17r/1-pair-schedule-rtl.patch and l17r/2-bist-enable-rtl.patch alone), where each must fail with the lines of l17r/errors_on_3.2.txt |
 | `make sram-loads GRADE=l17r` | the load on every SRAM `A_DOUT` pin at each layout stage against its 64 fF limit |
 | `make eco2-bench-on-3.0`, `make eco2-bench-8503`, `make eco2-bench-periods` | outside CI: ECO 2's bench on release 3.0's RTL, where the cases must fail, every run of it at 8.503 ns, and its link run around 9.62 ns and at 12.4 ns with its workload run at 12.4 ns (fails past 9.62 ns, as listed) |
 | `make timing-digest`, `make link-window` | the worst endpoints by unit and the SRAM paths of a stage, and the link inputs' chains and slack at each corner (`GRADE=133` for release 2.1) |
