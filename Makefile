@@ -5,7 +5,7 @@ RUNS_DIR := runs
 # the design that the synthesis and layout rules build: releases 1.0 and 1.1 with GRADE empty, the 133 MHz
 # speed grade with GRADE=133, from ECO 1's patched sources, its own core clock setting and its own build folder,
 # the grade's low-power revision with GRADE=133lp, from those sources with the patches in lowpower/, the wide-capture
-# derivative with GRADE=l17 (release 3.0) and its new layout on repaired sources with GRADE=l17r (release 3.2)
+# derivative with GRADE=l17 (release 3.0) and its new layout on repaired sources with GRADE=l17r (release 3.3)
 GRADE ?=
 BASE_FLOW_DIR := $(BUILD)/flow
 ECO1_DIR := $(BUILD)/eco1
@@ -89,7 +89,7 @@ SDC_HELPER_DIR := /opt/signoff
 PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 TECH_LEF := $(PLATFORM)/lef/sg13g2_tech.lef
-# the 512x64 SRAM's LEF and Liberty: release 3.2 reads the kit's. The flow platform's copy of the Liberty gives A_DOUT a
+# the 512x64 SRAM's LEF and Liberty: release 3.3, as 3.2 before it, reads the kit's. The flow platform's copy of the Liberty gives A_DOUT a
 # max_capacitance of "6.4e-14" where the kit's gives 0.064 (pF), and the older releases keep that copy so that their
 # layouts stay as they were built
 SRAM64 := RM_IHPSG13_1P_512x64_c2_bm_bist
@@ -106,7 +106,7 @@ LEFS := $(TECH_LEF) \
   $(PLATFORM)/lef/bondpad_70x70.lef \
   $(SRAM64_LEF) \
   $(KIT)/sg13g2_sram/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef
-# release 3.2's LEFs, for the steps that read its layout from another level
+# release 3.3's LEFs, for the steps that read its layout from another level
 L17R_LEFS := $(patsubst $(PLATFORM)/lef/$(SRAM64).lef,$(KIT)/sg13g2_sram/lef/$(SRAM64).lef,$(LEFS))
 SLOW_LIBS := $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(KIT)/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
@@ -707,6 +707,20 @@ L17R_32_RTL = $(L17R_ON_RTL) with $(L17R_32_RTL_PATCHES)
 l17r-bench-on-3.2: $(ECO2_DIR)/design.json $(L17R_32_RTL_PATCHES) $(L17R_BENCH_PATCHES) $(L17R_ON_32_ERRORS)
 	$(call l17r_bench_on,l17r-bench-on-3.2,$(L17R_32_RTL_PATCHES),$(L17R_ON_32_DIR),$(L17R_ON_32_ERRORS),$(L17R_32_RTL))
 
+# the short_block run, outside sign-off's list, on release 3.3's sources at 7.5 ns and at 8.503 ns, each with its own
+# log; fails unless both end in BENCH PASS
+L17R_SHORT_BLOCK_LOGS := $(addprefix $(L17R_DIR)/short_block/,7.5.log 8.503.log)
+.PHONY: l17r-short-block
+l17r-short-block: $(L17R_SHORT_BLOCK_LOGS)
+	@failed=0; for log in $^; do \
+	  verdict=$$(grep -E '^BENCH (PASS|FAIL)' $$log); echo "short_block at $$(basename $$log .log) ns: $${verdict:-no verdict}"; \
+	  grep -m1 '^ERROR' $$log | sed 's/^/  first error: /'; [ "$$verdict" = "BENCH PASS" ] || failed=1; \
+	done; exit $$failed
+$(L17R_DIR)/short_block/%.log: $(L17R_DIR)/design.json
+	@mkdir -p $(dir $@)
+	cd $(L17R_SRC) && $(call SIMULATE,octa_tb,$(SIM_CELLS) tb/sram_512x64_model.v tb/sram_512x32_model.v $(BASE_RTL) \
+	  $(BENCH_FILES),+test=short_block +period_ns=$*) > $(abspath $@).new 2>&1; mv $(abspath $@).new $(abspath $@)
+
 # ECO 2's area in release 3.0 and after the ECO, with only the wires of the nets that it touched
 ECO2_AREA := 1290 400 1690 800
 .PHONY: image-eco2
@@ -741,9 +755,10 @@ eco2-patched-slack:
 	  grep "^endpoint_slack" $(ECO2_DIR)/slack/$${mode}_$$corner.log; \
 	done; done
 
-# release 3.2, a new layout of the wide-capture derivative: release 3.1's sources (ECO 2's patched copy), copied, with
+# release 3.3, a new layout of the wide-capture derivative: release 3.1's sources (ECO 2's patched copy), copied, with
 # the patches in l17r/ applied to the copy in name order; built with GRADE=l17r in build/l17r, with release 3.0's
-# constraints, outline, settings and stage scripts
+# constraints, outline, settings and stage scripts. Release 3.2 is the same with the first three patches, built at
+# commit 26de8b1
 L17R_PATCHES := $(sort $(wildcard l17r/*.patch))
 L17R := $(MAKE) --no-print-directory GRADE=l17r
 L17R_RTL := $(addprefix $(L17R_SRC)/,$(BASE_RTL))
@@ -1019,13 +1034,13 @@ bench-periods: $(BENCH_PERIOD_LOGS)
 $(BENCH_PERIOD_LOGS): $(ECO1_DIR)/design.json
 
 # the whole sign-off of each release on its final GDS, followed by the project's own checks on its final design:
-# make signoff for release 3.2 (the wide-capture derivative laid out anew on repaired sources, octa_chip_l17r),
+# make signoff for release 3.3 (the wide-capture derivative laid out anew on repaired sources, octa_chip_l17r),
 # make signoff-3.1 for ECO 2 on the wide-capture derivative (octa_chip_l17-eco2), make signoff-3.0 for the
 # wide-capture derivative (octa_chip_l17), make signoff-2.2 for the 133 MHz grade's low-power revision
 # (octa_chip_133lp), make signoff-2.1 for the 133 MHz grade (octa_chip_133), make signoff-1.0 and make signoff-1.1 for
 # the 117.6 MHz releases. Every step runs even when another fails, and the target fails at its end if one did; a
 # check that fails and stands in signoff/pending as CONFIGURATION/TARGET is reported as open.
-# SIGNOFF_ARGS=--release runs the sign-off of release 3.2 (or 3.1 or 3.0) with the release bars, under which nothing
+# SIGNOFF_ARGS=--release runs the sign-off of release 3.3 (or 3.1 or 3.0) with the release bars, under which nothing
 # may be open.
 SIGNOFF_ARGS ?=
 ECO1_NAME := $(TOP)-eco1
@@ -1102,7 +1117,7 @@ define eco2_transitions
 	else echo "$(ECO2_NAME)/transitions: FAILED"; touch $(1); fi
 endef
 
-# release 3.2's, in the same way; $(1) the file that marks a failure
+# release 3.3's, in the same way; $(1) the file that marks a failure
 define l17r_transitions
 	@if $(L17R) transitions; then :; \
 	elif grep -q "^$(L17R_NAME)/transitions[[:space:]]" signoff/pending 2>/dev/null; then \
@@ -1137,7 +1152,7 @@ define eco2_correlator_place
 	  else echo "$(ECO2_NAME)/correlator-place: FAILED"; touch $(1); fi; fi
 endef
 
-# and on release 3.2's; $(1) the file that marks a failure
+# and on release 3.3's; $(1) the file that marks a failure
 define l17r_correlator_place
 	@mkdir -p $(BUILD)/checks_l17r
 	@if UNIT_LEFS="$(L17R_LEFS)" UNIT_DEF=$(L17R_FLOW_DIR)/final.def UNIT_PREFIX=u_core.u_corr. \
@@ -1156,13 +1171,13 @@ define signoff_verdict
 endef
 
 # the project's checks alone on each release's final design, after its sign-off run
-.PHONY: checks-3.2 checks-3.1 checks-3.0 checks-2.2 checks-2.1 checks-1.0 checks-1.1
-checks-3.2:
-	@rm -f $(BUILD)/checks-3.2.failed
-	$(call run_checks,$(L17R_NAME),$(L17R_CHECK_SETTINGS),$(BUILD)/checks-3.2.failed)
-	$(call l17r_transitions,$(BUILD)/checks-3.2.failed)
-	$(call l17r_correlator_place,$(BUILD)/checks-3.2.failed)
-	$(call signoff_verdict,3.2 (project checks),$(BUILD)/checks-3.2.failed)
+.PHONY: checks-3.3 checks-3.1 checks-3.0 checks-2.2 checks-2.1 checks-1.0 checks-1.1
+checks-3.3:
+	@rm -f $(BUILD)/checks-3.3.failed
+	$(call run_checks,$(L17R_NAME),$(L17R_CHECK_SETTINGS),$(BUILD)/checks-3.3.failed)
+	$(call l17r_transitions,$(BUILD)/checks-3.3.failed)
+	$(call l17r_correlator_place,$(BUILD)/checks-3.3.failed)
+	$(call signoff_verdict,3.3 (project checks),$(BUILD)/checks-3.3.failed)
 checks-3.1:
 	@rm -f $(BUILD)/checks-3.1.failed
 	$(call run_checks,$(ECO2_NAME),$(ECO2_CHECK_SETTINGS),$(BUILD)/checks-3.1.failed)
@@ -1195,13 +1210,13 @@ checks-1.1:
 
 .PHONY: signoff signoff-3.1 signoff-3.0 signoff-2.2 signoff-2.1 signoff-1.0 signoff-1.1
 signoff: l17r-src
-	@rm -f $(BUILD)/signoff-3.2.failed
+	@rm -f $(BUILD)/signoff-3.3.failed
 	$(L17R) gds synth
-	signoff run signoff/$(L17R_NAME).toml $(SIGNOFF_ARGS) || touch $(BUILD)/signoff-3.2.failed
-	$(call run_checks,$(L17R_NAME),$(L17R_CHECK_SETTINGS),$(BUILD)/signoff-3.2.failed)
-	$(call l17r_transitions,$(BUILD)/signoff-3.2.failed)
-	$(call l17r_correlator_place,$(BUILD)/signoff-3.2.failed)
-	$(call signoff_verdict,3.2,$(BUILD)/signoff-3.2.failed)
+	signoff run signoff/$(L17R_NAME).toml $(SIGNOFF_ARGS) || touch $(BUILD)/signoff-3.3.failed
+	$(call run_checks,$(L17R_NAME),$(L17R_CHECK_SETTINGS),$(BUILD)/signoff-3.3.failed)
+	$(call l17r_transitions,$(BUILD)/signoff-3.3.failed)
+	$(call l17r_correlator_place,$(BUILD)/signoff-3.3.failed)
+	$(call signoff_verdict,3.3,$(BUILD)/signoff-3.3.failed)
 
 signoff-3.1: eco2-src
 	@rm -f $(BUILD)/signoff-3.1.failed
@@ -1302,8 +1317,8 @@ endef
 # release 1.0's views in build/views, release 1.1's (ECO 1) in build/eco1/views, release 2.1's (the 133 MHz
 # grade) in build/g133/views, release 2.2's (its low-power revision) in build/g133lp/views, release 3.0's (the
 # wide-capture derivative, with release 2.2's constraints) in build/l17/views, release 3.1's (ECO 2 on it, with the
-# same constraints) in build/l17eco2/views and release 3.2's (the derivative's new layout, with the same constraints)
-# in build/l17r/views, each with the constraints of its modes. Release 3.2's are made with GRADE=l17r, whose timing
+# same constraints) in build/l17eco2/views and release 3.3's (the derivative's new layout, with the same constraints)
+# in build/l17r/views, each with the constraints of its modes. Release 3.3's are made with GRADE=l17r, whose timing
 # models come from the kit's 512x64 views
 RELEASE1_SDCS := func.sdc bist.sdc core_clock.sdc shift.sdc capture.sdc modes/func.sdc modes/bist.sdc
 G133_SDCS := func_133.sdc bist_133.sdc core_clock_133.sdc shift.sdc capture.sdc modes/func.sdc modes/bist.sdc

@@ -27,14 +27,14 @@ workload run passes at 12.4 ns with 3,179 cycles for a pair. Release 3.1 keeps t
 9.64 ns its link run also discards words of the blocks of short A-lines, by the rule below, so those
 blocks' maps are invalid as well.
 
-In releases 3.1 and 3.2 the chip keeps a repeat out of a buffer that a pass still reads. A repeat is
+From release 3.1 the chip keeps a repeat out of a buffer that a pass still reads. A repeat is
 stored in one of three buffers, and the passes of a pair read the pair's buffer and the one before
 it. A word whose buffer is busy when it is stored is counted as usual (its A-line and its repeat
 count as if it had been written) but not written, so the buffer's samples, A-line lengths and A-line
 means keep what the passes read. Such a word sets ``overrun``. The chip neither stalls the link for
 it nor adds a status bit.
 
-In release 3.2 a buffer is busy while the running pair's passes read it (from the start of the
+From release 3.2 a buffer is busy while the running pair's passes read it (from the start of the
 correlation pass to the end of the lane pass) or while it is held for the waiting pair, as long as
 that pair's block is valid. A block is invalid once one of its A-lines is short, long or empty, one
 of its words is discarded, or one of its pairs is skipped (Map port) while it is being stored. So,
@@ -46,11 +46,16 @@ after a block with short A-lines in any repeat:
   its words were discarded or its pairs skipped;
 - the blocks after it are framed as before, starting at repeat 0, and a block of full A-lines is
   correct again, because the passes of the invalid block, however late they run, no longer keep
-  their buffers, so the words of the blocks after it are written.
+  their buffers, and in release 3.3 a block's repeat 0 goes into a buffer that no valid pass reads,
+  so the words of the blocks after it are written.
 
-Only the first block of full A-lines can still lose words, to the last pass of the block before the
-short one, when the short block ends within that pass. That block then sets ``overrun`` as well. A host of release 3.2 treats as
-invalid the block in which ``overrun`` or ``line_length_error`` rose, and uses every other map.
+When the short block ends within the last pass of the block before it, that pass still reads two of
+the three buffers, and the third holds only the short block's words. In release 3.3 the next block's
+repeat 0 is stored in that third buffer, and its repeat 1 reaches the pass's buffers a repeat
+(40.96 us) later, after the pass has ended. In release 3.2 repeat 0 always goes into the buffer after
+the previous repeat's, so that block loses the words that arrive while the pass reads it, and sets
+``overrun``. A host of release 3.2 or 3.3 treats as invalid the block in which ``overrun`` or
+``line_length_error`` rose, and uses every other map.
 
 In release 3.1 the running pair, the waiting pair and a pair that is due but not yet waiting keep
 their buffers busy, whatever their block. After a block whose repeat 0 has short A-lines, the block
@@ -81,7 +86,7 @@ full A-lines).
    * - 1.0 and 1.1
      - 8.503 ns to 12.4 ns
      - 117.6 MHz down to 80.6 MHz
-   * - 2.1 (and the superseded 2.0), 2.2, 3.0, 3.1 and 3.2
+   * - 2.1 (and the superseded 2.0), 2.2, 3.0, 3.1, 3.2 and 3.3
      - 7.5 ns to 12.4 ns
      - 133.3 MHz down to 80.6 MHz
 
@@ -318,7 +323,7 @@ of block b + 1 arrive, and the last byte leaves before pair 0 of block b + 1 sta
 abandons a map in progress and every map still to come: the FPGA then discards the bytes it
 received of the unfinished map.
 
-In release 3.2 exactly one map leaves for every block since the last restart, in block order, so the
+From release 3.2 exactly one map leaves for every block since the last restart, in block order, so the
 FPGA can count maps to tell which block each belongs to. A pair that falls due while a pass runs or
 another pair waits is skipped and sets ``overrun``, and its block's map still leaves but is invalid
 (design specification, section Pass schedule). No pass starts while a map is read out or an earlier
@@ -353,7 +358,7 @@ give:
    * - 1.0
      - 0
      - (85 x (49,152 - c) + 8,192) >> 14
-   * - 1.1 and later (2.1 to 3.2)
+   * - 1.1 and later (2.1 to 3.3)
      - 0
      - max(1, (85 x (49,152 - c) + 8,192) >> 14)
 
@@ -452,7 +457,7 @@ bits of the value written are ignored.
      - ``overrun``
      - read, sticky
      - 0
-     - a pair fell due while a pass ran or another pair waited (in release 3.2 that pair is
+     - a pair fell due while a pass ran or another pair waited (from release 3.2 that pair is
        skipped); from release 3.1 also a word that was not written because its repeat buffer was
        busy
    * - 36
@@ -583,7 +588,7 @@ Requests that meet
    * - more than 256 pixels before ``link_start``
      - the extra pixels are dropped, ``line_length_error``
    * - ``rst_n`` during traffic
-     - the registers are cleared (in release 3.2, ``A_BIST_EN`` at the next core clock edge); words are
+     - the registers are cleared (from release 3.2, ``A_BIST_EN`` at the next core clock edge); words are
        discarded until the host sets run again
    * - a soft reset bit cleared before the restart has reached the stream reset
      - the restart still completes all four steps

@@ -211,7 +211,7 @@ The readouts still to come are counted in ``readouts_ahead`` (ahead of the waiti
 ``readouts_behind`` (behind it), 8 bits each, and both counts stop at 255. The input limit that
 follows is given in the interface specification, section Map port.
 
-These are the rules of release 3.2. In releases 1.0 to 3.1 a pair that falls due while a pass runs
+These are the rules from release 3.2 on. In releases 1.0 to 3.1 a pair that falls due while a pass runs
 or another pair waits also sets ``overrun``, but it replaces the waiting pair, and only a waiting
 pair 0 is held back while the previous block's map is read out. A replaced pair 2 asks for no
 readout, so its block's map never leaves, and a pair 1 or 2 can start while a readout still reads
@@ -353,7 +353,7 @@ Resets
 ``rst_n`` asserts asynchronously, clears the registers and is released through a
 ``reset_sync`` in each clock domain. Its minimum length is 300 ns, three ring clock periods,
 whichever clocks run. The one register that it does not clear is the copy of ``A_BIST_EN`` in
-release 3.2's ``mem_bist`` (Memory BIST).
+``mem_bist`` from release 3.2 on (Memory BIST).
 
 The stream of data is restarted by a *restart*. A restart is requested while any of these
 holds: the ring's core soft reset bit is set, its link soft reset bit is set, its run bit is 0,
@@ -483,7 +483,7 @@ two idle cycles pass before ``A_BIST_EN`` falls, and ``done`` rises two cycles a
 the BIST is pending or busy the restart request holds, whatever the ring writes.
 
 ``rst_n`` during a run ends it at once, since it clears the sequence and every request register
-asynchronously. In release 3.2 ``A_BIST_EN`` is the sequence's enable ORed with a copy of it taken
+asynchronously. From release 3.2 ``A_BIST_EN`` is the sequence's enable ORed with a copy of it taken
 one edge of the free core clock later, in a register without reset. When ``rst_n`` cuts a run short,
 ``A_BIST_EN`` therefore falls at the first core edge after ``rst_n`` falls, one edge after the
 march's last access. If the core clock is stopped while ``rst_n`` is low, ``A_BIST_EN`` stays high
@@ -763,13 +763,14 @@ clock tree and the repairs may use its rows. The sample copies and the single-re
 ``start_half_q`` and ``end_sum_q`` keep release 2.2's structure, since their paths kept their margin
 at the first placement (run record The wide-capture derivative).
 
-Release 3.2
------------
+Releases 3.2 and 3.3
+--------------------
 
-Release 3.2 (configuration ``octa_chip_l17r``) is the delivered release. It is a new layout run of
-the wide-capture derivative, synthesized and laid out anew with release 3.0's outline, pinout,
-floorplan and layout settings and the core clock at 7.5 ns. Its sources are release 3.1's (release
-3.0's with ECO 2) with the two patches in l17r/ applied to a copy, which repair three rules:
+Release 3.3 (configuration ``octa_chip_l17r``) is the delivered release. Like release 3.2 before it,
+it is a new layout run of the wide-capture derivative, synthesized and laid out anew with release
+3.0's outline, pinout, floorplan and layout settings and the core clock at 7.5 ns. Its sources are
+release 3.1's (release 3.0's with ECO 2) with the patches in l17r/ applied to a copy. Release 3.2
+(commit 26de8b1) has the first three, which repair three rules, and release 3.3 adds the fourth:
 
 .. list-table::
    :header-rows: 1
@@ -777,26 +778,34 @@ floorplan and layout settings and the core clock at 7.5 ns. Its sources are rele
    * - unit
      - rule
      - section
+     - release
    * - ``pass_ctrl``
      - a pair that falls due while a pass runs or another pair waits is skipped, and every block
        sends exactly one map, in block order
      - Pass schedule
+     - 3.2
    * - ``pass_ctrl``
      - a pass keeps its repeat buffers only while its block is valid
      - Busy repeat buffers
+     - 3.2
    * - ``mem_bist``
      - ``A_BIST_EN`` falls one core edge after the last access when ``rst_n`` cuts a run short
      - Memory BIST
+     - 3.2
+   * - ``pass_ctrl``
+     - a block's repeat 0 goes into a buffer that no valid pass reads
+     - Busy repeat buffers
+     - 3.3
 
 Pins, pad ring, clocks, modes, port budgets and ring fields are release 3.0's. Releases 1.0 to 3.1
-stay buildable and unchanged beside it.
+stay buildable and unchanged beside release 3.3, and release 3.2 is built at its own commit.
 
-Busy repeat buffers (releases 3.1 and 3.2)
-------------------------------------------
+Busy repeat buffers (releases 3.1 to 3.3)
+-----------------------------------------
 
-Releases 3.1 and 3.2 keep a repeat out of a buffer that a pass still reads. Release 3.1
+Releases 3.1 to 3.3 keep a repeat out of a buffer that a pass still reads. Release 3.1
 (configuration ``octa_chip_l17-eco2``) adds the rule to release 3.0 as a functional ECO on release
-3.0's routed database, and release 3.2 has it, in the form given here, in its RTL.
+3.0's routed database, and releases 3.2 and 3.3 have it, in the form given here, in their RTL.
 
 Without the rule, when repeat 0 of a block has short A-lines, its repeat 1 starts early and goes to
 the buffer of the previous block's repeat 2, which that block's pair 2 reads until its lane pass
@@ -805,7 +814,7 @@ Holding the link until the buffer is free is not possible, because a pass lasts 
 link cycles at 7.5 ns and the interface treats a stall of 32 link cycles or more as a restart. The
 buffer is protected instead, and the block that it belongs to is flagged.
 
-A pair in buffer b reads buffers b and b - 1 (mod 3), so only buffer b + 1 is free of it. In release
+A pair in buffer b reads buffers b and b - 1 (mod 3), so only buffer b + 1 is free of it. From release
 3.2 a buffer is busy while one of these reads it and the reader's block is valid:
 
 .. list-table::
@@ -840,11 +849,26 @@ added.
 
 After a block with short A-lines in any repeat, the block before it is correct, because its valid
 pass keeps its buffers and the short block's words into them are discarded with ``overrun``. The
-short block is invalid. Its late passes no longer keep their buffers, so the blocks of full A-lines
-after it are correct again. Only the first of them can still lose words, to the last pass of the
-block before the short one, which is valid, when the short block ends within that pass. Such a block
-is flagged by ``overrun`` like any other. A short A-line that is found at a line start frees its
-block's buffers for the word of that same line start.
+short block is invalid, and its late passes no longer keep their buffers. A short A-line that is
+found at a line start frees its block's buffers for the word of that same line start.
+
+A block's pairs read its repeats' buffers in order from repeat 0's, so repeat 0 may go into any
+buffer. In release 3.3 the line start that opens a block (``block_start``) takes the buffer after
+the last repeat's (``next_buffer``) unless a valid reader holds it, else the buffer after that, else
+the last repeat's own buffer, and ``next_buffer`` when a valid reader holds all three
+(``start_buffer``). Repeats 1 to 3 follow in order as before. The readers for the choice are the
+running pair, the waiting pair and a pair of a valid block in any stage of ``arrival_q``, so a pair 2
+of the ending block that is due but not yet waiting keeps its buffers. For the ending block's
+validity the choice leaves out ``store_discard``, which ``block_start`` masks, so it forms no loop
+through ``store_busy``.
+
+When a short block ends within the last pass of the block before it, that pass is valid and reads
+two buffers, and the third holds only the short block's words. The next block starts there and keeps
+every word. Its repeat 1 reaches the pass's buffers a repeat later (40.96 us), and by then the pass
+has ended, since it ends within 3,300 core cycles of its block's last word (40.9 us at 12.4 ns). The
+blocks of full A-lines after a short block are therefore correct. In release 3.2 repeat 0 always
+goes into ``next_buffer``, so that block loses the words that arrive while the pass reads it, and
+sets ``overrun``.
 
 Release 3.1 has five readers, whatever their block: the running pair, the waiting pair, and a pair
 that is due but not yet waiting in each of the three stages of ``arrival_q`` (``arrival_repeat_q``

@@ -1,4 +1,4 @@
-# release 3.2: the wide-capture derivative's settings, on its own netlist
+# releases 3.2 and 3.3: the wide-capture derivative's settings, on its own netlist
 source flow/grade_l17.tcl
 
 # long arms: in this level's first tree stage the six far loads of one test_mode net lay more than the reach from their

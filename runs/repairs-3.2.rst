@@ -114,7 +114,9 @@ Limits that stay
 
 - After a short block that ends within the last pass of the block before it, the next block of full
   A-lines can still lose words to that pass, which is valid and keeps its buffers; that block is then
-  flagged by ``overrun``. With three buffers the two blocks cannot both keep their data.
+  flagged by ``overrun``. With three buffers the two blocks cannot both keep their data. This reason
+  does not hold, since the third buffer holds only the short block's words; release 3.3 repairs the
+  case (runs/repairs-3.3.rst).
 - The readout counts stop at 255. Blocks shorter than the 1,024 link cycles of their own readout,
   sent back to back for more than 255 blocks, make the chip lose the count of maps (interface
   specification, section Map port).

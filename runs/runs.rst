@@ -360,3 +360,33 @@ decap; utilization counts cells and macros over the core.
      - 0 (main rules and density)
      - 1,095,740
      - 52.58%
+   * - release 3.3, first layout (runs/layout-3.3.rst)
+     - f381209
+     - global route: stopped, one gcell edge over the adjusted capacity below u_map_lo
+     - +0.657 (flow, tree stage)
+     - 0
+     - +0.100 (flow, tree stage)
+     - 1 edge, 1 track
+     -
+     -
+     -
+   * - release 3.3, Metal4 keeping nothing back (runs/layout-3.3.rst)
+     - f381209 with flow/grade_l17r.tcl of 5b559cf less its via setting
+     - GDS, sign-off's timing group: electrical over on a BIST address net (0.848 ns) beside the bond pads; transitions failed (clock 0.445 ns)
+     - +0.691 (sign-off)
+     - 0
+     - +0.098 (sign-off)
+     - 0
+     - 0 (router)
+     -
+     -
+   * - release 3.3, the LEF's via resistance, development (runs/layout-3.3.rst)
+     - 5b559cf
+     - GDS, make signoff SIGNOFF_ARGS=--record: SIGNOFF OPEN, 27 passed; mutants and electrical, as signoff/pending lists them
+     - +0.738 (sign-off)
+     - 0
+     - +0.119 (sign-off)
+     - 0
+     - 0 (sign-off's DRC, 863 rules and density)
+     - 1,095,742
+     - 52.58%

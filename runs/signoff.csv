@@ -99,11 +99,11 @@ octa_chip_l17r,core_area_um2,4.10014e+06
 octa_chip_l17r,die_area_um2,7.76737e+06
 octa_chip_l17r,excepted_endpoints,2284
 octa_chip_l17r,exceptions,39
-octa_chip_l17r,hold_slack_ns,0.111327
+octa_chip_l17r,hold_slack_ns,0.119123
 octa_chip_l17r,max_delays_ns,127.5
 octa_chip_l17r,period_ns,7.5
-octa_chip_l17r,power_mw,22.5846
-octa_chip_l17r,setup_slack_ns,0.752178
-octa_chip_l17r,synth_cells,53339
+octa_chip_l17r,power_mw,23.2175
+octa_chip_l17r,setup_slack_ns,0.737804
+octa_chip_l17r,synth_cells,53382
 octa_chip_l17r,timed_endpoints,74841
-octa_chip_l17r,wire_length_um,4.46784e+06
+octa_chip_l17r,wire_length_um,4.6472e+06

@@ -2,7 +2,7 @@ include = "signoff/octa_chip_l17.limits.toml"
 name = "octa_chip_l17r"
 design = "build/l17r/design.json"
 
-# release 3.2: the wide-capture derivative laid out anew on release 3.1's sources with the repairs in l17r/, in release
+# release 3.3: the wide-capture derivative laid out anew on release 3.1's sources with the repairs in l17r/, in release
 # 3.0's outline with its pads, clocks, modes and layout settings; transition limits on every clock in every mode
 [files]
 synth = "build/l17r/synth/octa_chip.synth.v"

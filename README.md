@@ -2,19 +2,20 @@
 
 The OCTA chip registers and decorrelates OCT angiography B-scans. An acquisition FPGA streams
 four repeats of each block of four A-lines over a 24-bit link. The chip aligns each repeat axially
-to the one before it with a 13-lag correlator (17 lags in releases 3.0 to 3.2) and a parabolic subpixel fit,
+to the one before it with a 13-lag correlator (17 lags in releases 3.0 to 3.3) and a parabolic subpixel fit,
 computes split-spectrum amplitude decorrelation over four sub-bands, accumulates three repeat pairs
 per pixel and returns an 8-bit map on the same link clock. It is a full chip in IHP SG13G2: eight
 single-port SRAMs, about 60,000 to 69,000 standard cells after layout and a 65-pad ring, in two speed
 grades with a 117.6 MHz or a 133.3 MHz core clock, a low-power revision of the faster grade, a
 wide-capture derivative of that revision with a capture range of plus or minus 8 pixels, a
-functional ECO of the derivative that keeps a repeat out of a buffer that a pass still reads, and
+functional ECO of the derivative that keeps a repeat out of a buffer that a pass still reads,
 release 3.2, the derivative laid out anew with that rule repaired and with a pass schedule that
-reads out one map for every block.
+reads out one map for every block, and release 3.3, release 3.2 laid out anew with a block's first
+repeat stored in a buffer that no valid pass reads.
 
 ![layout](runs/octa_chip_l17r_final.png)
 
-The picture shows the routed layout of release 3.2, the delivered release, in the wide-capture
+The picture shows the routed layout of release 3.3, the delivered release, in the wide-capture
 derivative's outline: the three buffer pairs in the west column, the map pair at the east edge and
 the pad ring. Release 3.0's layout (runs/octa_chip_l17_final.png) has the same arrangement.
 Release 2.2's layout (runs/octa_chip_133lp_final.png) and release 2.1's
@@ -23,9 +24,10 @@ Release 2.2's layout (runs/octa_chip_133lp_final.png) and release 2.1's
 (runs/eco1.rst), and release 3.1 is release 3.0 with 23 cells added beside the pass controller's
 registers (runs/octa_chip_l17_eco2_area.png).
 
-There are eight releases, and each has its own GDS. Release 2.0 is superseded by release 2.1 and was
-never signed off; its commit (9e1e2e2) still builds it, and this commit builds releases 1.0, 1.1,
-2.1, 2.2, 3.0, 3.1 and 3.2. Release 3.2 is the delivered one, which `make signoff` builds.
+There are nine releases, and each has its own GDS. Release 2.0 is superseded by release 2.1 and was
+never signed off, and release 3.2 is superseded by release 3.3; their commits (9e1e2e2 and 26de8b1)
+still build them, and this commit builds releases 1.0, 1.1, 2.1, 2.2, 3.0, 3.1 and 3.3. Release 3.3
+is the delivered one, which `make signoff` builds.
 
 | release | what it is | core clock | GDS | sign-off configuration |
 |---|---|---|---|---|
@@ -36,7 +38,8 @@ never signed off; its commit (9e1e2e2) still builds it, and this commit builds r
 | 2.2 | the grade's low-power revision: register clock gates on release 2.1's sources, laid out anew, with transition limits on every clock in every mode | 133.3 MHz (7.5 ns) | `build/g133lp/flow/octa_chip.gds`, `build/g133lp/views/octa_chip.gds` | signoff/octa_chip_133lp.toml (`octa_chip_133lp`) |
 | 3.0 | the wide-capture derivative: release 2.2 at 17 lags (capture range plus or minus 8 pixels) in an outline of its own, 2787 um square (commit e9559ad) | 133.3 MHz (7.5 ns) | `build/l17/flow/octa_chip.gds`, `build/l17/views/octa_chip.gds` | signoff/octa_chip_l17.toml (`octa_chip_l17`) |
 | 3.1 | release 3.0 with ECO 2: a word whose repeat buffer a pass still reads is not written and sets `overrun`, in 23 cells added to release 3.0's routed layout | 133.3 MHz (7.5 ns) | `build/l17eco2/flow/octa_chip.gds`, `build/l17eco2/views/octa_chip.gds` | signoff/octa_chip_l17_eco2.toml (`octa_chip_l17-eco2`) |
-| 3.2 | release 3.1's sources with the pass schedule, the busy-buffer rule and the BIST end repaired, laid out anew in release 3.0's outline, pinout and floorplan | 133.3 MHz (7.5 ns) | `build/l17r/flow/octa_chip.gds`, `build/l17r/views/octa_chip.gds` | signoff/octa_chip_l17r.toml (`octa_chip_l17r`) |
+| 3.2 | release 3.1's sources with the pass schedule, the busy-buffer rule and the BIST end repaired, laid out anew in release 3.0's outline, pinout and floorplan (commit 26de8b1), superseded by release 3.3 | 133.3 MHz (7.5 ns) | built only at its own commit | signoff/octa_chip_l17r.toml at 26de8b1 |
+| 3.3 | release 3.2's sources with a block's first repeat stored in a buffer that no valid pass reads, laid out anew in the same way | 133.3 MHz (7.5 ns) | `build/l17r/flow/octa_chip.gds`, `build/l17r/views/octa_chip.gds` | signoff/octa_chip_l17r.toml (`octa_chip_l17r`) |
 
 ECO 1 is a metal-only change on release 1.0's routed database. Its RTL, model, bench and plan changes
 are the patches in eco/, which make applies to a copy in `build/eco1/src`, and its layout is
@@ -85,10 +88,11 @@ section Core clock). The rule needs no register, but more gates than the spare g
 hold, so flow/eco2_l17.tcl places its 23 cells in free row space beside the pass controller's
 registers, keeps every other cell in place and routes only the 50 touched nets again (runs/eco2.rst).
 
-Release 3.2 (`make l17r-src`, `make l17r-gds`, `GRADE=l17r`) applies the patches in l17r/ to a copy of
+Release 3.3 (`make l17r-src`, `make l17r-gds`, `GRADE=l17r`) applies the patches in l17r/ to a copy of
 release 3.1's sources in `build/l17r/src` and runs the derivative's whole flow on them, with release
 3.0's outline, pinout, floorplan, constraints and stage scripts and its own settings in
-flow/grade_l17r.tcl. Its pass controller skips a pair that falls due while another pass runs or waits,
+flow/grade_l17r.tcl. Release 3.2 is the same with the first three patches, laid out at commit 26de8b1.
+Release 3.2's pass controller skips a pair that falls due while another pass runs or waits,
 in place of letting it replace the waiting pair, and still reads out that block's map, so one map
 leaves for every block, in block order, and no pass writes the map under a readout. Its busy-buffer
 rule keeps a pass's buffers only while the pass's block is valid, so a block of full A-lines after a
@@ -96,8 +100,13 @@ short block is written again. Its BIST drops `A_BIST_EN` one core clock edge aft
 short, not with it. The flow and sign-off hold the SRAM read outputs to their 64 fF limit, which every
 configuration had exempted for a reason that was not true (plan, sections Pass schedule, Busy repeat
 buffers and Memory BIST; interface specification, sections Core clock and Map port; runs/repairs-3.2.rst,
-runs/layout-3.2.rst). ECO 2's layout stage (flow/eco2_l17.tcl) is not part of release 3.2's build; it
-builds release 3.1, which ran at commit 408bd59 and runs here with `make signoff-3.1`.
+runs/layout-3.2.rst). Release 3.3 adds l17r/4-start-buffer-rtl.patch: the line start that opens a block
+stores its repeat 0 in a buffer that no valid pass reads, so the first block of full A-lines after a
+short block that ends within the previous block's last pass keeps its words (plan, section Busy repeat
+buffers; runs/repairs-3.3.rst). Its layout takes the technology LEF's via resistance in the flow's
+estimates and extraction, as sign-off does (runs/layout-3.3.rst). ECO 2's layout stage
+(flow/eco2_l17.tcl) is not part of release 3.3's build; it builds release 3.1, which ran at commit
+408bd59 and runs here with `make signoff-3.1`.
 
 ## What is signed off
 
@@ -153,7 +162,7 @@ builds release 3.1, which ran at commit 408bd59 and runs here with `make signoff
   transitions of every mode and the correlator's place, and the final DEFs of releases 1.0, 1.1, 2.1,
   2.2 and 3.0 rebuilt in the same checkout equal their records (runs/release-3.1.rst).
 
-- Release 3.2 (`octa_chip_l17r`), the delivered release, is not signed off. From a clean checkout of the
+- Release 3.2 (`octa_chip_l17r` at 26de8b1) is not signed off. From a clean checkout of the
   "Release 3.2" commit (26de8b1), `make signoff SIGNOFF_ARGS=--release` ended in SIGNOFF FAIL under the
   release bars with 28 items passed (equivalence, bench, coverage, DRC, LVS, power, IR drop, gate-level
   simulation and record among them) and failed only on the two items that signoff/pending lists, as in
@@ -161,6 +170,15 @@ builds release 3.1, which ran at commit 408bd59 and runs here with `make signoff
   check's 'tool:' row on the output bond pads. Every project check passed, with the transitions of every
   mode and the correlator's place (runs/release-3.2.rst). The development sign-off of its first layout,
   whose one scan and capture net the final layout mends, also passed DRC with the kit's 863 rules.
+  Release 3.3 supersedes it.
+
+- Release 3.3 (`octa_chip_l17r`), the delivered release, is not signed off. Its development sign-off
+  (`make signoff SIGNOFF_ARGS="--record -j 10"` on the layout that this commit builds) ended in SIGNOFF
+  OPEN with 27 items passed (equivalence, bench, coverage, DRC with the kit's 863 rules and density,
+  LVS, power, IR drop, gate-level simulation and goals among them) and open only on the two items that
+  signoff/pending lists, as in releases 2.2 to 3.2: mutants (25 of 30 against 26, release 3.0's five
+  survivors) and the electrical check's 'tool:' row on the output bond pads. Every project check
+  passed, with the transitions of every mode and the correlator's place (runs/layout-3.3.rst).
 
 ## Targets and results
 
@@ -177,35 +195,36 @@ with the link window, transitions and power by unit from the runs that runs/wide
 and those of release 3.1 from the development sign-off run of its layout and the project checks after
 it (runs/eco2.rst, section Closure runs), whose figures its release run in the clean checkout of
 408bd59 repeated on the same final DEF (runs/release-3.1.rst), and those of release 3.2 from its release run
-in a clean checkout of 26de8b1 and the project checks after it (runs/release-3.2.rst), unless a row names
-another run. The slow corner is 1.08 V and 125 C, the typical 1.20 V and 25 C, the fast 1.32 V
+in a clean checkout of 26de8b1 and the project checks after it (runs/release-3.2.rst), and those of
+release 3.3 from the development sign-off run of its layout and the project checks after it
+(runs/layout-3.3.rst, section Sign-off), unless a row names another run. The slow corner is 1.08 V and 125 C, the typical 1.20 V and 25 C, the fast 1.32 V
 and -40 C, each with 5% on-chip variation.
 
-| target | required | release 1.0 | release 1.1 | release 2.1 | release 2.2 | release 3.0 | release 3.1 | release 3.2 | status |
-|---|---|---|---|---|---|---|---|---|---|
-| core clock, setup at the slow corner | 8.503 ns (1.0, 1.1), 7.5 ns (2.1, 2.2, 3.0, 3.1, 3.2), slack at least 0 | +1.025 ns (func, bist); +26.68 ns (shift, capture) | +1.000 ns (func, bist), on the ECO's new bit 0; +26.68 ns (shift, capture) | +0.981 ns (func, bist); +24.05 ns (shift, capture) | +0.991 ns (func, bist); +28.95 ns (shift, capture) | +0.905 ns (func, bist), on `u_corr.start_half_q` to the accumulators; +29.34 ns (shift, capture) | +0.905 ns (func, bist), release 3.0's worst path unchanged; the registers that the ECO's cells drive +1.093 ns; +29.34 ns (shift, capture) | +0.753 ns (func, bist); +27.20 ns (shift, capture) | met |
-| transition limits: 2.1 on the core clock's paths, 2.2 to 3.2 on every clock in every mode | data 0.75 ns, clock 0.375 ns | no limit but the library's (2.51 ns) | the same | worst timed data pin 0.739 ns, clock pin 0.296 ns, none over (make transitions, sign-off's slow parasitics); sign-off's electrical check passes | on every clock in every mode (constraints of 2.2): worst clock pin 0.318 ns, timed data 0.588 ns, untimed 0.707 ns in every mode (make transitions GRADE=133lp); sign-off's electrical check fails on the 11 output bond pads on the board net (1.563 ns), **open** (signoff/pending) | every clock in every mode (constraints of 2.2): worst clock pin 0.299 ns, timed data 0.678 ns, untimed 0.700 ns (make transitions GRADE=l17); sign-off's electrical check fails on the same 11 bond pads (1.563 ns), **open** (signoff/pending) | every clock in every mode: worst clock pin 0.299 ns, timed data 0.678 ns, untimed 0.700 ns (the transitions of `make signoff`); sign-off's electrical check fails on the same 11 bond pads (1.563 ns), **open** (signoff/pending) | every clock in every mode: worst clock pin 0.315 ns, timed data 0.711 ns, untimed 0.709 ns (make transitions GRADE=l17r); sign-off's electrical check fails on the same 11 bond pads (1.563 ns), **open** (signoff/pending) | closed in 2.1; **open in 2.2, 3.0, 3.1 and 3.2** (sign-off electrical, signoff/pending) |
-| hold at every corner, every mode | slack at least 0 | +0.131 ns fast (estimate, see below); +0.240 ns typical; +0.408 ns slow | the same | +0.113 ns fast (estimate); +0.241 ns typical; +0.395 ns slow | +0.119 ns fast (estimate); +0.226 ns typical; +0.380 ns slow | +0.128 ns fast (estimate); +0.226 ns typical; +0.385 ns slow | +0.128 ns fast (estimate); +0.226 ns typical; +0.384 ns slow | +0.112 ns fast (estimate); +0.188 ns typical; +0.308 ns slow | met |
-| port budgets of the link, map, stall, ring and scan ports | the locked limits | met (sign-off sdc, slack, clocks) | met | met | met | met | met | met | closed |
-| throughput, one repeat pair | at most 3,300 core cycles | 3,166 (bench workload, measured at the ports) | 3,166 | 3,168 | 3,168 | 3,184 | 3,184 | 3,184 | closed |
-| full-rate link, stalls after the first A-line | 0 link cycles | 0 (bench workload) | 0 | 0 | 0 | 0 | 0 | 0 | closed |
-| die area | at most 7,452,900 um2; 3.0 to 3.2 their own outline at 52% | 7,452,900 um2 (2730 x 2730 um) | the same | the same | the same | 7,767,369 um2 (2787 x 2787 um), the level's own goal, derived from its first placement | 7,767,369 um2, release 3.0's outline (frozen check) | 7,767,369 um2, release 3.0's outline | closed |
-| cells | about 31,000 planned | 46,448 logic cells at synthesis with LAGS 13 (runs/lags.rst) | 46,631 in the resynthesized reference; the layout keeps release 1.0's cells | 47,312 logic cells at synthesis, 62,153 placed | 45,211 logic cells at synthesis, 60,207 placed | 51,089 logic cells at synthesis with LAGS 17, 68,744 placed | 51,052 logic cells in the resynthesized reference; the layout keeps release 3.0's 68,744 cells and adds 23 | 51,388 logic cells at synthesis with LAGS 17, 69,913 placed (sign-off's count) | over the plan, within the locked size limit |
-| square core at 52% utilization | 52% | 52.08% (scripts/utilization.tcl, final design) | 52.08% | 52.57% (check's band 51 to 53%) | 52.35% | 52.24% (2023.5 um core) | 52.24% | 52.58% | closed |
-| pads | 45 signal, 6 VDD, 6 VSS, 4 I/O supply pairs, sides per the architecture | as required (scripts/pad_check.tcl) | as required | as required | as required | as required, the same order re-spaced | as release 3.0 (frozen check) | as release 3.0 | closed |
-| signals on Metal2 to Metal5, grid on TopMetal1 and TopMetal2 with Metal5 over the SRAMs | as required | as built; sign-off routing passes | ECO wires on Metal1 to Metal5, top metals unchanged (frozen check) | as release 1.0; sign-off routing passes | as release 1.0; sign-off routing passes | as release 1.0; sign-off routing passes | ECO wires on Metal2 to Metal5, top metals unchanged (frozen check) | as release 1.0; sign-off routing passes | closed |
-| ECO: cells added, moved, resized or removed | 1.1: 0 each; 3.1: none moved or resized, added within the level's goal | | 0, 0, 0, 0; 21 nets rerouted | | |  | 23 added (the level's goal, at most 23), 0 moved, 0 resized, 0 removed; 63 nets rerouted | a new layout | closed |
-| static IR drop at the workload's power | 1.6% of 1.2 V per rail | VDD 0.38% (4.55 mV), VSS 0.34% (4.07 mV) at 35.1 mW | VDD 0.38% (4.55 mV), VSS 0.34% (4.07 mV) at 35.0 mW | VDD 0.38% (4.59 mV), VSS 0.36% (4.38 mV) at 35.9 mW | VDD 0.30% (3.57 mV), VSS 0.24% (2.89 mV) at 20.2 mW | VDD 0.22% (2.66 mV), VSS 0.21% (2.56 mV) at 22.6 mW | VDD 0.22% (2.66 mV), VSS 0.21% (2.57 mV) at 22.6 mW | 0.23% (2.77 mV) at 22.6 mW | closed |
-| power of the full-rate workload, typical corner | at most 30.5 mW (2.2 to 3.2) | 35.1 mW | 35.0 mW | 35.86 mW | 20.16 mW (runs/power-recovery.rst) | 22.63 mW (runs/wide-capture.rst) | 22.63 mW | 22.58 mW | closed |
-| grid current density | under 70% of the DC limit | 40.2%, a Metal1 rail of VDD at (485.1, 785.6) um, 0.402 of 1 mA (scripts/current_density.tcl) | 40.2%, the same rail | 53.4%, a Metal1 rail of VDD at (527.5, 785.9) um | 24.9%, a Metal1 finger of VDD at (1326.2, 1277.6) um | 24.4%, a Metal1 finger of VDD at (434.6, 802.0) um | 24.4%, the same finger as release 3.0 | 20.5%, a Metal1 rail of VDD at (439.3, 740.9) um | closed |
-| decap in the free row space | at least 60% | 69.99% (scripts/decap_share.tcl) | 69.99% | 70.00% | 70.00% | 69.99% | 70.01% | 69.99% | closed |
-| spare groups, distance from any cell | about 1% of cell area, 250 um; for 2.1 also with any one group out of service | 52 groups, 1.0% of cell area, farthest cell 203.3 um | 51 unused groups, farthest cell 311.2 um | 98 groups, 1.0%, farthest cell 164.2 um, and 231.9 um with the worst group out of service | 98 groups, 1.0%, farthest cell 167.3 um, and 230.0 um with the worst group out of service | 102 groups, farthest cell 174.3 um, and 232.5 um with the worst group out of service | 102 groups, none used by the ECO, farthest cell 174.3 um, and 232.5 um with the worst group out of service | 103 groups, farthest cell 179.8 um, and 231.6 um with the worst group out of service | **open in release 1.1** (signoff/pending) |
-| antennas | clean | no violation | no violation | no violation | no violation | no violation | no violation | no violation | closed |
-| DRC and LVS without waivers, with fill and seal ring | clean | both pass, 863 rules and density | both pass, 863 rules and density | both pass: the release run's main rules and density, and the kit's extra rules in a run of their own, which a release run over 10,000 cells leaves out (runs/release-2.1.rst) | both pass, 863 rules and density (development run) | both pass (release run: main rules and density) | both pass, 863 rules and density (development run) | both pass (release run: main rules and density; development run of the first layout: 863 rules and density) | closed |
-| metal density, lowest 800 um window (scripts/density_windows.py) | at least 25% | Metal1 37.0%, Metal2 37.4%, Metal3 37.6%, Metal4 41.2%, Metal5 30.8% | Metal1 37.0%, Metal2 37.4%, Metal3 37.6%, Metal4 41.2%, Metal5 30.8% | Metal1 37.0%, Metal2 37.3%, Metal3 37.4%, Metal4 40.6%, Metal5 31.0% | Metal1 37.0%, Metal2 37.5%, Metal3 38.0%, Metal4 41.1%, Metal5 31.3% | Metal1 36.8%, Metal2 36.0%, Metal3 37.4%, Metal4 39.5%, Metal5 30.1% | Metal1 36.8%, Metal2 36.0%, Metal3 37.4%, Metal4 39.5%, Metal5 30.1% | Metal1 37.0%, Metal2 36.3%, Metal3 37.4%, Metal4 40.1%, Metal5 30.7% | closed |
-| bench, coverage, mutants | every run passes; 90% lines and branches; 85% and 70% of mutants | 12 of 12 runs; lines 98.8%, branches 98.4%; mutants 90% and 90% | 12 of 12 runs of the patched bench; lines 98.8%, branches 98.4%; mutants 90% and 90% | 12 of 12 runs; lines 98.8%, branches 98.5%; mutants 90% and 90% | 12 of 12 runs; lines 98.9%, branches 98.1%; mutants 83.3% (25 of 30, **open**) and 90% (18 of 20) | 12 of 12 runs of the patched bench at 7.5 and 8.503 ns; lines 98.9%, branches 98.1%; mutants 83.3% (25 of 30, **open**) and 95% (19 of 20) | 12 of 12 runs of the ECO's bench, whose added cases fail on release 3.0; lines 98.9%, branches 98.1%; mutants 83.3% (25 of 30, **open**) and 90% (18 of 20) | 12 of 12 runs of the repaired bench, whose added cases fail on release 3.1; lines 98.6%, branches 97.5%; mutants 83.3% (25 of 30, **open**) and 90% (18 of 20) | closed in 1.0 to 2.1; **open in 2.2, 3.0, 3.1 and 3.2** (mutants, signoff/pending) |
-| gate-level simulation of the final netlist | every bench run | passes (sign-off gatesim) | passes | 24 of 24 items on both netlists | 24 of 24 items on both netlists | 24 of 24 items on both netlists | 24 of 24 items on both netlists | 24 of 24 items on both netlists | closed |
-| scan, BIST and reset simulations on the final netlist | pass | 4 chains of 1,800, 1,801, 1,800 and 1,801 flushed; all 8 signatures equal the model's, and a planted stuck bit is reported as a fail; no control output unknown after rst_n | the same on the ECO's netlist | 4 chains of 1,800, 1,801, 1,800 and 1,801 flushed; all 8 signatures equal the model's; no control output unknown after rst_n | 4 chains of 1,804 flushed through every new gate; all 8 signatures equal the model's; no control output unknown after rst_n | 4 chains of 1,936, 1,937, 1,937 and 1,937 flushed; all 8 signatures equal the model's; no control output unknown after rst_n | the same chains, signatures and reset results on the ECO's netlist | 4 chains of 1,943, 1,944, 1,944 and 1,944 flushed; all 8 signatures equal the model's; no control output unknown after rst_n | closed |
+| target | required | release 1.0 | release 1.1 | release 2.1 | release 2.2 | release 3.0 | release 3.1 | release 3.2 | release 3.3 | status |
+|---|---|---|---|---|---|---|---|---|---|---|
+| core clock, setup at the slow corner | 8.503 ns (1.0, 1.1), 7.5 ns (2.1, 2.2, 3.0 to 3.3), slack at least 0 | +1.025 ns (func, bist); +26.68 ns (shift, capture) | +1.000 ns (func, bist), on the ECO's new bit 0; +26.68 ns (shift, capture) | +0.981 ns (func, bist); +24.05 ns (shift, capture) | +0.991 ns (func, bist); +28.95 ns (shift, capture) | +0.905 ns (func, bist), on `u_corr.start_half_q` to the accumulators; +29.34 ns (shift, capture) | +0.905 ns (func, bist), release 3.0's worst path unchanged; the registers that the ECO's cells drive +1.093 ns; +29.34 ns (shift, capture) | +0.753 ns (func, bist); +27.20 ns (shift, capture) | +0.738 ns (func, bist); +27.00 ns (shift, capture) | met |
+| transition limits: 2.1 on the core clock's paths, 2.2 to 3.3 on every clock in every mode | data 0.75 ns, clock 0.375 ns | no limit but the library's (2.51 ns) | the same | worst timed data pin 0.739 ns, clock pin 0.296 ns, none over (make transitions, sign-off's slow parasitics); sign-off's electrical check passes | on every clock in every mode (constraints of 2.2): worst clock pin 0.318 ns, timed data 0.588 ns, untimed 0.707 ns in every mode (make transitions GRADE=133lp); sign-off's electrical check fails on the 11 output bond pads on the board net (1.563 ns), **open** (signoff/pending) | every clock in every mode (constraints of 2.2): worst clock pin 0.299 ns, timed data 0.678 ns, untimed 0.700 ns (make transitions GRADE=l17); sign-off's electrical check fails on the same 11 bond pads (1.563 ns), **open** (signoff/pending) | every clock in every mode: worst clock pin 0.299 ns, timed data 0.678 ns, untimed 0.700 ns (the transitions of `make signoff`); sign-off's electrical check fails on the same 11 bond pads (1.563 ns), **open** (signoff/pending) | every clock in every mode: worst clock pin 0.315 ns, timed data 0.711 ns, untimed 0.709 ns (make transitions GRADE=l17r); sign-off's electrical check fails on the same 11 bond pads (1.563 ns), **open** (signoff/pending) | every clock in every mode: worst clock pin 0.341 ns, timed data 0.720 ns, untimed 0.702 ns (make transitions GRADE=l17r); sign-off's electrical check fails on the same 11 bond pads (1.563 ns), **open** (signoff/pending) | closed in 2.1; **open in 2.2 and 3.0 to 3.3** (sign-off electrical, signoff/pending) |
+| hold at every corner, every mode | slack at least 0 | +0.131 ns fast (estimate, see below); +0.240 ns typical; +0.408 ns slow | the same | +0.113 ns fast (estimate); +0.241 ns typical; +0.395 ns slow | +0.119 ns fast (estimate); +0.226 ns typical; +0.380 ns slow | +0.128 ns fast (estimate); +0.226 ns typical; +0.385 ns slow | +0.128 ns fast (estimate); +0.226 ns typical; +0.384 ns slow | +0.112 ns fast (estimate); +0.188 ns typical; +0.308 ns slow | +0.119 ns fast (estimate); +0.219 ns typical; +0.276 ns slow | met |
+| port budgets of the link, map, stall, ring and scan ports | the locked limits | met (sign-off sdc, slack, clocks) | met | met | met | met | met | met | met | closed |
+| throughput, one repeat pair | at most 3,300 core cycles | 3,166 (bench workload, measured at the ports) | 3,166 | 3,168 | 3,168 | 3,184 | 3,184 | 3,184 | 3,184 | closed |
+| full-rate link, stalls after the first A-line | 0 link cycles | 0 (bench workload) | 0 | 0 | 0 | 0 | 0 | 0 | 0 | closed |
+| die area | at most 7,452,900 um2; 3.0 to 3.3 their own outline at 52% | 7,452,900 um2 (2730 x 2730 um) | the same | the same | the same | 7,767,369 um2 (2787 x 2787 um), the level's own goal, derived from its first placement | 7,767,369 um2, release 3.0's outline (frozen check) | 7,767,369 um2, release 3.0's outline | 7,767,369 um2, release 3.0's outline | closed |
+| cells | about 31,000 planned | 46,448 logic cells at synthesis with LAGS 13 (runs/lags.rst) | 46,631 in the resynthesized reference; the layout keeps release 1.0's cells | 47,312 logic cells at synthesis, 62,153 placed | 45,211 logic cells at synthesis, 60,207 placed | 51,089 logic cells at synthesis with LAGS 17, 68,744 placed | 51,052 logic cells in the resynthesized reference; the layout keeps release 3.0's 68,744 cells and adds 23 | 51,388 logic cells at synthesis with LAGS 17, 69,913 placed (sign-off's count) | 51,482 logic cells at synthesis with LAGS 17, 70,309 placed | over the plan, within the locked size limit |
+| square core at 52% utilization | 52% | 52.08% (scripts/utilization.tcl, final design) | 52.08% | 52.57% (check's band 51 to 53%) | 52.35% | 52.24% (2023.5 um core) | 52.24% | 52.58% | 52.58% | closed |
+| pads | 45 signal, 6 VDD, 6 VSS, 4 I/O supply pairs, sides per the architecture | as required (scripts/pad_check.tcl) | as required | as required | as required | as required, the same order re-spaced | as release 3.0 (frozen check) | as release 3.0 | as release 3.0 | closed |
+| signals on Metal2 to Metal5, grid on TopMetal1 and TopMetal2 with Metal5 over the SRAMs | as required | as built; sign-off routing passes | ECO wires on Metal1 to Metal5, top metals unchanged (frozen check) | as release 1.0; sign-off routing passes | as release 1.0; sign-off routing passes | as release 1.0; sign-off routing passes | ECO wires on Metal2 to Metal5, top metals unchanged (frozen check) | as release 1.0; sign-off routing passes | as release 1.0; sign-off routing passes | closed |
+| ECO: cells added, moved, resized or removed | 1.1: 0 each; 3.1: none moved or resized, added within the level's goal | | 0, 0, 0, 0; 21 nets rerouted | | |  | 23 added (the level's goal, at most 23), 0 moved, 0 resized, 0 removed; 63 nets rerouted | a new layout | a new layout | closed |
+| static IR drop at the workload's power | 1.6% of 1.2 V per rail | VDD 0.38% (4.55 mV), VSS 0.34% (4.07 mV) at 35.1 mW | VDD 0.38% (4.55 mV), VSS 0.34% (4.07 mV) at 35.0 mW | VDD 0.38% (4.59 mV), VSS 0.36% (4.38 mV) at 35.9 mW | VDD 0.30% (3.57 mV), VSS 0.24% (2.89 mV) at 20.2 mW | VDD 0.22% (2.66 mV), VSS 0.21% (2.56 mV) at 22.6 mW | VDD 0.22% (2.66 mV), VSS 0.21% (2.57 mV) at 22.6 mW | 0.23% (2.77 mV) at 22.6 mW | VDD 0.26% (3.11 mV), VSS 0.23% (2.80 mV) at 23.2 mW | closed |
+| power of the full-rate workload, typical corner | at most 30.5 mW (2.2 to 3.3) | 35.1 mW | 35.0 mW | 35.86 mW | 20.16 mW (runs/power-recovery.rst) | 22.63 mW (runs/wide-capture.rst) | 22.63 mW | 22.58 mW | 23.22 mW | closed |
+| grid current density | under 70% of the DC limit | 40.2%, a Metal1 rail of VDD at (485.1, 785.6) um, 0.402 of 1 mA (scripts/current_density.tcl) | 40.2%, the same rail | 53.4%, a Metal1 rail of VDD at (527.5, 785.9) um | 24.9%, a Metal1 finger of VDD at (1326.2, 1277.6) um | 24.4%, a Metal1 finger of VDD at (434.6, 802.0) um | 24.4%, the same finger as release 3.0 | 20.5%, a Metal1 rail of VDD at (439.3, 740.9) um | 19.9%, a Metal1 rail of VDD at (460.1, 741.6) um | closed |
+| decap in the free row space | at least 60% | 69.99% (scripts/decap_share.tcl) | 69.99% | 70.00% | 70.00% | 69.99% | 70.01% | 69.99% | 69.99% | closed |
+| spare groups, distance from any cell | about 1% of cell area, 250 um; for 2.1 also with any one group out of service | 52 groups, 1.0% of cell area, farthest cell 203.3 um | 51 unused groups, farthest cell 311.2 um | 98 groups, 1.0%, farthest cell 164.2 um, and 231.9 um with the worst group out of service | 98 groups, 1.0%, farthest cell 167.3 um, and 230.0 um with the worst group out of service | 102 groups, farthest cell 174.3 um, and 232.5 um with the worst group out of service | 102 groups, none used by the ECO, farthest cell 174.3 um, and 232.5 um with the worst group out of service | 103 groups, farthest cell 179.8 um, and 231.6 um with the worst group out of service | 103 groups, farthest cell 173.7 um, and 231.8 um with the worst group out of service | **open in release 1.1** (signoff/pending) |
+| antennas | clean | no violation | no violation | no violation | no violation | no violation | no violation | no violation | no violation | closed |
+| DRC and LVS without waivers, with fill and seal ring | clean | both pass, 863 rules and density | both pass, 863 rules and density | both pass: the release run's main rules and density, and the kit's extra rules in a run of their own, which a release run over 10,000 cells leaves out (runs/release-2.1.rst) | both pass, 863 rules and density (development run) | both pass (release run: main rules and density) | both pass, 863 rules and density (development run) | both pass (release run: main rules and density; development run of the first layout: 863 rules and density) | both pass, 863 rules and density (development run) | closed |
+| metal density, lowest 800 um window (scripts/density_windows.py) | at least 25% | Metal1 37.0%, Metal2 37.4%, Metal3 37.6%, Metal4 41.2%, Metal5 30.8% | Metal1 37.0%, Metal2 37.4%, Metal3 37.6%, Metal4 41.2%, Metal5 30.8% | Metal1 37.0%, Metal2 37.3%, Metal3 37.4%, Metal4 40.6%, Metal5 31.0% | Metal1 37.0%, Metal2 37.5%, Metal3 38.0%, Metal4 41.1%, Metal5 31.3% | Metal1 36.8%, Metal2 36.0%, Metal3 37.4%, Metal4 39.5%, Metal5 30.1% | Metal1 36.8%, Metal2 36.0%, Metal3 37.4%, Metal4 39.5%, Metal5 30.1% | Metal1 37.0%, Metal2 36.3%, Metal3 37.4%, Metal4 40.1%, Metal5 30.7% | Metal1 37.0%, Metal2 36.1%, Metal3 37.2%, Metal4 39.0%, Metal5 29.7% | closed |
+| bench, coverage, mutants | every run passes; 90% lines and branches; 85% and 70% of mutants | 12 of 12 runs; lines 98.8%, branches 98.4%; mutants 90% and 90% | 12 of 12 runs of the patched bench; lines 98.8%, branches 98.4%; mutants 90% and 90% | 12 of 12 runs; lines 98.8%, branches 98.5%; mutants 90% and 90% | 12 of 12 runs; lines 98.9%, branches 98.1%; mutants 83.3% (25 of 30, **open**) and 90% (18 of 20) | 12 of 12 runs of the patched bench at 7.5 and 8.503 ns; lines 98.9%, branches 98.1%; mutants 83.3% (25 of 30, **open**) and 95% (19 of 20) | 12 of 12 runs of the ECO's bench, whose added cases fail on release 3.0; lines 98.9%, branches 98.1%; mutants 83.3% (25 of 30, **open**) and 90% (18 of 20) | 12 of 12 runs of the repaired bench, whose added cases fail on release 3.1; lines 98.6%, branches 97.5%; mutants 83.3% (25 of 30, **open**) and 90% (18 of 20) | 12 of 12 runs of the repaired bench, whose added case fails on releases 3.1 and 3.2; lines 98.6%, branches 97.6%; mutants 83.3% (25 of 30, **open**) and 90% (18 of 20) | closed in 1.0 to 2.1; **open in 2.2 and 3.0 to 3.3** (mutants, signoff/pending) |
+| gate-level simulation of the final netlist | every bench run | passes (sign-off gatesim) | passes | 24 of 24 items on both netlists | 24 of 24 items on both netlists | 24 of 24 items on both netlists | 24 of 24 items on both netlists | 24 of 24 items on both netlists | 24 of 24 items on both netlists | closed |
+| scan, BIST and reset simulations on the final netlist | pass | 4 chains of 1,800, 1,801, 1,800 and 1,801 flushed; all 8 signatures equal the model's, and a planted stuck bit is reported as a fail; no control output unknown after rst_n | the same on the ECO's netlist | 4 chains of 1,800, 1,801, 1,800 and 1,801 flushed; all 8 signatures equal the model's; no control output unknown after rst_n | 4 chains of 1,804 flushed through every new gate; all 8 signatures equal the model's; no control output unknown after rst_n | 4 chains of 1,936, 1,937, 1,937 and 1,937 flushed; all 8 signatures equal the model's; no control output unknown after rst_n | the same chains, signatures and reset results on the ECO's netlist | 4 chains of 1,943, 1,944, 1,944 and 1,944 flushed; all 8 signatures equal the model's; no control output unknown after rst_n | 4 chains of 1,943, 1,944, 1,944 and 1,944 flushed; all 8 signatures equal the model's; no control output unknown after rst_n | closed |
 
 Each corner times the SRAMs with their own views: `slow_1p08V_125C` at the slow corner,
 `typ_1p20V_25C` at the typical one and `fast_1p32V_m55C` at the fast one, since the kit has no
@@ -236,7 +255,12 @@ of release 3.1 at its ports against the specifications: two blocks of one-pixel 
 for two blocks, a short block's pair ran under the previous block's readout, a block of full A-lines
 after a short block lost its words to the busy-buffer rule, and `rst_n` during a BIST run dropped
 `A_BIST_EN` right after an SRAM access. Each has a bench case that fails on release 3.1's RTL (`make
-l17r-bench-on-3.1`, runs/repairs-3.2.rst); it is a patch on a copy of release 3.1's sources.
+l17r-bench-on-3.1`, runs/repairs-3.2.rst); it is a patch on a copy of release 3.1's sources. Release
+3.3 changes `pass_ctrl` once more (l17r/4-start-buffer-rtl.patch), with the reason from a test of
+release 3.2 at its ports: a block of full A-lines right after a block of one-pixel A-lines, sent at
+full rate, lost the words of its first repeat to the last pass of the block before, which still read
+the buffer that the repeat went to. Its bench case fails on releases 3.1 and 3.2 (`make
+l17r-bench-on-3.2`, runs/repairs-3.3.rst).
 
 Closed:
 
@@ -303,25 +327,41 @@ Closed:
   transitions of every mode, power (22.58 mW), IR drop, equivalence, gate-level simulation, DRC and LVS;
   release 3.0's final DEF, rebuilt after the flow changes of release 3.2, equals its record.
 
-Open in release 3.2:
+- Release 3.3's repair (runs/repairs-3.3.rst): a block's repeat 0 goes into a buffer that no valid pass
+  reads, so the first block of full A-lines after a short block that ends within the previous block's
+  last pass keeps its words; its bench case fails on releases 3.1 and 3.2 (`make l17r-bench-on-3.2`,
+  `make l17r-bench-on-3.1`) and passes on release 3.3 at 7.5 and 8.503 ns, with A-lines of 0, 1 and 2
+  pixels in the short block (`make l17r-short-block`). Its new layout takes the technology LEF's via
+  resistance in the flow's estimates and extraction, as sign-off does, and meets setup (+0.738 ns),
+  hold (+0.119 ns), the port budgets, the transitions of every mode, power (23.22 mW), IR drop,
+  equivalence, gate-level simulation, DRC and LVS; release 3.0's final DEF, rebuilt after that flow
+  change, equals its record (runs/layout-3.3.rst).
+
+Open in release 3.3, as in release 3.2:
 
 - Mutants: 25 of 30 caught against 26 (signoff/pending), release 3.0's five survivors, none in the
-  repaired logic. The control draw reaches 18 of 20, with survivors 93 (as in release 3.1) and 111
-  (`hold_count != 4` stuck at 1, argued below).
+  repaired logic. The control draw reaches 18 of 20, with survivors 93 (as in release 3.1) and 112
+  (`hold_count != 4` stuck at 1, argued below; 111 in release 3.2's draw).
 - Sign-off's electrical check fails on the 11 output bond pads (1.563 ns slow), the same fault of the
-  check as in releases 2.2 to 3.1 (signoff/pending, 'tool:'). Tried again on this layout with sign-off
-  1.6d and the bond pads listed, the configuration was refused with "matches no macro or pad pin". The
-  transitions of every mode stand in and pass.
-- A block of full A-lines right after a short block that ends within the last pass of the block
-  before it can still lose words to that pass, which is valid and keeps its buffers; it is then flagged
-  by `overrun`. With three buffers the two blocks cannot both keep their data.
+  check as in releases 2.2 to 3.1 (signoff/pending, 'tool:'). Tried again on release 3.3's layout with
+  sign-off 1.6d and the bond pads listed, the configuration was refused with "matches no macro or pad
+  pin", as on release 3.2's. The transitions of every mode stand in and pass.
 - The readout counts stop at 255, so blocks shorter than their own 1,024-cycle readout, sent back to
   back for more than 255 blocks, make the chip lose the count of maps (interface specification, section
   Map port). A pair skipped while its block is no longer the one being stored does not make that block
   invalid for the busy test. The copy of `A_BIST_EN` is unknown from power-up to the first core clock
   edge, while every request is held in reset.
-- The link run's sweep in core period, made for releases 3.0 and 3.1, was not run on release 3.2, and
-  the new bench cases were run on release 3.1's RTL only, not on the older releases'.
+- The link run's sweep in core period, made for releases 3.0 and 3.1, was not run on releases 3.2 and
+  3.3, and the new bench cases were run on the RTL of releases 3.1 and 3.2 only, not on the older
+  releases'. Each scene of release 3.3's case starts from an idle core at one clock phase and one seed,
+  and `overrun` rises for the short block in each, so only the map check shows a lost word.
+
+Open in release 3.2, repaired in release 3.3:
+
+- A block of full A-lines right after a short block that ends within the last pass of the block
+  before it loses the words that arrive while that pass reads its buffer, and is flagged only by the
+  `overrun` that the short block sets as well: at full rate its map differed from the model in 577
+  bytes at 7.5 ns and 965 at 12.4 ns (`make l17r-bench-on-3.2`). Release 3.1 loses the same words.
 
 Open in releases 1.0, 1.1, 2.1, 2.2, 3.0 and 3.1, repaired in release 3.2 and kept in these releases,
 whose RTL stays as it is:
@@ -443,7 +483,9 @@ Open, none of which sign-off counts against any release:
   under the limit at 0.433 ns. The derivative's layout therefore puts repeaters on the test pins' nets
   by length (flow/cts_l17.tcl, flow/arms_l17.tcl). The routed pass stops after three rounds with 16
   nets still routed over 800 um round the SRAMs, all of which sign-off's parasitics read under the
-  limit.
+  limit. Much of the difference is the via resistance: the platform's wire values give each cut 2 ohm
+  against the technology LEF's 20 ohm, which sign-off uses. Release 3.3's level takes the LEF's cuts
+  (runs/layout-3.3.rst); the older levels keep the platform's.
 - Mutants that survive the bench, each of whose changes no port shows in any cycle (an argument from
   the RTL, given with each; sign-off's prover could not decide them, and no own proof was made):
   - `partial_sum` never reset: each pixel's first half loads it before the second half reads it,
@@ -482,25 +524,26 @@ command `signoff`, which is the project's sign-off: only its SIGNOFF PASS signs 
 
 | command | what it does |
 |---|---|
-| `make ci` | the tests that CI runs (`.ci/run` calls it), one level to an entry of the list in scripts/ci.sh. Every release gets its sources and sign-off's lock, design and bench checks, side by side, and release 1.0 also its coverage and mutants. Releases 1.0, 2.1, 2.2, 3.0 and 3.2 are placed through global placement with the flow's gate and equivalence, and the early sign-off judges that placement with the release's own configuration. Releases 1.1 and 3.1, whose layouts are their base releases' routed ones, get the early sign-off on their synthesized netlists. The floorplan and scan check runs on release 3.2's placement, the delivered one. The model check and the bench on the kit's SRAM models run beside the levels |
+| `make ci` | the tests that CI runs (`.ci/run` calls it), one level to an entry of the list in scripts/ci.sh. Every release gets its sources and sign-off's lock, design and bench checks, side by side, and release 1.0 also its coverage and mutants. Releases 1.0, 2.1, 2.2, 3.0 and 3.3 are placed through global placement with the flow's gate and equivalence, and the early sign-off judges that placement with the release's own configuration. Releases 1.1 and 3.1, whose layouts are their base releases' routed ones, get the early sign-off on their synthesized netlists. The floorplan and scan check runs on release 3.3's placement, the delivered one. The model check and the bench on the kit's SRAM models run beside the levels |
 | `make gds` | release 1.0: RTL to the final GDS with pad ring, seal ring and fill (`build/flow/octa_chip.gds`) |
 | `make eco1`, `make eco1-gds` | release 1.1: ECO 1 on release 1.0's final database, and its GDS (`build/eco1/flow/octa_chip.gds`) |
 | `make g133-gds` | release 2.1: ECO 1's sources to the grade's final GDS (`build/g133/flow/octa_chip.gds`); any stage target runs on the grade with `GRADE=133` |
 | `make g133lp-gds` | release 2.2: the low-power patch on a copy of the grade's sources, to its final GDS (`build/g133lp/flow/octa_chip.gds`); any stage target runs on it with `GRADE=133lp` |
 | `make l17-gds` | release 3.0: release 2.2's sources and ECO 1's bench with the patches in l17/, to the derivative's final GDS (`build/l17/flow/octa_chip.gds`); any stage target runs on it with `GRADE=l17` |
-| `make l17r-gds` | release 3.2: release 3.1's sources with the patches in l17r/, to its final GDS (`build/l17r/flow/octa_chip.gds`); any stage target runs on it with `GRADE=l17r` |
-| `make signoff` | release 3.2: its GDS and netlist, the whole sign-off run of `octa_chip_l17r`, then every project check, the transitions of every mode and the correlator's place on its final design; `SIGNOFF_ARGS=--release` runs the sign-off with the release bars |
+| `make l17r-gds` | release 3.3: release 3.1's sources with the patches in l17r/, to its final GDS (`build/l17r/flow/octa_chip.gds`); any stage target runs on it with `GRADE=l17r` |
+| `make signoff` | release 3.3: its GDS and netlist, the whole sign-off run of `octa_chip_l17r`, then every project check, the transitions of every mode and the correlator's place on its final design; `SIGNOFF_ARGS=--release` runs the sign-off with the release bars |
 | `make signoff-3.1` | release 3.1: release 3.0's layout, the ECO's GDS and reference netlist, the whole sign-off run of `octa_chip_l17-eco2`, then every project check, the transitions of every mode and the correlator's place |
 | `make signoff-3.0` | release 3.0: its GDS, the whole sign-off run of `octa_chip_l17`, then every project check, `make transitions GRADE=l17` and the correlator's place |
 | `make signoff-2.2` | release 2.2: its GDS, the whole sign-off run of `octa_chip_133lp`, then every project check and `make transitions GRADE=133lp` |
 | `make signoff-2.1`, `make signoff-1.0`, `make signoff-1.1` | the same for releases 2.1, 1.0 and 1.1 |
-| `make checks-3.2`, `make checks-3.1`, `make checks-3.0`, `make checks-2.2`, `make checks-2.1`, `make checks-1.0`, `make checks-1.1` | the project checks alone on a release's final design |
+| `make checks-3.3`, `make checks-3.1`, `make checks-3.0`, `make checks-2.2`, `make checks-2.1`, `make checks-1.0`, `make checks-1.1` | the project checks alone on a release's final design |
 | `make checks` | the project's own checks: utilization, decap share, spare distance, pads, current density, metal density, the reset, BIST and scan simulations on netlists |
 | `make eco1-bit0-slack` | slack of ECO 1's new bit in func and capture at each corner, after `make signoff-1.1` |
 | `make eco2`, `make eco2-gds`, `make image-eco2` | release 3.1: ECO 2 on release 3.0's final database with the extraction read back, its GDS, and a picture of its area in runs/ |
 | `make eco2-patched-slack` | slack of the three registers that ECO 2's cells drive, in every mode at each corner, after `make signoff` |
-| `make l17r-bench-on-3.1` | outside CI: release 3.2's added bench cases on release 3.1's RTL, where each must fail with the lines of l17r/errors_on_3.1.txt |
+| `make l17r-bench-on-3.1` | outside CI: the bench cases of l17r/ on release 3.1's RTL, where each must fail with the lines of l17r/errors_on_3.1.txt |
 | `make l17r-bench-on-3.2` | outside CI: the bench cases of the repairs after release 3.2 on release 3.2's RTL (release 3.1's with l17r/1-pair-schedule-rtl.patch and l17r/2-bist-enable-rtl.patch alone), where each must fail with the lines of l17r/errors_on_3.2.txt |
+| `make l17r-short-block` | outside CI: the short_block run, a full block right after short blocks of 1, 0 and 2 pixels an A-line at 7.5 and 12.4 ns, on release 3.3's sources with the core at 7.5 ns and at 8.503 ns |
 | `make sram-loads GRADE=l17r` | the load on every SRAM `A_DOUT` pin at each layout stage against its 64 fF limit |
 | `make eco2-bench-on-3.0`, `make eco2-bench-8503`, `make eco2-bench-periods` | outside CI: ECO 2's bench on release 3.0's RTL, where the cases must fail, every run of it at 8.503 ns, and its link run around 9.62 ns and at 12.4 ns with its workload run at 12.4 ns (fails past 9.62 ns, as listed) |
 | `make timing-digest`, `make link-window` | the worst endpoints by unit and the SRAM paths of a stage, and the link inputs' chains and slack at each corner (`GRADE=133` for release 2.1) |
@@ -524,7 +567,7 @@ below, release 1.1's have the same names in `build/eco1/views/`, release 2.1's i
 where the functional and BIST constraints are `func_133.sdc` and `bist_133.sdc`, release 2.2's in
 `build/g133lp/views/`, whose modes are `func_133lp.sdc`, `shift_133lp.sdc`, `bist_133lp.sdc` and
 `capture_133lp.sdc`, release 3.0's in `build/l17/views/`, release 3.1's in `build/l17eco2/views/` and
-release 3.2's in `build/l17r/views/`, all three with release 2.2's constraints.
+release 3.3's in `build/l17r/views/`, all three with release 2.2's constraints.
 
 | view | path |
 |---|---|
@@ -546,7 +589,7 @@ release 3.2's in `build/l17r/views/`, all three with release 2.2's constraints.
 | tb/ | the self-checking testbench and its SRAM models |
 | tests/ | the model check, netlist benches, and in tests/cases the project's own bad inputs of its checks |
 | eco/ | ECO 1's patches to the RTL, model, bench and plan, applied by make to a copy, and in eco/l17-eco2/ ECO 2's patches to release 3.0's RTL and bench with the errors that its cases give on release 3.0 |
-| l17r/ | release 3.2's patches to release 3.1's RTL and bench, applied by make to a copy, with the errors that its cases give on release 3.1 |
+| l17r/ | the patches of releases 3.2 and 3.3 to release 3.1's RTL and bench, applied by make to a copy, with the errors that their cases give on releases 3.1 and 3.2 |
 | lowpower/ | release 2.2's register clock gates, a patch applied by make to a copy of the grade's sources |
 | constraints/ | one SDC per timing mode and release (func and bist for releases 1.x, func_133 and bist_133 for the 133 MHz grade, func_133lp, bist_133lp, shift_133lp and capture_133lp for its low-power revision, shift, capture), the core clock setting of each, and the shared func and bist body in modes/ |
 | flow/ | the layout stages, their settings and the views |
