@@ -274,9 +274,11 @@ Closed:
   router violation or antenna. Every sign-off class passes on it, and its figures are recorded in
   runs/signoff.csv.
 - The project's own checks and the netlist simulations, each seen to fail once on a bad input.
-- The hand-off views (`make views`) of releases 1.0, 1.1, 2.1, 2.2, 3.0 and 3.1, each read back by the
-  tool that takes it, the CDL, the netlist with supply pins and each mode's constraints included (`make
-  views-check`, runs/release-3.1.rst, section Views).
+- The hand-off views (`make views`) of releases 1.0, 1.1, 2.1, 2.2, 3.0, 3.1 and 3.3, each read back by
+  the tool that takes it, the CDL, the netlist with supply pins and each mode's constraints included
+  (`make views-check`, runs/release-3.1.rst, section Views). Release 3.3's 14 views, written from the
+  layout of the development sign-off, read back with no failure, and a damaged copy of each was refused
+  (`make l17r-views l17r-views-check`).
 - ECO 1 (runs/eco1.rst): nine spare gates and the touched nets rerouted on Metal1 to Metal5, with no
   cell added, moved, resized or removed; its release run ends in SIGNOFF PASS (runs/release-1.1.rst).
 - Release 2.1's layout at 7.5 ns with the transition limits (runs/grade-133.rst, section Transition
