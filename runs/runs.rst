@@ -390,3 +390,13 @@ decap; utilization counts cells and macros over the core.
      - 0 (sign-off's DRC, 863 rules and density)
      - 1,095,742
      - 52.58%
+   * - release 3.3, clean checkout (runs/release-3.3.rst)
+     - 7aa044d
+     - GDS, make signoff SIGNOFF_ARGS=--release: SIGNOFF FAIL, 28 passed; mutants and electrical, as signoff/pending lists them
+     - +0.738 (sign-off)
+     - 0
+     - +0.119 (sign-off)
+     - 0
+     - 0 (main rules and density)
+     - 1,095,742
+     - 52.58%

@@ -178,7 +178,11 @@ estimates and extraction, as sign-off does (runs/layout-3.3.rst). ECO 2's layout
   LVS, power, IR drop, gate-level simulation and goals among them) and open only on the two items that
   signoff/pending lists, as in releases 2.2 to 3.2: mutants (25 of 30 against 26, release 3.0's five
   survivors) and the electrical check's 'tool:' row on the output bond pads. Every project check
-  passed, with the transitions of every mode and the correlator's place (runs/layout-3.3.rst).
+  passed, with the transitions of every mode and the correlator's place (runs/layout-3.3.rst). From a
+  clean checkout of the "Release 3.3" commit (7aa044d), `make signoff SIGNOFF_ARGS=--release` built the
+  same final DEF byte for byte and ended in SIGNOFF FAIL under the release bars with 28 items passed
+  (record among them), failing only on those two items, with every project check passing
+  (runs/release-3.3.rst). CI passed in a clean clone of 7aa044d (29 steps).
 
 ## Targets and results
 
@@ -197,7 +201,8 @@ it (runs/eco2.rst, section Closure runs), whose figures its release run in the c
 408bd59 repeated on the same final DEF (runs/release-3.1.rst), and those of release 3.2 from its release run
 in a clean checkout of 26de8b1 and the project checks after it (runs/release-3.2.rst), and those of
 release 3.3 from the development sign-off run of its layout and the project checks after it
-(runs/layout-3.3.rst, section Sign-off), unless a row names another run. The slow corner is 1.08 V and 125 C, the typical 1.20 V and 25 C, the fast 1.32 V
+(runs/layout-3.3.rst, section Sign-off), whose figures its release run in a clean checkout of 7aa044d
+repeated on the same final DEF (runs/release-3.3.rst), unless a row names another run. The slow corner is 1.08 V and 125 C, the typical 1.20 V and 25 C, the fast 1.32 V
 and -40 C, each with 5% on-chip variation.
 
 | target | required | release 1.0 | release 1.1 | release 2.1 | release 2.2 | release 3.0 | release 3.1 | release 3.2 | release 3.3 | status |
