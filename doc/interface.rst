@@ -310,8 +310,9 @@ is missing when a ``link_start`` arrives is discarded, and after the 256th pixel
 An A-line of fewer than 256 pixels reads as zeros beyond its last pixel, and pixels beyond the
 256th are discarded. Both set the sticky flag ``line_length_error``, and the maps of that block are
 computed as the design specification states for such A-lines. A short A-line sets
-``line_length_error`` with the ``link_start`` that ends it, and a long one with its 257th pixel. An
-A-line that a restart or ``rst_n`` cuts off sets nothing more.
+``line_length_error`` with the first whole pixel of the next A-line, or, when that A-line has none,
+with the ``link_start`` that ends that A-line, and a long one with its 257th pixel. An A-line that
+a restart or ``rst_n`` cuts off sets nothing more.
 
 Map port
 --------

@@ -143,10 +143,11 @@ A-line length
 An A-line holds the pixels that arrive between its ``link_start`` and the next one, up to 256.
 Pixels beyond the 256th are discarded. A pixel of which only the first word arrived before the
 next ``link_start`` is discarded, so an A-line can hold no pixel at all; it still counts as an
-A-line, of length 0. The number of pixels written is kept for each A-line of each
-buffer, and every depth at or beyond it reads as a pixel of four zero amplitudes (sum 0) in both
-passes. Words before the first ``link_start`` after a restart are discarded. A short or long
-A-line sets the sticky status flag ``line_length_error``.
+A-line, of length 0. The core sees an A-line's start with its first whole pixel, or, when the
+A-line has none, with the ``link_start`` that ends it. The number of pixels written is kept for
+each A-line of each buffer, and every depth at or beyond it reads as a pixel of four zero
+amplitudes (sum 0) in both passes. Words before the first ``link_start`` after a restart are
+discarded. A short or long A-line sets the sticky status flag ``line_length_error``.
 
 A-line mean
 ~~~~~~~~~~~
@@ -162,8 +163,8 @@ Pass schedule
 
 When repeat r of a block has arrived and r is 1, 2 or 3, the pair (r-1, r) is processed as pair
 q = r - 1, while repeat r+1 is written into the third buffer. Repeat r has arrived when pixel 255
-of its A-line 3 has been written, or when the ``link_start`` of the A-line after it arrives. A
-pair runs these passes in order:
+of its A-line 3 has been written, or else when the core sees the start of the A-line after it
+(A-line length). A pair runs these passes in order:
 
 .. list-table::
    :header-rows: 1
